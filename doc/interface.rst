@@ -249,8 +249,12 @@ For each column pair (j, l) in the order (0,1), (0,2), (0,3), (1,2), (1,3),
 
     d = s_01 c_23 - s_02 c_13 + s_03 c_12 + s_12 c_03 - s_13 c_02 + s_23 c_01
 
-d is held exactly (signed 51 bits). The bin pair is below the determinant
-floor when ``d < 2^(46 - DET_FLOOR)``, which includes d <= 0.
+d is held exactly (signed 51 bits). The bin pair is below the floor when
+its signal is no stronger than the loading, that is when the largest
+diagonal entry of S_R is at most 64 * LAMBDA, or when ``d < 2^(46 -
+DET_FLOOR)``, which includes d <= 0. A ``DET_FLOOR`` above 46 acts as 46.
+The first test catches a loss of signal, which the loading alone would
+let through with W close to 0.
 
 Adjugate
 ~~~~~~~~
@@ -293,11 +297,14 @@ floor stores nothing and keeps its valid bit.
 Coefficients
 ~~~~~~~~~~~~
 
-With v taken as a symmetric 4x4 matrix and z = E + 14::
+With v taken as a symmetric 4x4 matrix and z = E + 13::
 
     P_ij = C_s,i0 v_0j + C_s,i1 v_1j + C_s,i2 v_2j + C_s,i3 v_3j
     W_ij = sat(P_ij << z, 10)           when z >= 0
     W_ij = sat(rnd(P_ij, -z), 10)       when z < 0
+
+An equalised pilot thus lands near y = 128 x, which leaves W room for
+channels whose inverse is up to four times the nominal gain.
 
 Refresh rounds
 ~~~~~~~~~~~~~~
