@@ -381,9 +381,14 @@ the words the block fills in. A frame is 8 consecutive words with
 Every node decrements the hop count of each frame it passes. The node that
 receives a hop count of 0 is the target. A write is done once, in whole. A
 read returns the register's value. An address that no register has returns
-done with read data 0, and a write to it does nothing. A frame whose first
-word arrives less than 8 cycles after the previous frame's first word, or
-that ends early, is dropped and not forwarded.
+done with read data 0, and a write to it does nothing.
+
+The target starts the access when word 1 arrives, so that its status and
+read data can ride in words 6 and 7 of the same frame. A frame that ends
+early is not forwarded from the cycle where it ends, and gets no status;
+an access that its word 1 had started is still done. A frame whose first
+word arrives less than 8 cycles after the previous frame's first word is
+dropped whole: nothing of it is forwarded or done.
 
 While the core domain is in reset, or when the access cannot complete
 before word 6, the target returns not ready and the access is not done.

@@ -1,0 +1,195 @@
+// Accumulation bus receiver that gathers the four beats of a bin pair.
+module eq_est_receiver
+  import eq_pkg::*;
+(
+  input  logic                   clk_i,
+  input  logic                   rst_ni,
+  input  logic                   scan_en_i,
+
+  input  logic                   read_request_i,
+  input  logic [1:0]             read_lane_i,
+
+  input  logic [ACCUM_WIDTH-1:0] accum_i,
+  input  logic                   accum_valid_i,
+  output logic                   accum_ready_o,
+
+  output logic                   sample_valid_o,
+  output logic [7:0]             sample_addr_o,      // {subcarrier, bin}
+  output logic [169:0]           sample_r_o,         // R entry e in [17e+16:17e]
+  output logic [143:0]           sample_c_o,         // C entry e in [9e+8:9e]
+  input  logic                   sample_free_next_i,
+  input  logic                   sample_taken_i,
+
+  output logic                   overrun_valid_o,
+  output logic [1:0]             overrun_lane_o,
+  output logic [7:0]             overrun_value_o
+);
+
+  localparam int R_HIGH_BITS = R_ENTRIES * R_SAMPLE_WIDTH - ACCUM_DATA_WIDTH;   // 42
+  localparam int C_HIGH_BITS = C_ENTRIES * C_SAMPLE_WIDTH - ACCUM_DATA_WIDTH;   // 16
+
+  logic [ACCUM_DATA_WIDTH-1:0] data;
+  logic [7:0]                  tag_overrun;
+  logic [5:0]                  tag_bin;
+  logic [1:0]                  tag_beat;
+
+  assign {tag_overrun, tag_bin, tag_beat, data} = accum_i;
+
+  // READOUT POSITION
+  logic       active_q;
+  logic       ready_q;
+  logic [1:0] lane_q;
+  logic [5:0] bin_q;
+  logic [1:0] beat_q;
+  logic       sample_valid_q;
+
+  logic       accept;
+  logic       last_beat;
+
+  assign accept    = accum_valid_i && accum_ready_o;
+  assign last_beat = bin_q == 6'(BINS - 1) && beat_q == 2'(ACCUM_BEATS - 1);
+
+  logic       active_d;
+  logic [5:0] bin_d;
+  logic [1:0] beat_d;
+  logic       sample_valid_d;
+
+  always_comb begin
+    active_d       = active_q;
+    bin_d          = bin_q;
+    beat_d         = beat_q;
+    sample_valid_d = sample_valid_q;
+
+    if (read_request_i) begin
+      active_d = 1'b1;
+      bin_d    = '0;
+      beat_d   = '0;
+    end else if (accept) begin
+      {bin_d, beat_d} = {bin_q, beat_q} + 8'd1;
+      if (last_beat) begin
+        active_d = 1'b0;
+      end
+    end
+
+    if (sample_taken_i) begin
+      sample_valid_d = 1'b0;
+    end
+    if (accept && beat_q == 2'd3) begin
+      sample_valid_d = 1'b1;
+    end
+  end
+
+  // Beat 3 completes a sample and needs the sample register free in the
+  // cycle it arrives. The averager signals one cycle ahead that it takes the
+  // held sample, which lets ready come from a register.
+  logic ready_d;
+
+  assign ready_d = active_d && (beat_d != 2'd3 || !sample_valid_d || sample_free_next_i);
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      active_q       <= 1'b0;
+      ready_q        <= 1'b0;
+      lane_q         <= '0;
+      bin_q          <= '0;
+      beat_q         <= '0;
+      sample_valid_q <= 1'b0;
+    end else begin
+      active_q       <= active_d;
+      ready_q        <= ready_d;
+      bin_q          <= bin_d;
+      beat_q         <= beat_d;
+      sample_valid_q <= sample_valid_d;
+      if (read_request_i) begin
+        lane_q <= read_lane_i;
+      end
+    end
+  end
+
+  // Ready is qualified with the reset so that no beat is taken in the first
+  // cycle of a core reset, while the register still holds its old value.
+  assign accum_ready_o = ready_q && rst_ni;
+
+  // BEAT ASSEMBLY
+  logic r_low_clk;
+  logic r_high_clk;
+  logic c_low_clk;
+  logic sample_clk;
+
+  eq_clock_gate u_r_low_gate (
+    .clk_i         (clk_i),
+    .enable_i      (accept && beat_q == 2'd0),
+    .test_enable_i (scan_en_i),
+    .clk_o         (r_low_clk)
+  );
+
+  eq_clock_gate u_r_high_gate (
+    .clk_i         (clk_i),
+    .enable_i      (accept && beat_q == 2'd1),
+    .test_enable_i (scan_en_i),
+    .clk_o         (r_high_clk)
+  );
+
+  eq_clock_gate u_c_low_gate (
+    .clk_i         (clk_i),
+    .enable_i      (accept && beat_q == 2'd2),
+    .test_enable_i (scan_en_i),
+    .clk_o         (c_low_clk)
+  );
+
+  eq_clock_gate u_sample_gate (
+    .clk_i         (clk_i),
+    .enable_i      (accept && beat_q == 2'd3),
+    .test_enable_i (scan_en_i),
+    .clk_o         (sample_clk)
+  );
+
+  logic [ACCUM_DATA_WIDTH-1:0] r_low_q;
+  logic [R_HIGH_BITS-1:0]      r_high_q;
+  logic [ACCUM_DATA_WIDTH-1:0] c_low_q;
+
+  always_ff @(posedge r_low_clk) begin
+    r_low_q <= data;
+  end
+
+  always_ff @(posedge r_high_clk) begin
+    r_high_q <= data[R_HIGH_BITS-1:0];
+  end
+
+  always_ff @(posedge c_low_clk) begin
+    c_low_q <= data;
+  end
+
+  // SAMPLE REGISTER
+  logic [7:0]   sample_addr_q;
+  logic [169:0] sample_r_q;
+  logic [143:0] sample_c_q;
+
+  always_ff @(posedge sample_clk) begin
+    sample_addr_q <= {lane_q, bin_q};
+    sample_r_q    <= {r_high_q, r_low_q};
+    sample_c_q    <= {data[C_HIGH_BITS-1:0], c_low_q};
+  end
+
+  assign sample_valid_o = sample_valid_q;
+  assign sample_addr_o  = sample_addr_q;
+  assign sample_r_o     = sample_r_q;
+  assign sample_c_o     = sample_c_q;
+
+  // OVERRUN COUNT
+  assign overrun_valid_o = accept && last_beat;
+  assign overrun_lane_o  = lane_q;
+  assign overrun_value_o = tag_overrun;
+
+  // TAG ORDER
+  always @(posedge clk_i) begin
+    if (rst_ni && accept) begin
+      assert (tag_bin == bin_q && tag_beat == beat_q)
+        else $error("readout beat out of order: tag %0d.%0d, expected %0d.%0d",
+                    tag_bin, tag_beat, bin_q, beat_q);
+      assert (last_beat || tag_overrun == 8'd0)
+        else $error("overrun count on a beat other than the last");
+    end
+  end
+
+endmodule

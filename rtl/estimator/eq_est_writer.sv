@@ -1,0 +1,106 @@
+// Coefficient bus writer for results and pilot buffer read commands.
+module eq_est_writer
+  import eq_pkg::*;
+(
+  input  logic                      clk_i,
+  input  logic                      rst_ni,
+
+  input  logic                      read_request_i,
+  input  logic [1:0]                read_lane_i,
+
+  input  logic [1:0]                subcarrier_i,
+  input  logic                      result_valid_i,
+  input  logic                      result_keep_i,
+  input  logic [5:0]                result_bin_i,
+  input  logic [159:0]              result_w_i,
+  output logic                      result_ready_o,
+
+  output logic [COEF_BUS_WIDTH-1:0] coef_o,
+  output logic                      coef_valid_o
+);
+
+  localparam int WORD_BITS = COEF_BEATS * COEF_BUS_DATA_WIDTH;   // 192
+
+  // READ COMMAND
+  logic       command_pending_q;
+  logic [1:0] command_lane_q;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      command_pending_q <= 1'b0;
+      command_lane_q    <= '0;
+    end else begin
+      if (read_request_i) begin
+        command_pending_q <= 1'b1;
+        command_lane_q    <= read_lane_i;
+      end else begin
+        command_pending_q <= 1'b0;
+      end
+    end
+  end
+
+  // RESULT BEATS
+  // A pending read command takes the bus first and delays the next beat by
+  // one cycle. The core holds its result until the last word has been sent.
+  logic       send_result;
+  logic       last_word;
+  logic [1:0] beat_q;
+
+  assign send_result    = result_valid_i && !command_pending_q;
+  assign last_word      = result_keep_i || beat_q == 2'(COEF_BEATS - 1);
+  assign result_ready_o = send_result && last_word;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      beat_q <= '0;
+    end else if (send_result) begin
+      beat_q <= last_word ? 2'd0 : beat_q + 2'd1;
+    end
+  end
+
+  logic [WORD_BITS-1:0]           result_word;
+  logic [COEF_BUS_DATA_WIDTH-1:0] beat_data;
+
+  assign result_word = {{(WORD_BITS - 160){1'b0}}, result_w_i};
+  assign beat_data   = result_word[COEF_BUS_DATA_WIDTH*beat_q +: COEF_BUS_DATA_WIDTH];
+
+  // BUS REGISTER
+  logic [COEF_BUS_WIDTH-1:0] word_d;
+
+  always_comb begin
+    if (command_pending_q) begin
+      word_d = {COEF_TYPE_READ, 2'd3 - command_lane_q, 6'd0, 2'd0, 64'd0};
+    end else if (result_keep_i) begin
+      word_d = {COEF_TYPE_KEEP, 2'd3 - subcarrier_i, result_bin_i, 2'd0, 64'd0};
+    end else begin
+      word_d = {COEF_TYPE_WRITE, 2'd3 - subcarrier_i, result_bin_i, beat_q, beat_data};
+    end
+  end
+
+  logic [COEF_BUS_WIDTH-1:0] coef_q;
+  logic                      coef_valid_q;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      coef_q       <= '0;
+      coef_valid_q <= 1'b0;
+    end else begin
+      coef_valid_q <= command_pending_q || result_valid_i;
+      if (command_pending_q || result_valid_i) begin
+        coef_q <= word_d;
+      end
+    end
+  end
+
+  assign coef_o       = coef_q;
+  assign coef_valid_o = coef_valid_q;
+
+  // PROTOCOL CHECKS
+  always @(posedge clk_i) begin
+    if (rst_ni) begin
+      assert (!(read_request_i && command_pending_q))
+        else $error("second read command before the first was sent");
+    end
+  end
+
+endmodule

@@ -1,0 +1,113 @@
+// Accumulation bus station of one lane, a two-entry skid buffer that merges the lane's own readout.
+module eq_lane_accum_station
+  import eq_pkg::*;
+(
+  input  logic                   clk_i,
+  input  logic                   rst_ni,
+  input  logic                   scan_en_i,
+  input  logic [ACCUM_WIDTH-1:0] accum_west_i,
+  input  logic                   accum_west_valid_i,
+  output logic                   accum_west_ready_o,
+  input  logic [ACCUM_WIDTH-1:0] own_data_i,
+  input  logic                   own_valid_i,
+  output logic                   own_ready_o,
+  output logic [ACCUM_WIDTH-1:0] accum_east_o,
+  output logic                   accum_east_valid_o,
+  input  logic                   accum_east_ready_i
+);
+
+  // HANDSHAKE
+  // Ready is a register that is set only while the skid entry is empty, and
+  // the east ready is used directly, so this hop's ready loop holds one
+  // register and a beat taken while the main entry stalls has a place.
+  logic main_valid_q;
+  logic skid_valid_q;
+  logic ready_q;
+  logic take;
+  logic accept_west;
+  logic accept_own;
+  logic accept;
+  logic main_free;
+  logic main_load;
+  logic skid_load;
+  logic main_valid_d;
+  logic skid_valid_d;
+
+  assign take = main_valid_q && accum_east_ready_i;
+  assign accept_west = accum_west_valid_i && ready_q;
+  assign accept_own = own_valid_i && ready_q && !accum_west_valid_i;
+  assign accept = accept_west || accept_own;
+  assign main_free = !main_valid_q || take;
+  assign main_load = main_free && (skid_valid_q || accept);
+  assign skid_load = accept && !main_free;
+  assign main_valid_d = main_free ? (skid_valid_q || accept) : 1'b1;
+  assign skid_valid_d = skid_valid_q ? !take : skid_load;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      main_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      ready_q      <= 1'b0;
+    end else begin
+      main_valid_q <= main_valid_d;
+      skid_valid_q <= skid_valid_d;
+      ready_q      <= !skid_valid_d;
+    end
+  end
+
+  // ENTRIES
+  // Passing traffic goes first, since only one readout is in flight and a
+  // beat already on the bus must not wait behind this lane.
+  logic [ACCUM_WIDTH-1:0] incoming;
+  logic [ACCUM_WIDTH-1:0] main_q;
+  logic [ACCUM_WIDTH-1:0] skid_q;
+  logic                   main_clk;
+  logic                   skid_clk;
+
+  assign incoming = accum_west_valid_i ? accum_west_i : own_data_i;
+
+  eq_clock_gate u_main_gate (
+    .clk_i         (clk_i),
+    .enable_i      (main_load),
+    .test_enable_i (scan_en_i),
+    .clk_o         (main_clk)
+  );
+
+  eq_clock_gate u_skid_gate (
+    .clk_i         (clk_i),
+    .enable_i      (skid_load),
+    .test_enable_i (scan_en_i),
+    .clk_o         (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_q <= skid_valid_q ? skid_q : incoming;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_q <= incoming;
+  end
+
+  assign accum_west_ready_o = ready_q;
+  assign own_ready_o = ready_q && !accum_west_valid_i;
+  assign accum_east_o = main_q;
+  assign accum_east_valid_o = main_valid_q;
+
+  // HELD BEATS
+  // Entry count moves only by beats taken in and out, a stalled main entry
+  // keeps its beat, and a full skid entry takes nothing new.
+  always @(posedge clk_i) begin
+    if (rst_ni) begin
+      beat_count: assert (2'(main_valid_d) + 2'(skid_valid_d)
+                          == 2'(main_valid_q) + 2'(skid_valid_q) + 2'(accept) - 2'(take))
+        else $error("accumulation station dropped or repeated a beat");
+      main_held: assert (!(main_valid_q && !accum_east_ready_i && (main_load || !main_valid_d)))
+        else $error("accumulation station overwrote a held beat");
+      skid_held: assert (!(skid_valid_q && (skid_load || accept)))
+        else $error("accumulation station overwrote its skid entry");
+      skid_order: assert (!(take && skid_valid_q && !main_load))
+        else $error("accumulation station lost the order of its entries");
+    end
+  end
+
+endmodule

@@ -1,0 +1,40 @@
+// Bin counter of the lane stream.
+module eq_lane_control (
+  input  logic       clk_i,
+  input  logic       rst_ni,
+  input  logic       valid_i,
+  input  logic       next_first_i,
+  input  logic       swap_i,
+  output logic [5:0] bin_o,       // bin of the beat in the stream station
+  output logic [5:0] next_bin_o   // bin of the next valid beat
+);
+
+  logic [5:0] bin_q;
+  logic [5:0] bin_d;
+
+  // The flags ride one beat early and also stand on invalid beats, so the
+  // next bin is known a cycle before that beat reaches the station.
+  assign bin_d = next_first_i ? 6'd0
+               : valid_i      ? bin_q + 6'd1
+               : bin_q;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      bin_q <= '0;
+    end else begin
+      bin_q <= bin_d;
+    end
+  end
+
+  assign bin_o = bin_q;
+  assign next_bin_o = bin_d;
+
+  // STREAM RULES
+  always @(posedge clk_i) begin
+    if (rst_ni) begin
+      swap_with_first: assert (!swap_i || next_first_i)
+        else $error("swap without next first");
+    end
+  end
+
+endmodule
