@@ -24,8 +24,6 @@ module eq_lane_accum_station
   logic skid_valid_q;
   logic ready_q;
   logic take;
-  logic accept_west;
-  logic accept_own;
   logic accept;
   logic main_free;
   logic main_load;
@@ -34,9 +32,7 @@ module eq_lane_accum_station
   logic skid_valid_d;
 
   assign take = main_valid_q && accum_east_ready_i;
-  assign accept_west = accum_west_valid_i && ready_q;
-  assign accept_own = own_valid_i && ready_q && !accum_west_valid_i;
-  assign accept = accept_west || accept_own;
+  assign accept = ready_q && (accum_west_valid_i || own_valid_i);
   assign main_free = !main_valid_q || take;
   assign main_load = main_free && (skid_valid_q || accept);
   assign skid_load = accept && !main_free;

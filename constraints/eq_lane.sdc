@@ -1,0 +1,95 @@
+# MODE
+# The flow and signoff both set SIGNOFF_MODE. Implement is func with the scan enable left free, so that
+# the flow also repairs hold on the shift paths.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  error "SIGNOFF_MODE must be func, shift or implement"
+}
+set mode $::env(SIGNOFF_MODE)
+if {$mode ni {func shift implement}} {
+  error "SIGNOFF_MODE is '$mode', not func, shift or implement"
+}
+
+# CORE CLOCK
+set clk_period 1000
+if {$mode eq "shift"} {
+  set clk_period 10000
+}
+create_clock -name core_clk -period $clk_period [get_ports clk_i]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks core_clk]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The memories have only a typical view, so they take 10% in place of 5%.
+set typical_only [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# TEST MODE
+if {$mode ne "implement"} {
+  # Shift holds the scan enable at 1 and operation at 0.
+  set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en_i]
+}
+
+# DRIVERS AND LOADS
+if {![info exists ::env(SDC_TIMING_VIEW)] || !$::env(SDC_TIMING_VIEW)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_i]
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5.0 [all_outputs]
+
+# PORT BUDGETS
+set edge_input 570
+set ready_input 370
+set reset_input 300
+set scan_input 500
+set inner_output 500
+set ready_output 700
+set scan_output 500
+if {$mode eq "shift"} {
+  foreach budget {edge_input ready_input reset_input scan_input inner_output ready_output scan_output} {
+    set $budget [expr {$clk_period / 2}]
+  }
+}
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# WEST EDGE
+set west_inputs [get_ports {stream_west_i* result_west_i* accum_west_i* accum_west_valid_i}]
+set_input_delay {*}$core -max $edge_input $west_inputs
+set_input_delay {*}$core -min 0 $west_inputs
+
+set west_outputs [get_ports {coef_west_o* coef_west_valid_o status_west_o*}]
+set_output_delay {*}$core -max $inner_output $west_outputs
+set_output_delay {*}$core -min 0 $west_outputs
+
+set_output_delay {*}$core -max $ready_output [get_ports accum_west_ready_o]
+set_output_delay {*}$core -min 0 [get_ports accum_west_ready_o]
+
+# EAST EDGE
+set east_inputs [get_ports {coef_east_i* coef_east_valid_i status_east_i*}]
+set_input_delay {*}$core -max $edge_input $east_inputs
+set_input_delay {*}$core -min 0 $east_inputs
+
+# The downstream ready crosses the lane to the skid buffer at the west edge before its first register.
+set_input_delay {*}$core -max $ready_input [get_ports accum_east_ready_i]
+set_input_delay {*}$core -min 0 [get_ports accum_east_ready_i]
+
+set east_outputs [get_ports {stream_east_o* result_east_o* accum_east_o* accum_east_valid_o}]
+set_output_delay {*}$core -max $inner_output $east_outputs
+set_output_delay {*}$core -min 0 $east_outputs
+
+# NORTH EDGE
+set_input_delay {*}$core -max $reset_input [get_ports {rst_ni scan_en_i}]
+set_input_delay {*}$core -min 0 [get_ports {rst_ni scan_en_i}]
+
+set_input_delay {*}$core -max $scan_input [get_ports scan_in_i*]
+set_input_delay {*}$core -min 0 [get_ports scan_in_i*]
+set_output_delay {*}$core -max $scan_output [get_ports scan_out_o*]
+set_output_delay {*}$core -min 0 [get_ports scan_out_o*]

@@ -1,0 +1,128 @@
+# MODE
+# The flow and signoff both set SIGNOFF_MODE. Implement is func with the scan enable and test mode left
+# free, so that the flow also repairs hold on the shift paths.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  error "SIGNOFF_MODE must be func, shift or implement"
+}
+set mode $::env(SIGNOFF_MODE)
+if {$mode ni {func shift implement}} {
+  error "SIGNOFF_MODE is '$mode', not func, shift or implement"
+}
+
+# CORE CLOCK
+set clk_period 1000
+if {$mode eq "shift"} {
+  set clk_period 10000
+}
+create_clock -name core_clk -period $clk_period [get_ports clk_i]
+
+# RING CLOCK
+set ring_period 8000
+if {$mode eq "shift"} {
+  set ring_period 10000
+}
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk_i]
+
+# BOTH CLOCKS
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# TEST MODE
+if {$mode ne "implement"} {
+  # Shift holds both test pins at 1 and operation at 0. Test mode bypasses the reset synchronisers.
+  set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en_i test_mode_i}]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_i ring_clk_i rst_ni ring_rst_ni}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {
+  frame_sync_i fft_bins_i* fft_valid_i cr_status_i* ring_data_i* ring_valid_i scan_en_i test_mode_i scan_in_i*
+}]
+set_load 5.0 [all_outputs]
+
+# PORT BUDGETS
+set west_budget 650
+set east_budget 450
+set core_half [expr {$clk_period / 2}]
+set ring_half [expr {$ring_period / 2}]
+if {$mode eq "shift"} {
+  set west_budget $core_half
+  set east_budget $core_half
+}
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# WEST, FFT
+set_input_delay {*}$core -max $west_budget [get_ports {fft_bins_i* fft_valid_i}]
+set_input_delay {*}$core -min 0 [get_ports {fft_bins_i* fft_valid_i}]
+set_output_delay {*}$core -max $west_budget [get_ports fft_align_o*]
+set_output_delay {*}$core -min 0 [get_ports fft_align_o*]
+
+# EAST, CARRIER RECOVERY
+set_input_delay {*}$core -max $east_budget [get_ports cr_status_i*]
+set_input_delay {*}$core -min 0 [get_ports cr_status_i*]
+set_output_delay {*}$core -max $east_budget [get_ports {cr_data_o* cr_valid_o}]
+set_output_delay {*}$core -min 0 [get_ports {cr_data_o* cr_valid_o}]
+
+# NORTH, FRAME SYNC
+set_input_delay {*}$core -max $core_half [get_ports frame_sync_i]
+set_input_delay {*}$core -min 0 [get_ports frame_sync_i]
+
+# NORTH, REGISTER RING
+set ring_inputs [get_ports {ring_data_i* ring_valid_i}]
+set ring_outputs [get_ports {ring_data_o* ring_valid_o}]
+set_input_delay {*}$ring -max $ring_half $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max $ring_half $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# NORTH, TEST
+# The last chain belongs to the ring node and the others to the core.
+set ring_chain [expr {[llength [get_ports scan_in_i*]] - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+  lappend core_scan_in "scan_in_i\[$chain\]"
+  lappend core_scan_out "scan_out_o\[$chain\]"
+}
+
+set_input_delay {*}$core -max $core_half [get_ports {scan_en_i test_mode_i}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en_i test_mode_i}]
+set_input_delay {*}$core -max $core_half [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max $core_half [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+
+set_input_delay {*}$ring -max $ring_half [get_ports "scan_in_i\[$ring_chain\]"]
+set_input_delay {*}$ring -min 0 [get_ports "scan_in_i\[$ring_chain\]"]
+set_output_delay {*}$ring -max $ring_half [get_ports "scan_out_o\[$ring_chain\]"]
+set_output_delay {*}$ring -min 0 [get_ports "scan_out_o\[$ring_chain\]"]
+
+# ASYNCHRONOUS RESETS
+# Each reset is launched from its own clock only so that the bound below has a start.
+set_input_delay 0 -clock core_clk [get_ports rst_ni]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_ni]
+# Both resets enter through two-flop synchronisers. The bound keeps the wire to the first stage short.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_ni ring_rst_ni}]
+# Hold has no meaning for an asynchronous input. The crossings check holds each reset to its synchroniser.
+set_false_path -hold -from [get_ports {rst_ni ring_rst_ni}]
+
+# RING AND CORE CROSSING
+# The clocks are asynchronous. Request and acknowledge cross through two-flop synchronisers, and the held
+# fields are sampled only after them. One core period bounds every path of the crossing.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# The same bound holds for the acknowledge and the read data on their way back.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Hold between edges of unrelated clocks is void.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Likewise from the core clock to the ring clock.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
