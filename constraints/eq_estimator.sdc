@@ -83,6 +83,12 @@ set_output_delay {*}$core -min 0 $config_outputs
 set_input_delay {*}$core -max $reset_input [get_ports {rst_ni scan_en_i}]
 set_input_delay {*}$core -min 0 [get_ports {rst_ni scan_en_i}]
 
+# Implement mode times the scan enable at the core period only to build its
+# tree; it changes only at shift speed, where shift mode gives it half of 10 ns.
+if {$mode eq "implement"} {
+  set_input_delay {*}$core -max 0 [get_ports scan_en_i]
+}
+
 set_input_delay {*}$core -max $scan_input [get_ports scan_in_i*]
 set_input_delay {*}$core -min 0 [get_ports scan_in_i*]
 set_output_delay {*}$core -max $scan_output [get_ports scan_out_o*]

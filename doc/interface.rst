@@ -398,6 +398,10 @@ Registers
 ---------
 
 All registers are 16 bits in the core domain. Unlisted bits read 0.
+``LAMBDA``, ``DET_FLOOR`` and ``CONTROL`` are taken at the start of each
+round and hold for that round, and ``AVG_SHIFT`` at the start of each
+readout, so a write never mixes two settings within one refresh or one
+readout.
 
 .. list-table::
    :header-rows: 1
@@ -525,6 +529,10 @@ Resets
 ``rst_ni`` and ``ring_rst_ni`` are asynchronous inputs, each synchronised
 in its own domain. In test mode the synchronisers are bypassed.
 
+The core domain leaves reset 3 cycles after ``rst_ni`` rises, and the ring
+domain 2 ring cycles after ``ring_rst_ni`` rises. Each domain enters
+reset the same number of its cycles after its pin falls.
+
 A core reset alone: the west port is ignored and ``cr_valid_o`` is 0 while
 it lasts, the pilot buffers are EMPTY, every bin pair uses the identity
 until its first commit, the averages and pilot counts restart, the inverse
@@ -617,7 +625,9 @@ Estimator:
      - one-cycle pulse: the last coefficient of a refresh is written in every lane
    * - ``commit_i``
      - 1
-     - one-cycle pulse: the commit has taken effect in every lane
+     - one-cycle pulse: the commit has taken effect in every lane; it comes
+       6 cycles after the beat with swap leaves the west station, and a
+       lane switches banks at most 5 cycles after that beat left
    * - ``cfg_valid_i``, ``cfg_write_i``, ``cfg_addr_i``, ``cfg_wdata_i``
      - 1, 1, 8, 16
      - register request, one cycle

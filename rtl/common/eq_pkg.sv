@@ -2,7 +2,7 @@
 package eq_pkg;
 
   // SIZING
-  localparam int MULTIPLIERS = 4;            // estimator multiplier bank, 2 to 6
+  localparam int MULTIPLIERS = 2;            // estimator multiplier bank, 2 to 6
   localparam int SUBCARRIERS = 4;
   localparam int BINS        = 64;           // bin pairs per symbol and subcarrier
   localparam int SYMBOLS_PER_FRAME = 16;

@@ -158,25 +158,64 @@ module eq_est_core
   logic [17:0]          slice_s18 [M];
   logic [9:0]           slice_coef [M];
 
+  // Each multiplier reads its own slice of the issue tables, one entry per slot.
+  function automatic logic [8*MAX_II-1:0] source_rom(input int multiplier, input int port);
+    logic [8*MAX_II-1:0] rom;
+    rom = '0;
+    for (int s = 0; s < II; s++) begin
+      logic [7:0] source;
+      source = 8'((port == 0) ? issue_a(multiplier * MAX_II + s)
+                : (port == 1) ? issue_b(multiplier * MAX_II + s)
+                : issue_e(multiplier * MAX_II + s));
+      rom[8*s +: 8] = source;
+    end
+    return rom;
+  endfunction
+
+  function automatic logic [5*MAX_II-1:0] control_rom(input int multiplier);
+    logic [5*MAX_II-1:0] rom;
+    rom = '0;
+    for (int s = 0; s < II; s++) begin
+      rom[5*s +: 5] = {3'(issue_format(multiplier * MAX_II + s)),
+                       issue_first(multiplier * MAX_II + s) != 0,
+                       issue_negate(multiplier * MAX_II + s) != 0};
+    end
+    return rom;
+  endfunction
+
   for (genvar m = 0; m < M; m++) begin : g_slice
+    localparam logic [8*MAX_II-1:0] ROM_A = source_rom(m, 0);
+    localparam logic [8*MAX_II-1:0] ROM_B = source_rom(m, 1);
+    localparam logic [8*MAX_II-1:0] ROM_E = source_rom(m, 2);
+    localparam logic [5*MAX_II-1:0] ROM_CONTROL = control_rom(m);
+    localparam logic [MAX_STORE-1:0] MASK_A = port_a_mask(m);
+    localparam logic [MAX_STORE-1:0] MASK_B = port_b_mask(m);
+    localparam logic [MAX_STORE-1:0] MASK_E = port_e_mask(m);
+
     logic [23:0] operand_a;
     logic [23:0] operand_b;
     logic [7:0]  exponent;
     logic        slice_clock;
-    int          entry;
+    logic [7:0]  source_a;
+    logic [7:0]  source_b;
+    logic [7:0]  source_e;
+    logic [4:0]  control;
 
     // Operand selects are decoded one cycle ahead from the next slot.
-    assign entry = m * MAX_II + int'(slot_d);
+    assign source_a = ROM_A[8*slot_d +: 8];
+    assign source_b = ROM_B[8*slot_d +: 8];
+    assign source_e = ROM_E[8*slot_d +: 8];
+    assign control = ROM_CONTROL[5*slot_d +: 5];
 
     always_ff @(posedge clk_i) begin
       for (int i = 0; i < MAX_STORE; i++) begin
-        select_a_q[m][i] <= port_a_mask(m)[i] && issue_a(entry) == i;
-        select_b_q[m][i] <= port_b_mask(m)[i] && issue_b(entry) == i;
-        select_e_q[m][i] <= port_e_mask(m)[i] && issue_e(entry) == i;
+        select_a_q[m][i] <= MASK_A[i] && source_a == 8'(i);
+        select_b_q[m][i] <= MASK_B[i] && source_b == 8'(i);
+        select_e_q[m][i] <= MASK_E[i] && source_e == 8'(i);
       end
-      negate_q[m] <= issue_negate(entry) != 0;
-      first_q[m] <= issue_first(entry) != 0;
-      format_q[m] <= 3'(issue_format(entry));
+      negate_q[m] <= control[0];
+      first_q[m] <= control[1];
+      format_q[m] <= control[4:2];
     end
 
     always_comb begin
@@ -184,13 +223,13 @@ module eq_est_core
       operand_b = '0;
       exponent = '0;
       for (int i = 0; i < MAX_STORE; i++) begin
-        if (port_a_mask(m)[i] && select_a_q[m][i]) begin
+        if (MASK_A[i] && select_a_q[m][i]) begin
           operand_a = operand_a | store_value[i];
         end
-        if (port_b_mask(m)[i] && select_b_q[m][i]) begin
+        if (MASK_B[i] && select_b_q[m][i]) begin
           operand_b = operand_b | store_value[i];
         end
-        if (port_e_mask(m)[i] && select_e_q[m][i]) begin
+        if (MASK_E[i] && select_e_q[m][i]) begin
           exponent = exponent | store_value[i][7:0];
         end
       end
@@ -374,7 +413,10 @@ module eq_est_core
   end
 
   always_ff @(posedge clk_i) begin
-    if (result_set) begin
+    if (!rst_ni) begin
+      result_keep_q <= 1'b0;
+      result_bin_q <= '0;
+    end else if (result_set) begin
       result_keep_q <= store_value[RESULT_KEEP_STORE][0];
       result_bin_q <= store_value[RESULT_BIN_STORE][5:0];
     end
@@ -439,7 +481,9 @@ module eq_est_core
   end
 
   always_ff @(posedge clk_i) begin
-    if (write_trigger) begin
+    if (!rst_ni) begin
+      inv_addr_q <= '0;
+    end else if (write_trigger) begin
       inv_addr_q <= {subcarrier_i, store_value[INV_WRITE_BIN_STORE][5:0]};
     end else if (read_trigger) begin
       inv_addr_q <= {subcarrier_i, store_value[INV_READ_BIN_STORE][5:0]};
@@ -500,7 +544,7 @@ module eq_est_core
   assign busy_o = busy_q;
 
   // PROTOCOL
-  always_ff @(posedge clk_i) begin
+  always @(posedge clk_i) begin
     if (rst_ni) begin
       assert (!(start_i && busy_q)) else $error("start while busy");
       assert (!(inv_read_o && inv_write_o)) else $error("inverse read and write together");

@@ -11,10 +11,10 @@ module eq_est_recip (
   output logic [23:0] seed_o                 // y0
 );
 
-  localparam logic [21:0] SEEDS [16] = '{
-    22'd4067204, 22'd3834792, 22'd3627506, 22'd3441480, 22'd3273603, 22'd3121343,
-    22'd2982616, 22'd2855696, 22'd2739137, 22'd2631720, 22'd2532410, 22'd2440322,
-    22'd2354697, 22'd2274877, 22'd2200291, 22'd2130440
+  localparam logic [16*22-1:0] SEEDS = {
+    22'd2130440, 22'd2200291, 22'd2274877, 22'd2354697, 22'd2440322, 22'd2532410,
+    22'd2631720, 22'd2739137, 22'd2855696, 22'd2982616, 22'd3121343, 22'd3273603,
+    22'd3441480, 22'd3627506, 22'd3834792, 22'd4067204
   };
 
   // EXPONENT AND FLOOR
@@ -43,6 +43,6 @@ module eq_est_recip (
   assign mantissa_o = 24'({determinant_q, 28'b0} >> (exponent_i + 6'd6));
 
   // SEED
-  assign seed_o = {2'b00, SEEDS[seed_index_i]};
+  assign seed_o = {2'b00, SEEDS[22*seed_index_i +: 22]};
 
 endmodule

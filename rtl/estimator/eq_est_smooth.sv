@@ -56,7 +56,9 @@ module eq_est_smooth
   end
 
   always_ff @(posedge clk_i) begin
-    if (setup) begin
+    if (!rst_ni) begin
+      read_bin_q <= '0;
+    end else if (setup) begin
       read_bin_q <= (next_bin_i == 7'd0) ? 6'd0 : 6'(next_bin_i - 7'd1);
     end else if (performed) begin
       read_bin_q <= read_bin_q + 6'd1;
