@@ -46,10 +46,10 @@ set_load 5.0 [all_outputs]
 # PORT BUDGETS
 set edge_input 570
 set reset_input 300
-set scan_input 500
+set scan_input 700
 set inner_output 500
 set edge_output 700
-set scan_output 500
+set scan_output 700
 if {$mode eq "shift"} {
   foreach budget {edge_input reset_input scan_input inner_output edge_output scan_output} {
     set $budget [expr {$clk_period / 2}]

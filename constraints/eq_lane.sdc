@@ -47,10 +47,10 @@ set_load 5.0 [all_outputs]
 set edge_input 570
 set ready_input 370
 set reset_input 300
-set scan_input 500
+set scan_input 700
 set inner_output 500
 set ready_output 700
-set scan_output 500
+set scan_output 700
 if {$mode eq "shift"} {
   foreach budget {edge_input ready_input reset_input scan_input inner_output ready_output scan_output} {
     set $budget [expr {$clk_period / 2}]

@@ -97,6 +97,11 @@ for {set chain 0} {$chain < $ring_chain} {incr chain} {
 
 set_input_delay {*}$core -max $core_half [get_ports {scan_en_i test_mode_i}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en_i test_mode_i}]
+# Implement mode times both test pins at the core period only to build their
+# trees; they change only at shift speed, where shift mode gives them half of 10 ns.
+if {$mode eq "implement"} {
+  set_input_delay {*}$core -max 0 [get_ports {scan_en_i test_mode_i}]
+}
 set_input_delay {*}$core -max $core_half [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max $core_half [get_ports $core_scan_out]

@@ -238,15 +238,24 @@ minimum delay is 0. In scan shift every port has half the 10 ns period.
      - 670
    * - both
      - ``scan_in_i``, ``scan_out_o``
-     - 500
-     - 500
-     - 470
+     - 700
+     - 700
+     - 270
 
 Each lane and estimator pair adds up to 1,070 ps, which is 970 ps and the
 100 ps channel. The reset and the scan enable reach every register of the
 partition, so they get the long inside part and the top places the last
-distribution register next to the partition's north pins. The scan ports
-are timed at 1.0 GHz only in the flow's implementation mode.
+distribution register next to the partition's north pins.
+
+The scan ports take the short inside part. The top's limits give the
+chip half a period on each side of its ``scan_in_i`` and ``scan_out_o``
+pins, so the top keeps 500 ps in front of a partition's scan input and
+needs a partition's scan output within 500 ps. A partition therefore puts
+the first and last flop of each chain near its scan pins. In functional
+mode the scan input still has a setup check at the first flop's scan
+input, so these budgets hold at 1.0 GHz. In the flow's implementation mode
+the scan enable and test mode pins get the whole core period, because
+they change only at shift speed, where shift mode times them at 10 ns.
 
 The estimator's inputs pass a few gates before their first register (the
 receiver's beat count and the commit flag), which fits in 400 ps only with

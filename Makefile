@@ -1,0 +1,119 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+MODE ?= implement
+CLOCK_PERIOD_PS ?= 1000
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+export FLOW_HOME
+
+LEVELS := lane estimator top
+design_lane := eq_lane
+design_estimator := eq_estimator
+design_top := eq_top
+
+# SOURCES
+COMMON_RTL := rtl/common/eq_pkg.sv $(filter-out rtl/common/eq_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_lane := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
+RTL_estimator := $(COMMON_RTL) $(sort $(wildcard rtl/estimator/*.sv))
+RTL_top := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv rtl/estimator/*.sv rtl/top/*.sv))
+
+SDC_lane ?= constraints/eq_lane.sdc
+SDC_estimator ?= constraints/eq_estimator.sdc
+SDC_top ?= constraints/eq_top.sdc
+
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl flow/lib/*.script))
+FLOORPLAN_EXTRA_TCL ?=
+
+# A stage runs again when the content of its inputs or settings changes, not their dates. The stamp
+# holds a hash of both and is rewritten only when that hash changes.
+define stamp
+mkdir -p $(dir $1)
+{ sha256sum $2; echo "$3"; } | sha256sum > $1.new
+if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+endef
+
+# A tool's log goes to a file, and its last lines to the terminal when it fails.
+define logged
+mkdir -p $(dir $2)
+$1 > $2 2>&1 || { tail -n 40 $2; echo "failed: $2"; exit 1; }
+endef
+
+FORCE:
+
+.PHONY: FORCE place $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) \
+  $(addprefix gp-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix image-,$(LEVELS)) \
+  $(addprefix abstract-,$(LEVELS))
+
+place: $(addprefix place-,$(LEVELS))
+
+# PER LEVEL
+define level_rules
+dir_$(1) := $(BUILD)/$(1)
+env_$(1) = FLOW_DIR=flow LEVEL=$(1) BUILD_DIR=$$(dir_$(1)) SDC_FILE=$$(SDC_$(1)) SIGNOFF_MODE=$(MODE) \
+  CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) FLOORPLAN_EXTRA_TCL=$(FLOORPLAN_EXTRA_TCL)
+openroad_$(1) = $$(env_$(1)) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+synth-$(1): $$(dir_$(1))/1_synth.v
+floorplan-$(1): $$(dir_$(1))/2_floorplan.odb
+gp-$(1): $$(dir_$(1))/3_1_place_gp.odb
+place-$(1): $$(dir_$(1))/3_place.odb
+abstract-$(1): $$(dir_$(1))/abstract/$$(design_$(1)).lef
+image-$(1): runs/$(1)_place.png
+
+$$(dir_$(1))/stamps/synth: $$(RTL_$(1)) flow/lib/synth.tcl flow/lib/platform.tcl flow/lib/abc_speed.script \
+    flow/$(1)/setup.tcl FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(CLOCK_PERIOD_PS))
+
+$$(dir_$(1))/1_synth.v: $$(dir_$(1))/stamps/synth
+	@$$(call logged,$$(env_$(1)) RTL_FILES="$$(RTL_$(1))" $(YOSYS) -c flow/lib/synth.tcl,$$(dir_$(1))/logs/1_synth.log)
+	tail -n 3 $$(dir_$(1))/reports/synth_stat.txt
+
+$$(dir_$(1))/stamps/floorplan: $$(dir_$(1))/1_synth.v $$(SDC_$(1)) $(FLOW_LIB) $$(wildcard flow/$(1)/*) \
+    $$(ABSTRACTS_$(1)) $(FLOORPLAN_EXTRA_TCL) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE))
+
+$$(dir_$(1))/2_floorplan.odb: $$(dir_$(1))/stamps/floorplan
+	@$$(call logged,$$(openroad_$(1)) flow/lib/floorplan.tcl,$$(dir_$(1))/logs/2_floorplan.log)
+
+$$(dir_$(1))/stamps/gp: $$(dir_$(1))/2_floorplan.odb $$(SDC_$(1)) $(FLOW_LIB) $$(wildcard flow/$(1)/*) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE))
+
+$$(dir_$(1))/3_1_place_gp.odb: $$(dir_$(1))/stamps/gp
+	@$$(call logged,$$(openroad_$(1)) flow/lib/global_place.tcl,$$(dir_$(1))/logs/3_1_place_gp.log)
+
+$$(dir_$(1))/stamps/place: $$(dir_$(1))/3_1_place_gp.odb $$(SDC_$(1)) $(FLOW_LIB) $$(wildcard flow/$(1)/*) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE))
+
+$$(dir_$(1))/3_place.odb: $$(dir_$(1))/stamps/place
+	@$$(call logged,$$(openroad_$(1)) flow/lib/resize.tcl,$$(dir_$(1))/logs/3_place.log)
+	cat $$(dir_$(1))/reports/3_place_figures.txt
+
+$$(dir_$(1))/abstract/$$(design_$(1)).lef: $$(dir_$(1))/3_place.odb $$(SDC_$(1)) flow/lib/abstract.tcl \
+    flow/lib/timing_view.tcl
+	@$$(call logged,$$(openroad_$(1)) flow/lib/abstract.tcl,$$(dir_$(1))/logs/abstract.log)
+	@$$(call logged,$$(env_$(1)) SDC_TIMING_VIEW=1 VIEW_CORNER=slow $(OPENROAD) -no_init -no_splash \
+	  -threads $(THREADS) -exit flow/lib/timing_view.tcl,$$(dir_$(1))/logs/timing_view_slow.log)
+	@$$(call logged,$$(env_$(1)) SDC_TIMING_VIEW=1 VIEW_CORNER=fast $(OPENROAD) -no_init -no_splash \
+	  -threads $(THREADS) -exit flow/lib/timing_view.tcl,$$(dir_$(1))/logs/timing_view_fast.log)
+
+runs/$(1)_place.png: $$(dir_$(1))/3_place.odb flow/lib/image.tcl flow/lib/image.py
+	@$$(call logged,$$(env_$(1)) $(OPENROAD) -no_init -no_splash -exit flow/lib/image.tcl,$$(dir_$(1))/logs/image.log)
+	$(PYTHON_EXE) flow/lib/image.py $$(dir_$(1))/reports/image_boxes.txt $$@ 1000
+endef
+
+ABSTRACTS_top := $(BUILD)/lane/abstract/eq_lane.lef $(BUILD)/estimator/abstract/eq_estimator.lef
+
+# The bump map is committed. This rewrites it from its generator.
+.PHONY: bumps
+bumps:
+	python3 flow/top/make_bumps.py flow/top/bumps.csv
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+include flow/backend.mk

@@ -1,0 +1,250 @@
+Castlegate-EQ floorplan
+=======================
+
+The die is a strip of 560.2 x 243.8 um between the FFT on the west and
+carrier recovery on the east. The four lanes stand in a row along the south
+edge, subcarrier 0 at the west, each lane 129.2 x 104.8 um. The estimator,
+248.8 x 126.4 um, sits above lanes 2 and 3 with its south-east corner over
+lane 3's east edge, where the accumulation and coefficient buses end. The
+top's own logic takes the north-west region above lanes 0 and 1, a 10 um
+column west of lane 0 (the west station) and a 9.7 um column east of
+lane 3 (the east station and the stations between lane 3 and the
+estimator).
+
+Every figure below names the run in ``runs/runs.csv`` that produced it.
+Placed figures come from the flow's own report at the end of ``make
+place-LEVEL`` (slow corner, ideal clocks, placement parasitics, 5% derates
+and 30 ps setup uncertainty from the SDC). The memories have only a typical
+timing view, so every figure that involves a memory pin is an estimate.
+
+Outlines
+--------
+
+Utilisation is standard cells, taps and macros over the core area. The
+specification asks for 54% in the lanes and 52% in the estimator on the
+finished layout. Placement is the last stage we run, so we add 8% of the
+placed cell area for the clock tree and hold repair, the low end of what
+this kit showed from a scan netlist to routing on a block that meets
+timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - estimator
+   * - cells after synthesis
+     - 19,440 (lane-8)
+     - 45,664 (estimator-3)
+   * - flops
+     - 2,655
+     - 7,678
+   * - cell area after synthesis
+     - 2,495 um2
+     - 6,264 um2
+   * - cell area after scan and placement repair
+     - 2,904 um2 (lane-8)
+     - 7,158 um2 (estimator-3)
+   * - growth from synthesis to placement
+     - 16.4%
+     - 14.3%
+   * - projected cell area with tree and hold repair (+8%)
+     - 3,136 um2
+     - 7,731 um2
+   * - taps and end caps
+     - 66 um2
+     - about 120 um2
+   * - macros
+     - 3,955 um2 (2 x 64x256, 3 x 128x64)
+     - 7,725 um2 (5 x 256x128, 1 x 256x64)
+   * - core area needed at the target
+     - 13,250 um2 at 54%
+     - 29,950 um2 at 52%
+   * - core chosen
+     - 127.01 x 102.60 um = 13,031 um2
+     - 246.67 x 124.20 um = 30,637 um2
+   * - utilisation after placement (run)
+     - 53.1% (lane-8)
+     - 49.0% (estimator-3)
+   * - projected final utilisation
+     - 54.9%
+     - 50.8%
+
+Both cores are whole sites (0.054 um) and rows (0.27 um) with a margin of
+1.08 um to the die edge. The row count is a multiple of eight plus four,
+so the core's north edge lies on the 0.048 um M4 track pitch and the
+memories flush with it have every pin on a track. The lane's height
+follows from the die and its width from the area. If the tree and hold
+repair add the 8% assumed here, the lane ends at 54.9%, 0.9 points over
+its share. We keep that open rather than move every lane origin at the top
+before the clock tree has been built.
+
+The estimator's height is set by its 84 um memories and by the band below
+them. The memories block both horizontal layers of a partition, so every
+route between their channels and the rest of the estimator runs below
+them. A 94 um core left a 10 um band and overflowed on 42,244 gcell edges
+(estimator-2). The 124 um core leaves 40 um and overflowed on 4,020
+(estimator-3). Its width carries the rest of the area.
+
+The estimator's synthesis gives 45,664 cells against the 21,000 planned,
+so its core is 1.5 times the plan's, and the die is 244 um tall instead
+of 224 um. The outline must be derived again when the estimator's RTL
+changes.
+
+Lane
+----
+
+All five memories stand flush with the north core edge, because the
+lane's pins cover both side edges. The pin side of each memory faces the
+logic that uses it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - orientation
+     - x from the core edge
+     - pins face
+   * - pilot buffer C word (64x256)
+     - MY
+     - 0
+     - the pilot buffer channel (18 um)
+   * - pilot buffer R word (64x256)
+     - R0
+     - 51.25
+     - the pilot buffer channel
+   * - coefficient beat 0 (128x64)
+     - MY
+     - 84.50, against the R memory's back
+     - the coefficient channel (10 um)
+   * - coefficient beat 1 (128x64)
+     - R0
+     - 102.86
+     - the coefficient channel
+   * - coefficient beat 2 (128x64)
+     - MY
+     - 111.22, against beat 1's back
+     - the coefficient station at the east edge (7.4 um)
+
+The memories block M2 and M4, the only horizontal layers a partition
+routes, from y = 56.9 um to the top. Every bus therefore crosses the lane
+below them, and its pins stand there as well: 540 pin rows from the core's
+bottom to 1 um below the memories, which is one pin on every second M4
+track. The rows are, from the bottom, the result, stream, status,
+coefficient and accumulation buses. A bit that continues in the next lane
+has its west pin at the same y as the matching east pin, so abutting
+lanes join with straight M4 wires across the channel. ``clk_i``,
+``rst_ni``, ``scan_en_i`` and the scan ports enter from the north over the
+pilot buffer channel on M5.
+
+The first lane runs spread the pins over the whole edge, at four tracks a
+pin. The routes from pins beside the memories had to cross them, and the
+global route found 12,201 congested gcells (lane-4). With the pins below
+the memories the overflow fell to 2,253 (lane-5), with the first memory on
+the west core edge to 112 (lane-6), and with a 10 um coefficient channel
+to 1 (lane-7) and 2 (lane-8). The record is ``runs/lane-5.rst``.
+
+Estimator
+---------
+
+The six memories stand in three pairs flush with the north core edge, each
+pair facing a 24 um channel that holds its read and write logic: two pairs
+for the averages and one for the inverse store (256x128 and 256x64). The
+first memory also stands on the west core edge. The multiplier bank and
+the coefficient writer take the open area to the east and the 40 um band
+below the memories. The accumulation and coefficient ports,
+``refresh_done_o`` and ``commit_i`` leave on M5 from the south edge's last
+118 um, next to lane 3. The register bus, clock, reset and scan ports
+enter on M4 from the west edge below the memories, facing the ring node in
+the top's north-west region.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - origin (um)
+   * - ``u_lane_0`` to ``u_lane_3``
+     - x = 10.080 + 137.088 k, y = 2.160
+   * - ``u_estimator``
+     - (301.680, 114.912)
+
+Every origin is a multiple of 0.144 um, so the partitions' M4 and M5 pins
+lie on the top's tracks. The lane channels are 7.92 um and the channel
+below the estimator 7.99 um. The lane channels carry a soft placement
+blockage, so the placer leaves them to the crossing wires while repair may
+still use them. The FFT pins stand on M4 along the west edge beside
+lane 0, the carrier recovery pins along the east edge beside lane 3. The
+ring, frame sync, resets and test pins enter on M5 from the north edge
+between x = 20 and 290 um, and ``clk_i`` at x = 296 um, between the top's
+region and the estimator.
+
+Power grid
+----------
+
+A partition has rails on M1 and M2 at the row pitch and VDD and VSS straps
+on M5 (0.12 um wide, one pair every 5.4 um), which are also its supply
+pins. The M5 straps cross the memories, whose supplies are M4 bars, and
+connect to them there.
+
+The top repeats the rails and M5 straps in its own rows. M8 straps (1.6 um,
+one pair every 20 um) and M9 straps (1.6 um) cover the whole die, and via
+stacks join M8 to the top's M5 straps and to the partitions' M5 pins.
+The M9 straps follow the committed bump map, ``flow/top/bumps.csv``
+(generated by ``flow/top/make_bumps.py``, ``make bumps``): 14 columns by 6
+rows of 16 um pads at a 40 um pitch, VDD and VSS alternating in both
+directions. Each
+column has a VDD strap 4 um west and a VSS strap 4 um east of the pad
+centre, so every pad lands on a strap of its own net. The bump map is the
+source of the top's IR analysis, which has not been run yet.
+
+Scan
+----
+
+Every flop becomes the scan flop of the same drive and flavour (``SDFH``),
+whose only output is QN, so each chain inverts. Until global placement
+each scan flop shifts from its own output, because a chain in netlist
+order pulls unrelated flops together in placement (``runs/top-2.rst``).
+After global placement the chains are cut from a serpentine through 10 um
+bands and keep to one clock. No chain ends on the first stage of a
+synchroniser.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops per chain (run)
+   * - lane
+     - 0 to 2
+     - 885 (lane-8)
+   * - estimator
+     - 0 to 7
+     - 959 or 960 (estimator-3)
+   * - top, core clock
+     - 20 and 21
+     - 655 and 656 (top-1)
+   * - top, ring clock
+     - 22
+     - 84 (top-1)
+
+Every clock gate's test enable is ``scan_en_i``: the gates that the RTL
+instantiates have it already, and the flow joins the ones that synthesis
+adds (17 at the top and about 9 in the estimator).
+
+Checks of the flow
+------------------
+
+The floorplan stage stops with an error, and ``make`` with it, on any of:
+
+* a warning while the SDC is read, such as an object that is not found;
+* an endpoint without a clock or a constraint, a register without a clock,
+  a combinational loop or a bad generated clock (``check_setup``);
+* a macro that is not fixed, off the manufacturing grid, outside the core,
+  overlapping another macro or with a signal pin off its layer's tracks;
+* a supply pin on no net, or a supply net that fails ``check_power_grid``.
+
+The global placement stage repeats the constraint check after the chains
+are stitched again.

@@ -1,0 +1,66 @@
+# BACK END
+# Clock tree, routing, fill and hand-off views of the partitions, each stage from the one before.
+HOLD_MARGIN_PS ?= 10
+BACKEND_LEVELS := lane estimator
+BACKEND_LIB := flow/lib/session.tcl flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/pins.tcl \
+  flow/lib/report.tcl
+
+.PHONY: $(foreach stage,cts route final views,$(addprefix $(stage)-,$(BACKEND_LEVELS)))
+
+define backend_rules
+backend_$(1) = $$(env_$(1)) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) -no_init -no_splash \
+  -threads $(THREADS) -exit
+views_$(1) := $$(addprefix $$(dir_$(1))/abstract/$$(design_$(1)),.v _slow.lib _typical.lib _fast.lib)
+
+cts-$(1): $$(dir_$(1))/4_cts.odb
+route-$(1): $$(dir_$(1))/5_route.odb
+final-$(1): $$(dir_$(1))/6_final.gds
+views-$(1): $$(views_$(1))
+
+# CLOCK TREE
+$$(dir_$(1))/stamps/cts: $$(dir_$(1))/3_place.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/cts.tcl flow/$(1)/setup.tcl \
+    flow/$(1)/clock.tcl FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE) $(HOLD_MARGIN_PS))
+
+$$(dir_$(1))/4_cts.odb: $$(dir_$(1))/stamps/cts
+	@$$(call logged,$$(backend_$(1)) flow/lib/cts.tcl,$$(dir_$(1))/logs/4_cts.log)
+	cat $$(dir_$(1))/reports/4_cts_figures.txt
+
+# ROUTING
+$$(dir_$(1))/stamps/grt: $$(dir_$(1))/4_cts.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE) $(HOLD_MARGIN_PS))
+
+$$(dir_$(1))/5_1_grt.odb: $$(dir_$(1))/stamps/grt
+	@$$(call logged,ROUTE_STAGE=global $$(backend_$(1)) flow/lib/route.tcl,$$(dir_$(1))/logs/5_1_grt.log)
+	cat $$(dir_$(1))/reports/5_1_grt_figures.txt
+
+$$(dir_$(1))/stamps/route: $$(dir_$(1))/5_1_grt.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE))
+
+$$(dir_$(1))/5_route.odb: $$(dir_$(1))/stamps/route
+	@$$(call logged,ROUTE_STAGE=detailed $$(backend_$(1)) flow/lib/route.tcl,$$(dir_$(1))/logs/5_route.log)
+
+# FILL, FINAL DATABASE AND GDS
+$$(dir_$(1))/stamps/final: $$(dir_$(1))/5_route.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/finish.tcl FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE))
+
+$$(dir_$(1))/6_final.gds: $$(dir_$(1))/stamps/final
+	@$$(call logged,$$(backend_$(1)) flow/lib/finish.tcl,$$(dir_$(1))/logs/6_final.log)
+	cat $$(dir_$(1))/reports/6_final_figures.txt
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session with one corner loaded, from the SDC without a driving
+# cell on clk_i, so the fast view keeps its own clock-to-output and no arc carries the driver.
+$$(dir_$(1))/stamps/views: $$(dir_$(1))/6_final.gds $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/views.tcl FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE))
+
+# The LEF is written beside the netlist. It is no target here, because the front end's abstract rule
+# already names it.
+$$(views_$(1)) &: $$(dir_$(1))/stamps/views
+	@$$(call logged,VIEW=abstract $$(backend_$(1)) flow/lib/views.tcl,$$(dir_$(1))/logs/views_abstract.log)
+	@$$(call logged,SDC_TIMING_VIEW=1 VIEW=slow $$(backend_$(1)) flow/lib/views.tcl,$$(dir_$(1))/logs/views_slow.log)
+	@$$(call logged,SDC_TIMING_VIEW=1 VIEW=typical $$(backend_$(1)) flow/lib/views.tcl,$$(dir_$(1))/logs/views_typical.log)
+	@$$(call logged,SDC_TIMING_VIEW=1 VIEW=fast $$(backend_$(1)) flow/lib/views.tcl,$$(dir_$(1))/logs/views_fast.log)
+endef
+
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_rules,$(level))))

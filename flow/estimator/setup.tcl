@@ -1,0 +1,24 @@
+set design eq_estimator
+set partitions {}
+set blackbox_modules {}
+set keep_modules {eq_est_mult_slice*}
+set clock_gate_min_flops 8
+
+# OUTLINE
+# Core rows are a multiple of 8 plus 4, so the core top lies on the M4 track pitch and macros flush
+# with it have their pins on tracks. The die width is a multiple of 0.144 um, so the estimator's
+# origin at the top is one too.
+set core_margin 1.08
+set core_sites 4056
+set core_rows 460
+set place_density 0.62
+set pdn_script $::env(FLOW_DIR)/lib/pdn_partition.tcl
+
+# SCAN
+set scan_chains {clk_i {0 1 2 3 4 5 6 7}}
+set scan_chain_last_avoid {first_q}
+
+# ROUTING AND REPAIR
+set signal_layers M2-M5
+set clock_layers M4-M5
+set setup_margin 0

@@ -1,0 +1,12 @@
+# MEMORY CLOCKS
+set memory_clocks [detach_memory_clocks]
+
+# REGISTER TREE
+# One tree from clk_i serves the flops and the clock gates, which the builder balances against the
+# free branches. Strong buffers only, because the tree's spread grew with BUFx4 and BUFx8 in it.
+clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_enable -repair_clock_nets
+
+# The memory clock pins stand at the north core edge, 45 um above the nearest flops. Their buffers hang
+# on the root net of the register tree, four levels above the leaves, so each memory is clocked a little
+# ahead of the flops that write it.
+attach_memory_clocks $memory_clocks clk_i 4 BUFx8_ASAP7_75t_L

@@ -1,0 +1,90 @@
+source $::env(FLOW_DIR)/lib/session.tcl
+
+set ::clock_tree_built 1
+load_stage $build_dir/5_route.odb
+
+# FILL
+# Plain fillers only, since a decap cell placed after routing can break spacing to the wires.
+set fillers [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
+filler_placement $fillers
+check_placement -verbose
+global_connect
+check_supplies
+
+# FINAL DATABASE
+# The database and the DEF are written before extraction, which drops the router's patches.
+save_stage 6_final
+write_def $build_dir/6_final.def
+set physical_only [concat $fillers $tap_cell]
+write_verilog -remove_cells $physical_only $build_dir/6_final.v
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner [dict keys $corner_process] {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+
+# REPORTS
+check_constrained
+set report_stage 6_final
+source $::env(FLOW_DIR)/lib/report.tcl
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.txt
+
+# GDS
+# KLayout reads the DEF with the kit's layer map and LEF files named here in full, so no path depends
+# on the folder of the DEF. Cells without layout are allowed only for the memories, which the kit
+# ships as abstracts.
+set lef_files [concat [list $tech_lef] $cell_lefs [lmap name $macro_masters {macro_lef $name}]]
+set gds_files [lmap vt $vt_flavours {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
+set stream_script {
+import re
+import sys
+import klayout.db as db
+
+tech_file, def_file, out_file, top_name, allow_empty = sys.argv[1:6]
+lef_files = sys.argv[6].split()
+gds_files = sys.argv[7].split()
+
+tech = db.Technology()
+tech.load(tech_file)
+options = tech.load_layout_options
+config = options.lefdef_config
+config.lef_files = lef_files
+options.lefdef_config = config
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.cell(top_name)
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for gds in gds_files:
+    layout.read(gds)
+
+result = db.Layout()
+result.dbu = layout.dbu
+result.create_cell(top_name).copy_tree(top)
+
+errors = 0
+for cell in result.each_cell():
+    if cell.is_empty() and not re.match(allow_empty, cell.name):
+        print(f"gds: cell {cell.name} has no layout")
+        errors += 1
+    if cell.name != top_name and cell.parent_cells() == 0:
+        print(f"gds: cell {cell.name} is not placed")
+        errors += 1
+result.write(out_file)
+print(f"gds: {result.cells()} cells written to {out_file}")
+sys.exit(1 if errors else 0)
+}
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set gds_file $build_dir/6_final.gds
+file delete -force $gds_file
+if {[catch {exec $python - $platform_dir/KLayout/asap7.lyt $build_dir/6_final.def $gds_file.new $design {fake.*} \
+    $lef_files $gds_files << $stream_script 2>@1} message]} {
+  puts $message
+  error "gds: streaming failed"
+}
+puts $message
+file rename -force $gds_file.new $gds_file

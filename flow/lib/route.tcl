@@ -1,0 +1,64 @@
+source $::env(FLOW_DIR)/lib/session.tcl
+
+set ::clock_tree_built 1
+set stage $::env(ROUTE_STAGE)
+
+# GLOBAL ROUTE
+if {$stage eq "global"} {
+  load_stage $build_dir/4_cts.odb
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  # The vertical layers carry every bus out of the memory channels, whose mouths overflowed at the
+  # placement's 0.25 on all layers. They keep more of their tracks for the global route.
+  set_global_routing_layer_adjustment M2 0.25
+  set_global_routing_layer_adjustment M3 0.15
+  set_global_routing_layer_adjustment M4 0.25
+  set_global_routing_layer_adjustment M5 0.10
+  pin_access
+  global_route -congestion_iterations 30 -verbose -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+
+  # REPAIR ON ROUTED PARASITICS
+  # Every repair moves cells, so the nets it touched are routed again incrementally.
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_timing.rpt
+  check_placement -verbose
+
+  # ANTENNAS
+  # The kit's technology LEF states no antenna rules, so this finds nothing until it does.
+  if {[check_antennas -report_file $report_dir/5_1_grt_antennas.txt]} {
+    error "antennas: violations after global route, and the kit has no diode cell for repair"
+  }
+
+  estimate_parasitics -global_routing
+  check_constrained
+  set report_stage 5_1_grt
+  source $::env(FLOW_DIR)/lib/report.tcl
+  save_stage 5_1_grt
+}
+
+# DETAILED ROUTE
+if {$stage eq "detailed"} {
+  load_stage $build_dir/5_1_grt.odb
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $report_dir/5_route_drc.rpt -output_maze $report_dir/5_route_maze.log \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+
+  set violations [detailed_route_num_drvs]
+  if {$violations} {
+    error "route: $violations violations after detailed routing, listed in $report_dir/5_route_drc.rpt"
+  }
+  if {[check_antennas -report_file $report_dir/5_route_antennas.txt]} {
+    error "antennas: violations after detailed routing"
+  }
+  report_design_area
+  save_stage 5_route
+}

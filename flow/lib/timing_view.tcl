@@ -1,0 +1,19 @@
+source $::env(FLOW_DIR)/lib/session.tcl
+
+# One corner a session, or the fast view takes the slow clock-to-output.
+set corner $::env(VIEW_CORNER)
+set process [dict get $corner_process $corner]
+foreach lib [corner_libs $process] {
+  read_liberty $lib
+}
+foreach name $macro_masters {
+  read_liberty [macro_lib $name]
+}
+
+read_db $build_dir/3_place.odb
+read_constraints
+set_parasitic_estimates
+estimate_parasitics -placement
+
+file mkdir $build_dir/abstract
+write_timing_model -library_name ${design}_$corner $build_dir/abstract/${design}_$corner.lib

@@ -1,0 +1,57 @@
+# PARTITIONS
+# The four lanes sit in a row along the south edge, subcarrier 0 at the west, with equal channels,
+# so each lane's east pins meet the next lane's west pins on straight M4 wires. The estimator's
+# south-east corner lies over lane 3's east edge, where the accumulation and coefficient buses end.
+set lanes [instances_of eq_lane]
+set estimator [lindex [instances_of eq_estimator] 0]
+set lane_width [macro_width [lindex $lanes 0]]
+set lane_height [macro_height [lindex $lanes 0]]
+
+set x $west_column
+foreach lane $lanes {
+  place_macro -macro_name [$lane getName] -location [list $x $lane_bottom] -orientation R0 -exact
+  set x [expr {$x + $lane_width + $lane_channel}]
+}
+set east_edge [expr {$x - $lane_channel}]
+set estimator_x [expr {$east_edge - [macro_width $estimator]}]
+set estimator_y [expr {$lane_bottom + $lane_height + $estimator_channel}]
+place_macro -macro_name [$estimator getName] -location [list $estimator_x $estimator_y] -orientation R0 -exact
+
+# Channels between lanes are kept for the crossing wires. Repair buffers may still go there.
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+foreach left [lrange $lanes 0 end-1] {
+  set box [$left getBBox]
+  set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] \
+    [expr {[$box xMax] + int($lane_channel * $unit)}] [$box yMax]]
+  $blockage setSoft
+}
+
+# WEST AND EAST PINS
+# The FFT port faces the west station beside lane 0, and carrier recovery the east station beside lane 3.
+lassign [ord::get_core_area] core_left core_bottom core_right core_top
+set port_top [expr {$lane_bottom + $lane_height}]
+
+set west_pins [concat [bus_bits fft_bins_i 128] fft_valid_i [bus_bits fft_align_o 16]]
+set positions [slot_positions [llength $west_pins] [expr {$core_bottom + 1}] $port_top M4 y]
+foreach name $west_pins y $positions {
+  place_side_pin $name west $y M4
+}
+
+set east_pins [concat [bus_bits cr_data_o 160] cr_valid_o [bus_bits cr_status_i 8]]
+set positions [slot_positions [llength $east_pins] [expr {$core_bottom + 1}] $port_top M4 y]
+foreach name $east_pins y $positions {
+  place_side_pin $name east $y M4
+}
+
+# NORTH PINS
+# The ring, frame sync, resets and test pins enter over the top's own region in the north-west.
+# The clock enters between that region and the estimator.
+place_top_pin clk_i north [lindex [slot_positions 1 322 323 M5 x] 0] M5
+
+set north_pins [concat rst_ni frame_sync_i ring_clk_i ring_rst_ni [bus_bits ring_data_i 16] ring_valid_i \
+  [bus_bits ring_data_o 16] ring_valid_o scan_en_i test_mode_i [bus_bits scan_in_i 23] [bus_bits scan_out_o 23]]
+set positions [slot_positions [llength $north_pins] 20 310 M5 x]
+foreach name $north_pins x $positions {
+  place_top_pin $name north $x M5
+}

@@ -1,0 +1,42 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# BUMP COLUMNS
+# Each bump column gets a VDD and a VSS strap on M9, 4 um either side of the pad centre, so every
+# 16 um pad lands on the strap of its own net.
+set columns {}
+set handle [open $::env(FLOW_DIR)/top/bumps.csv]
+while {[gets $handle line] >= 0} {
+  if {[string match #* $line] || [string match net,* $line]} continue
+  lassign [split $line ,] net x y pad
+  dict set columns $x 1
+}
+close $handle
+set columns [lsort -real [dict keys $columns]]
+set bump_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
+set core_left [lindex [ord::get_core_area] 0]
+set m9_offset [expr {[lindex $columns 0] - 4.8 - $core_left}]
+
+# CORE GRID
+# Rails on M1 and M2 and M5 straps serve the top's own rows. M8 and M9 carry the supply over the
+# whole die and reach the rails and the partitions' M5 pins through via stacks.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.0 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch $bump_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITION GRID
+# The partitions bring their supply as M5 pins, which the M8 straps cross.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {eq_lane eq_estimator} -halo {1 1 1 1}
+add_pdn_connect -grid partitions -layers {M5 M8}
+
+pdngen

@@ -1,0 +1,19 @@
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,route_overflow,drc,cell_area_um2,utilisation_pct,cells,change
+lane-1,lane,3_place,-111.0,-14069.0,-12.0,not measured,not routed,2942.6,53.4,20834,first lane RTL (2851 flops); pins over the whole edge; SDC west input budget 700 ps
+lane-2,lane,3_place,-141.6,-22548.5,-13.0,not measured,not routed,2944.9,53.5,20879,registers named after the signal they drive
+lane-3,lane,3_place,-12.9,-67.9,-13.4,not measured,not routed,2868.6,52.9,20489,lane RTL with 2655 flops; SDC west input budget 570 ps
+lane-4,lane,3_place,-8.3,-146.4,-13.0,12201 congested gcells (total not parsed),not routed,2867.7,52.9,20416,synthesis without the early check passes
+lane-5,lane,3_place,-3.3,-4.2,-13.5,2253,not routed,2864.4,52.8,20426,edge pins below the memories
+lane-6,lane,3_place,-5.0,-70.5,-13.0,112,not routed,2844.1,52.6,20311,first memory on the west core edge; pilot channel 18 um
+lane-7,lane,3_place,-1.8,-1.8,-14.3,1,not routed,2847.9,52.6,20336,coefficient channel 10 um
+estimator-1,estimator,3_place,-297.1,-169539.6,-13.7,not finished (stopped after 25 min),not routed,7500.3,52.1,48311,first estimator RTL (49020 cells); 313.2 um core
+top-1,top,3_place,-623.0,-256907.0,-1.2,0,not routed,789.1,69.9,4687,partitions as abstracts of lane-6 and estimator-1
+lane-8,lane,3_place,-2.6,-2.8,-14.3,2,not routed,2903.8,53.1,20843,fanout limit of 32 during design repair
+estimator-2,estimator,3_place,-286.3,-330446.6,-13.3,42244,not routed,7114.8,48.8,45240,estimator RTL with 45664 cells; 326.2 x 94.0 um core; 20 um channels
+estimator-3,estimator,3_place,-240.0,-250.6,-13.5,4020,not routed,7158.3,49.0,45741,246.7 x 124.2 um core with a 40 um band below the memories
+estimator-4,estimator,3_place,-2.0,-18.2,-13.7,2502,not routed,7152.5,48.9,43792,estimator RTL with 8253 flops; first memory on the west core edge; 24 um channels
+estimator-5,estimator,3_place,-1.9,-19.9,-13.5,5617,not routed,5818.4,44.6,35080,estimator RTL with 7168 flops; floorplan as estimator-4
+top-2,top,3_place,-527.8,-22652.1,8.4,7,not routed,1256.3,65.4,6583,top RTL with reset registers per partition; die 560.2 x 243.8 um; abstracts of lane-8 and estimator-5
+estimator-6,estimator,3_place,-10.6,-196.8,-13.7,2699,not routed,5837.9,44.6,35171,scan flops shift from their own output until global placement
+lane-9,lane,3_place,7.2,0.0,-13.1,172,not routed,2911.6,53.1,20700,scan flops shift from their own output until global placement; lane RTL with 2657 flops
+estimator-7,estimator,3_place,-0.0,-0.0,-13.9,1474,not routed,5877.6,50.4,35739,219.0 x 124.2 um core derived from the estimator RTL with 7168 flops
