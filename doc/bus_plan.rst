@@ -144,7 +144,7 @@ edge holds the station register behind a few gates (the skid buffer's
 multiplexers, the coefficient station's hop decode). The ready runs the
 other way. Its register sits at the receiving lane's west edge, and the
 downstream ready crosses the lane and passes the skid control and the
-clock-gate enables before it meets a register. The final split comes from
+main entry's clock-gate enable before it meets a register. The final split comes from
 the lane's first resized placement (the flow's ``place-lane`` stage at 4
 threads, before the clock tree, with estimated parasitics at the slow
 corner), timed again with the budgets below.

@@ -399,9 +399,9 @@ Registers
 
 All registers are 16 bits in the core domain. Unlisted bits read 0.
 ``LAMBDA``, ``DET_FLOOR`` and ``CONTROL`` are taken at the start of each
-round and hold for that round, and ``AVG_SHIFT`` at the start of each
-readout, so a write never mixes two settings within one refresh or one
-readout.
+round and hold for that round, and ``AVG_SHIFT`` when the read command of
+each readout is sent, so a write never mixes two settings within one
+refresh or one readout.
 
 .. list-table::
    :header-rows: 1

@@ -32,12 +32,14 @@ module eq_est_average
   localparam int C_DIFF_WIDTH = C_AVG_WIDTH + 1;
 
   // PIPELINE CONTROL
-  logic       issued_q;      // read of the held sample granted
-  logic       port_own_q;    // own read in the macros this cycle
-  logic       fetch_q;       // own read data at the macro outputs
-  logic       update_q;      // step computed this cycle
-  logic       step_valid_q;  // new average computed this cycle
+  logic       issued_q;            // read of the held sample granted
+  logic       port_own_q;          // own read in the macros this cycle
+  logic       fetch_q;             // own read data at the macro outputs
+  logic       update_q;            // difference computed this cycle
+  logic       difference_valid_q;  // step computed this cycle
+  logic       step_valid_q;        // new average computed this cycle
   logic       result_valid_q;
+  logic [7:0] difference_addr_q;
   logic [7:0] step_addr_q;
   logic [7:0] result_addr_q;
 
@@ -55,23 +57,25 @@ module eq_est_average
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
-      issued_q       <= 1'b0;
-      port_own_q     <= 1'b0;
-      fetch_q        <= 1'b0;
-      update_q       <= 1'b0;
-      step_valid_q   <= 1'b0;
-      result_valid_q <= 1'b0;
+      issued_q           <= 1'b0;
+      port_own_q         <= 1'b0;
+      fetch_q            <= 1'b0;
+      update_q           <= 1'b0;
+      difference_valid_q <= 1'b0;
+      step_valid_q       <= 1'b0;
+      result_valid_q     <= 1'b0;
     end else begin
       if (read_grant) begin
         issued_q <= 1'b1;
       end else if (update_q) begin
         issued_q <= 1'b0;
       end
-      port_own_q     <= read_grant;
-      fetch_q        <= port_own_q;
-      update_q       <= fetch_q;
-      step_valid_q   <= update_q;
-      result_valid_q <= step_valid_q;
+      port_own_q         <= read_grant;
+      fetch_q            <= port_own_q;
+      update_q           <= fetch_q;
+      difference_valid_q <= update_q;
+      step_valid_q       <= difference_valid_q;
+      result_valid_q     <= step_valid_q;
     end
   end
 
@@ -128,6 +132,7 @@ module eq_est_average
 
   // STAGE CLOCK GATES
   logic old_clk;
+  logic difference_clk;
   logic step_clk;
   logic result_clk;
 
@@ -138,9 +143,16 @@ module eq_est_average
     .clk_o         (old_clk)
   );
 
-  eq_clock_gate u_step_gate (
+  eq_clock_gate u_difference_gate (
     .clk_i         (clk_i),
     .enable_i      (update_q),
+    .test_enable_i (scan_en_i),
+    .clk_o         (difference_clk)
+  );
+
+  eq_clock_gate u_step_gate (
+    .clk_i         (clk_i),
+    .enable_i      (difference_valid_q),
     .test_enable_i (scan_en_i),
     .clk_o         (step_clk)
   );
@@ -152,38 +164,55 @@ module eq_est_average
     .clk_o         (result_clk)
   );
 
+  // SAMPLE SETTINGS
+  // Taken with the read grant, so that no select of the arithmetic comes from
+  // another block. The stored word of a subcarrier with n_k = 0 is undefined.
+  // It is replaced by 0 and the step is taken with shift 0, which gives A = X6.
+  logic       first_q;
+  logic [2:0] sample_shift_q;
+
+  always_ff @(posedge clk_i) begin
+    if (read_grant) begin
+      first_q        <= first_i[sample_addr_i[7:6]];
+      sample_shift_q <= first_i[sample_addr_i[7:6]] ? 3'd0 : avg_shift_i;
+    end
+  end
+
   // OLD AVERAGE
-  // The stored word of a subcarrier with n_k = 0 is undefined. It is
-  // replaced by 0 and the step is taken with shift 0, which gives A = X6.
-  logic first;
-
-  assign first = first_i[sample_addr_i[7:6]];
-
   logic [AVERAGE_BITS-1:0] old_q;
 
   always_ff @(posedge old_clk) begin
-    old_q <= first ? '0 : store_rdata[AVERAGE_BITS-1:0];
+    old_q <= first_q ? '0 : store_rdata[AVERAGE_BITS-1:0];
   end
 
-  // STEP
-  logic [2:0]              shift;
-  logic [AVERAGE_BITS-1:0] step_d;
-  logic [AVERAGE_BITS-1:0] step_q;
-  logic [AVERAGE_BITS-1:0] result_d;
+  // ARITHMETIC
+  // The step A + ((X6 - A) >>> s) takes three stages: difference, shift and
+  // add. The old average stays in old_q until the next fetch, which comes
+  // after the add because reads are issued one sample at a time.
+  localparam int DIFFERENCE_BITS = R_ENTRIES * R_DIFF_WIDTH + C_ENTRIES * C_DIFF_WIDTH;   // 522
+  localparam int R_DIFF_BITS     = R_ENTRIES * R_DIFF_WIDTH;
 
-  assign shift = first ? 3'd0 : avg_shift_i;
+  logic [DIFFERENCE_BITS-1:0] difference_d;
+  logic [DIFFERENCE_BITS-1:0] difference_q;
+  logic [2:0]                 difference_shift_q;
+  logic [AVERAGE_BITS-1:0]    step_d;
+  logic [AVERAGE_BITS-1:0]    step_q;
+  logic [AVERAGE_BITS-1:0]    result_d;
 
   for (genvar e = 0; e < R_ENTRIES; e++) begin : g_r_entry
     logic signed [R_SAMPLE_WIDTH-1:0] sample;
     logic signed [R_AVG_WIDTH-1:0]    average;
     logic signed [R_DIFF_WIDTH-1:0]   difference;
 
-    assign sample     = sample_r_i[R_SAMPLE_WIDTH*e +: R_SAMPLE_WIDTH];
-    assign average    = old_q[R_AVG_WIDTH*e +: R_AVG_WIDTH];
-    assign difference = (R_DIFF_WIDTH'(sample) <<< AVG_FRACTION) - R_DIFF_WIDTH'(average);
+    assign sample  = sample_r_i[R_SAMPLE_WIDTH*e +: R_SAMPLE_WIDTH];
+    assign average = old_q[R_AVG_WIDTH*e +: R_AVG_WIDTH];
+
+    assign difference_d[R_DIFF_WIDTH*e +: R_DIFF_WIDTH] = (R_DIFF_WIDTH'(sample) <<< AVG_FRACTION)
+                                                        - R_DIFF_WIDTH'(average);
+    assign difference = difference_q[R_DIFF_WIDTH*e +: R_DIFF_WIDTH];
 
     // The new average lies between A and X6. Only the low 24 bits of the step are kept.
-    assign step_d[R_AVG_WIDTH*e +: R_AVG_WIDTH]   = R_AVG_WIDTH'(difference >>> shift);
+    assign step_d[R_AVG_WIDTH*e +: R_AVG_WIDTH]   = R_AVG_WIDTH'(difference >>> difference_shift_q);
     assign result_d[R_AVG_WIDTH*e +: R_AVG_WIDTH] = average + step_q[R_AVG_WIDTH*e +: R_AVG_WIDTH];
   end
 
@@ -192,17 +221,26 @@ module eq_est_average
     logic signed [C_AVG_WIDTH-1:0]    average;
     logic signed [C_DIFF_WIDTH-1:0]   difference;
 
-    assign sample     = sample_c_i[C_SAMPLE_WIDTH*e +: C_SAMPLE_WIDTH];
-    assign average    = old_q[R_BITS + C_AVG_WIDTH*e +: C_AVG_WIDTH];
-    assign difference = (C_DIFF_WIDTH'(sample) <<< AVG_FRACTION) - C_DIFF_WIDTH'(average);
+    assign sample  = sample_c_i[C_SAMPLE_WIDTH*e +: C_SAMPLE_WIDTH];
+    assign average = old_q[R_BITS + C_AVG_WIDTH*e +: C_AVG_WIDTH];
 
-    assign step_d[R_BITS + C_AVG_WIDTH*e +: C_AVG_WIDTH]   = C_AVG_WIDTH'(difference >>> shift);
+    assign difference_d[R_DIFF_BITS + C_DIFF_WIDTH*e +: C_DIFF_WIDTH] = (C_DIFF_WIDTH'(sample) <<< AVG_FRACTION)
+                                                                      - C_DIFF_WIDTH'(average);
+    assign difference = difference_q[R_DIFF_BITS + C_DIFF_WIDTH*e +: C_DIFF_WIDTH];
+
+    assign step_d[R_BITS + C_AVG_WIDTH*e +: C_AVG_WIDTH]   = C_AVG_WIDTH'(difference >>> difference_shift_q);
     assign result_d[R_BITS + C_AVG_WIDTH*e +: C_AVG_WIDTH] = average + step_q[R_BITS + C_AVG_WIDTH*e +: C_AVG_WIDTH];
+  end
+
+  always_ff @(posedge difference_clk) begin
+    difference_q       <= difference_d;
+    difference_shift_q <= sample_shift_q;
+    difference_addr_q  <= sample_addr_i;
   end
 
   always_ff @(posedge step_clk) begin
     step_q      <= step_d;
-    step_addr_q <= sample_addr_i;
+    step_addr_q <= difference_addr_q;
   end
 
   // NEW AVERAGE
@@ -231,10 +269,22 @@ module eq_est_average
   assign averaged_lane_o = averaged_lane_q;
 
   // PROTOCOL CHECKS
+  // Consecutive bin pairs never share an address, so a read never overtakes
+  // the pending write of its own bin pair.
+  logic write_pending;
+
+  assign write_pending = (difference_valid_q && difference_addr_q == sample_addr_i)
+                      || (step_valid_q && step_addr_q == sample_addr_i)
+                      || (result_valid_q && result_addr_q == sample_addr_i);
+
   always @(posedge clk_i) begin
-    if (rst_ni && step_valid_q) begin
-      assert (!result_valid_q)
+    if (rst_ni) begin
+      assert (!(step_valid_q && (result_valid_q || port_write_q)))
         else $error("average result overwritten before its write");
+      assert (!(fetch_q && (update_q || difference_valid_q)))
+        else $error("old average overwritten before its add");
+      assert (!(read_grant && write_pending))
+        else $error("average read of bin pair %0h ahead of its pending write", sample_addr_i);
     end
   end
 

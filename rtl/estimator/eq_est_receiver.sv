@@ -49,42 +49,53 @@ module eq_est_receiver
   assign accept    = accum_valid_i && accum_ready_o;
   assign last_beat = bin_q == 6'(BINS - 1) && beat_q == 2'(ACCUM_BEATS - 1);
 
-  logic       active_d;
-  logic [5:0] bin_d;
-  logic [1:0] beat_d;
-  logic       sample_valid_d;
+  // NEXT POSITION
+  // Both outcomes of the handshake come from registers, and the late
+  // accum_valid_i only selects one. The outcomes are kept as nets because
+  // synthesis otherwise puts accum_valid_i at the start of the carry chain of
+  // the position increment. Beat 3 completes a sample and needs the sample
+  // register free in the cycle it arrives. The averager signals one cycle
+  // ahead that it takes the held sample, which lets ready come from a register.
+  typedef struct packed {
+    logic       active;
+    logic [5:0] bin;
+    logic [1:0] beat;
+    logic       sample_valid;
+    logic       ready;
+  } position_t;
+
+  (* keep *) position_t outcome [2];   // index 1 when a beat is accepted
+  position_t next;
 
   always_comb begin
-    active_d       = active_q;
-    bin_d          = bin_q;
-    beat_d         = beat_q;
-    sample_valid_d = sample_valid_q;
+    for (int taken = 0; taken < 2; taken++) begin
+      outcome[taken].active       = active_q;
+      outcome[taken].bin          = bin_q;
+      outcome[taken].beat         = beat_q;
+      outcome[taken].sample_valid = sample_valid_q && !sample_taken_i;
 
-    if (read_request_i) begin
-      active_d = 1'b1;
-      bin_d    = '0;
-      beat_d   = '0;
-    end else if (accept) begin
-      {bin_d, beat_d} = {bin_q, beat_q} + 8'd1;
-      if (last_beat) begin
-        active_d = 1'b0;
+      if (read_request_i) begin
+        outcome[taken].active = 1'b1;
+        outcome[taken].bin    = '0;
+        outcome[taken].beat   = '0;
+      end else if (taken == 1) begin
+        {outcome[taken].bin, outcome[taken].beat} = {bin_q, beat_q} + 8'd1;
+        if (last_beat) begin
+          outcome[taken].active = 1'b0;
+        end
       end
-    end
 
-    if (sample_taken_i) begin
-      sample_valid_d = 1'b0;
-    end
-    if (accept && beat_q == 2'd3) begin
-      sample_valid_d = 1'b1;
+      if (taken == 1 && beat_q == 2'd3) begin
+        outcome[taken].sample_valid = 1'b1;
+      end
+
+      outcome[taken].ready = outcome[taken].active
+                          && (outcome[taken].beat != 2'd3 || !outcome[taken].sample_valid
+                              || sample_free_next_i);
     end
   end
 
-  // Beat 3 completes a sample and needs the sample register free in the
-  // cycle it arrives. The averager signals one cycle ahead that it takes the
-  // held sample, which lets ready come from a register.
-  logic ready_d;
-
-  assign ready_d = active_d && (beat_d != 2'd3 || !sample_valid_d || sample_free_next_i);
+  assign next = accept ? outcome[1] : outcome[0];
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
@@ -95,20 +106,22 @@ module eq_est_receiver
       beat_q         <= '0;
       sample_valid_q <= 1'b0;
     end else begin
-      active_q       <= active_d;
-      ready_q        <= ready_d;
-      bin_q          <= bin_d;
-      beat_q         <= beat_d;
-      sample_valid_q <= sample_valid_d;
+      active_q       <= next.active;
+      ready_q        <= next.ready;
+      bin_q          <= next.bin;
+      beat_q         <= next.beat;
+      sample_valid_q <= next.sample_valid;
       if (read_request_i) begin
         lane_q <= read_lane_i;
       end
     end
   end
 
-  // Ready is qualified with the reset so that no beat is taken in the first
-  // cycle of a core reset, while the register still holds its old value.
-  assign accum_ready_o = ready_q && rst_ni;
+  // Ready leaves the register without a reset term. The top's stations and
+  // every partition enter the synchronous reset on the same edge, so a beat
+  // handed over at that edge lands in registers that the edge clears or that
+  // a cleared valid bit or beat count guards.
+  assign accum_ready_o = ready_q;
 
   // BEAT ASSEMBLY
   logic r_low_clk;
@@ -177,9 +190,26 @@ module eq_est_receiver
   assign sample_c_o     = sample_c_q;
 
   // OVERRUN COUNT
-  assign overrun_valid_o = accept && last_beat;
+  // Registered, so the register bank's update sees no port. The tag is
+  // sampled every cycle and is used only in the cycle after the last beat.
+  logic       overrun_valid_q;
+  logic [7:0] overrun_value_q;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      overrun_valid_q <= 1'b0;
+    end else begin
+      overrun_valid_q <= accept && last_beat;
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    overrun_value_q <= tag_overrun;
+  end
+
+  assign overrun_valid_o = overrun_valid_q;
   assign overrun_lane_o  = lane_q;
-  assign overrun_value_o = tag_overrun;
+  assign overrun_value_o = overrun_value_q;
 
   // TAG ORDER
   always @(posedge clk_i) begin

@@ -34,6 +34,7 @@ module eq_est_regs
 );
 
   localparam int SNAPSHOT_WORDS = 12;
+  localparam int SOURCES        = 15 + SNAPSHOT_WORDS;
 
   // REQUEST STAGE
   logic                      request_valid_q;
@@ -137,34 +138,65 @@ module eq_est_regs
     end
   end
 
-  // READ DATA
+  // READ SOURCES
+  logic [CFG_ADDR_WIDTH-1:0] source_addr [SOURCES];
+  logic [CFG_DATA_WIDTH-1:0] source_data [SOURCES];
+
+  always_comb begin
+    source_addr[0]  = REG_ID;
+    source_data[0]  = ID_VALUE;
+    source_addr[1]  = REG_CONTROL;
+    source_data[1]  = {14'd0, control_q};
+    source_addr[2]  = REG_AVG_SHIFT;
+    source_data[2]  = {13'd0, avg_shift_q};
+    source_addr[3]  = REG_LAMBDA;
+    source_data[3]  = lambda_q;
+    source_addr[4]  = REG_DET_FLOOR;
+    source_data[4]  = {10'd0, det_floor_q};
+    source_addr[5]  = REG_STATUS;
+    source_data[5]  = {13'd0, pilots_ready_i, refresh_round_i, full_done_i};
+    source_addr[6]  = REG_FLOOR_COUNT;
+    source_data[6]  = floor_count_q;
+    source_addr[7]  = REG_REFRESH_COUNT;
+    source_data[7]  = refresh_count_q;
+    source_addr[8]  = REG_PILOT_COUNT;
+    source_data[8]  = pilot_count_i;
+    source_addr[9]  = REG_READBACK;
+    source_data[9]  = {8'd0, readback_q};
+    source_addr[10] = REG_SNAPSHOT_VALID;
+    source_data[10] = {15'd0, snapshot_valid_i};
+    for (int lane = 0; lane < SUBCARRIERS; lane++) begin
+      source_addr[11 + lane] = REG_OVERRUN_0 + 8'(lane);
+      source_data[11 + lane] = {8'd0, overrun_q[lane]};
+    end
+    for (int word = 0; word < SNAPSHOT_WORDS; word++) begin
+      source_addr[15 + word] = REG_SNAPSHOT_0 + 8'(word);
+      source_data[15 + word] = snapshot_i[16*word +: 16];
+    end
+  end
+
+  // READ SELECT
+  // The address is decoded in the request cycle, so the response stage is a
+  // flat AND-OR of the sources. An unused address selects none.
+  logic [SOURCES-1:0] select_d;
+  logic [SOURCES-1:0] select_q;
+
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      select_d[source] = cfg_addr_i == source_addr[source];
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    select_q <= select_d;
+  end
+
   logic [CFG_DATA_WIDTH-1:0] read_data;
 
   always_comb begin
     read_data = '0;
-    case (request_addr_q)
-      REG_ID:             read_data = ID_VALUE;
-      REG_CONTROL:        read_data = {14'd0, control_q};
-      REG_AVG_SHIFT:      read_data = {13'd0, avg_shift_q};
-      REG_LAMBDA:         read_data = lambda_q;
-      REG_DET_FLOOR:      read_data = {10'd0, det_floor_q};
-      REG_STATUS:         read_data = {13'd0, pilots_ready_i, refresh_round_i, full_done_i};
-      REG_FLOOR_COUNT:    read_data = floor_count_q;
-      REG_REFRESH_COUNT:  read_data = refresh_count_q;
-      REG_PILOT_COUNT:    read_data = pilot_count_i;
-      REG_READBACK:       read_data = {8'd0, readback_q};
-      REG_SNAPSHOT_VALID: read_data = {15'd0, snapshot_valid_i};
-      default:            read_data = '0;
-    endcase
-    for (int lane = 0; lane < SUBCARRIERS; lane++) begin
-      if (request_addr_q == REG_OVERRUN_0 + 8'(lane)) begin
-        read_data = {8'd0, overrun_q[lane]};
-      end
-    end
-    for (int word = 0; word < SNAPSHOT_WORDS; word++) begin
-      if (request_addr_q == REG_SNAPSHOT_0 + 8'(word)) begin
-        read_data = snapshot_i[16*word +: 16];
-      end
+    for (int source = 0; source < SOURCES; source++) begin
+      read_data = read_data | ({CFG_DATA_WIDTH{select_q[source]}} & source_data[source]);
     end
   end
 

@@ -9,6 +9,7 @@ module eq_est_round
   input  logic        cross_only_i,
   input  logic [15:0] lambda_i,
   input  logic [5:0]  det_floor_i,
+  input  logic [2:0]  avg_shift_i,
 
   input  logic        averaged_i,
   input  logic [1:0]  averaged_lane_i,
@@ -23,6 +24,7 @@ module eq_est_round
   output logic        core_cross_only_o,
   output logic [15:0] core_lambda_o,
   output logic [5:0]  core_det_floor_o,
+  output logic [2:0]  readout_shift_o,
 
   output logic [3:0]  first_o,          // n_k == 0
   output logic [15:0] pilot_count_o,
@@ -92,6 +94,12 @@ module eq_est_round
   logic                    full_done_d;
   logic                    done_q;
   logic                    done_d;
+  logic                    refresh_start;
+
+  // The round type and its settings depend on registers only, to keep the
+  // result handshake out of the settings' enables.
+  assign refresh_start = state_q == ROUND_IDLE && refresh_enable_i && pilots_ready_o
+                      && !commit_pending_q;
 
   always_comb begin
     state_d          = state_q;
@@ -121,7 +129,7 @@ module eq_est_round
           state_d        = ROUND_AVERAGE;
           read_request_d = 1'b1;
           read_lane_d    = 2'd0;
-        end else if (!commit_pending_q) begin
+        end else if (refresh_start) begin
           state_d        = ROUND_REFRESH;
           read_request_d = 1'b1;
           read_lane_d    = 2'd0;
@@ -230,9 +238,22 @@ module eq_est_round
     if (!rst_ni) begin
       lambda_q    <= LAMBDA_RESET;
       det_floor_q <= DET_FLOOR_RESET[5:0];
-    end else if (state_q == ROUND_IDLE && state_d == ROUND_REFRESH) begin
+    end else if (refresh_start) begin
       lambda_q    <= lambda_i;
       det_floor_q <= det_floor_i;
+    end
+  end
+
+  // READOUT SETTING
+  // The shift is taken with the read command. Every bin pair of the previous
+  // readout has been averaged by then, since a command follows its averaged pulse.
+  logic [2:0] readout_shift_q;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      readout_shift_q <= AVG_SHIFT_RESET[2:0];
+    end else if (read_request_q) begin
+      readout_shift_q <= avg_shift_i;
     end
   end
 
@@ -243,6 +264,7 @@ module eq_est_round
   assign core_cross_only_o = cross_q;
   assign core_lambda_o     = lambda_q;
   assign core_det_floor_o  = det_floor_q;
+  assign readout_shift_o   = readout_shift_q;
   assign full_done_o       = full_done_q;
   assign refresh_round_o   = state_q == ROUND_REFRESH || state_q == ROUND_FLIGHT;
   assign refresh_done_o    = done_q;

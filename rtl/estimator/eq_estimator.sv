@@ -88,6 +88,7 @@ module eq_estimator
   logic        core_cross_only;
   logic [15:0] core_lambda;
   logic [5:0]  core_det_floor;
+  logic [2:0]  readout_shift;
   logic [3:0]  first;
 
   eq_est_round u_round (
@@ -97,6 +98,7 @@ module eq_estimator
     .cross_only_i      (cross_only),
     .lambda_i          (lambda),
     .det_floor_i       (det_floor),
+    .avg_shift_i       (avg_shift),
     .averaged_i        (averaged),
     .averaged_lane_i   (averaged_lane),
     .commit_i          (commit_i),
@@ -109,6 +111,7 @@ module eq_estimator
     .core_cross_only_o (core_cross_only),
     .core_lambda_o     (core_lambda),
     .core_det_floor_o  (core_det_floor),
+    .readout_shift_o   (readout_shift),
     .first_o           (first),
     .pilot_count_o     (pilot_count),
     .pilots_ready_o    (pilots_ready),
@@ -164,7 +167,7 @@ module eq_estimator
     .sample_free_next_o (sample_free_next),
     .sample_taken_o     (sample_taken),
     .first_i            (first),
-    .avg_shift_i        (avg_shift),
+    .avg_shift_i        (readout_shift),
     .averaged_o         (averaged),
     .averaged_lane_o    (averaged_lane),
     .core_read_i        (avg_read),

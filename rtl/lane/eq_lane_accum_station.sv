@@ -16,51 +16,66 @@ module eq_lane_accum_station
   input  logic                   accum_east_ready_i
 );
 
+  // SOURCE GRANT
+  // One source is heard per cycle, chosen at the previous edge, so both
+  // readies and the source select leave registers. Passing traffic keeps the
+  // grant while it offers a beat, and a west beat that meets the own readout
+  // waits one cycle. The select has its own register to keep its fanout off
+  // the ready port.
+  logic west_ready_q;
+  logic own_ready_q;
+  logic west_select_q;
+  logic grant_west;
+
+  assign grant_west = accum_west_valid_i || !own_valid_i;
+
   // HANDSHAKE
-  // Ready is a register that is set only while the skid entry is empty, and
-  // the east ready is used directly, so this hop's ready loop holds one
-  // register and a beat taken while the main entry stalls has a place.
+  // Ready is set only while the skid entry is empty, and the east ready is
+  // used directly, so this hop's ready loop holds one register and a beat
+  // taken while the main entry stalls has a place.
   logic main_valid_q;
   logic skid_valid_q;
-  logic ready_q;
   logic take;
   logic accept;
   logic main_free;
   logic main_load;
-  logic skid_load;
   logic main_valid_d;
   logic skid_valid_d;
 
   assign take = main_valid_q && accum_east_ready_i;
-  assign accept = ready_q && (accum_west_valid_i || own_valid_i);
+  assign accept = (west_ready_q && accum_west_valid_i) || (own_ready_q && own_valid_i);
   assign main_free = !main_valid_q || take;
   assign main_load = main_free && (skid_valid_q || accept);
-  assign skid_load = accept && !main_free;
   assign main_valid_d = main_free ? (skid_valid_q || accept) : 1'b1;
-  assign skid_valid_d = skid_valid_q ? !take : skid_load;
+  assign skid_valid_d = skid_valid_q ? !take : (accept && !main_free);
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
-      main_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
-      ready_q      <= 1'b0;
+      main_valid_q  <= 1'b0;
+      skid_valid_q  <= 1'b0;
+      west_ready_q  <= 1'b0;
+      own_ready_q   <= 1'b0;
+      west_select_q <= 1'b1;
     end else begin
-      main_valid_q <= main_valid_d;
-      skid_valid_q <= skid_valid_d;
-      ready_q      <= !skid_valid_d;
+      main_valid_q  <= main_valid_d;
+      skid_valid_q  <= skid_valid_d;
+      west_ready_q  <= !skid_valid_d && grant_west;
+      own_ready_q   <= !skid_valid_d && !grant_west;
+      west_select_q <= grant_west;
     end
   end
 
   // ENTRIES
-  // Passing traffic goes first, since only one readout is in flight and a
-  // beat already on the bus must not wait behind this lane.
+  // The skid entry loads on every accepted beat, which is safe because a beat
+  // is accepted only while it is empty. Its gate then never sees the east
+  // ready, which reaches the main entry's gate alone.
   logic [ACCUM_WIDTH-1:0] incoming;
   logic [ACCUM_WIDTH-1:0] main_q;
   logic [ACCUM_WIDTH-1:0] skid_q;
   logic                   main_clk;
   logic                   skid_clk;
 
-  assign incoming = accum_west_valid_i ? accum_west_i : own_data_i;
+  assign incoming = west_select_q ? accum_west_i : own_data_i;
 
   eq_clock_gate u_main_gate (
     .clk_i         (clk_i),
@@ -71,7 +86,7 @@ module eq_lane_accum_station
 
   eq_clock_gate u_skid_gate (
     .clk_i         (clk_i),
-    .enable_i      (skid_load),
+    .enable_i      (accept),
     .test_enable_i (scan_en_i),
     .clk_o         (skid_clk)
   );
@@ -84,14 +99,15 @@ module eq_lane_accum_station
     skid_q <= incoming;
   end
 
-  assign accum_west_ready_o = ready_q;
-  assign own_ready_o = ready_q && !accum_west_valid_i;
+  assign accum_west_ready_o = west_ready_q;
+  assign own_ready_o = own_ready_q;
   assign accum_east_o = main_q;
   assign accum_east_valid_o = main_valid_q;
 
   // HELD BEATS
   // Entry count moves only by beats taken in and out, a stalled main entry
-  // keeps its beat, and a full skid entry takes nothing new.
+  // keeps its beat, a full skid entry takes nothing new, and the two sources
+  // are never both ready.
   always @(posedge clk_i) begin
     if (rst_ni) begin
       beat_count: assert (2'(main_valid_d) + 2'(skid_valid_d)
@@ -99,10 +115,12 @@ module eq_lane_accum_station
         else $error("accumulation station dropped or repeated a beat");
       main_held: assert (!(main_valid_q && !accum_east_ready_i && (main_load || !main_valid_d)))
         else $error("accumulation station overwrote a held beat");
-      skid_held: assert (!(skid_valid_q && (skid_load || accept)))
+      skid_held: assert (!(skid_valid_q && accept))
         else $error("accumulation station overwrote its skid entry");
       skid_order: assert (!(take && skid_valid_q && !main_load))
         else $error("accumulation station lost the order of its entries");
+      one_source: assert (!(west_ready_q && own_ready_q))
+        else $error("accumulation station ready to both sources");
     end
   end
 
