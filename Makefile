@@ -28,7 +28,9 @@ SDC_lane ?= constraints/eq_lane.sdc
 SDC_estimator ?= constraints/eq_estimator.sdc
 SDC_top ?= constraints/eq_top.sdc
 
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl flow/lib/*.script))
+# Only the scripts of these stages count for their stamps, so later stages' scripts can change freely.
+FLOW_LIB := $(addprefix flow/lib/,session.tcl platform.tcl checks.tcl scan.tcl pins.tcl outline.tcl \
+  floorplan.tcl pdn_partition.tcl global_place.tcl resize.tcl report.tcl)
 FLOORPLAN_EXTRA_TCL ?=
 
 # A stage runs again when the content of its inputs or settings changes, not their dates. The stamp
@@ -56,6 +58,7 @@ place: $(addprefix place-,$(LEVELS))
 # PER LEVEL
 define level_rules
 dir_$(1) := $(BUILD)/$(1)
+block_$(1) := $(wildcard $(addprefix flow/$(1)/,setup.tcl floorplan.tcl pdn.tcl bumps.csv))
 env_$(1) = FLOW_DIR=flow LEVEL=$(1) BUILD_DIR=$$(dir_$(1)) SDC_FILE=$$(SDC_$(1)) SIGNOFF_MODE=$(MODE) \
   CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) FLOORPLAN_EXTRA_TCL=$(FLOORPLAN_EXTRA_TCL)
 openroad_$(1) = $$(env_$(1)) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
@@ -75,20 +78,20 @@ $$(dir_$(1))/1_synth.v: $$(dir_$(1))/stamps/synth
 	@$$(call logged,$$(env_$(1)) RTL_FILES="$$(RTL_$(1))" $(YOSYS) -c flow/lib/synth.tcl,$$(dir_$(1))/logs/1_synth.log)
 	tail -n 3 $$(dir_$(1))/reports/synth_stat.txt
 
-$$(dir_$(1))/stamps/floorplan: $$(dir_$(1))/1_synth.v $$(SDC_$(1)) $(FLOW_LIB) $$(wildcard flow/$(1)/*) \
+$$(dir_$(1))/stamps/floorplan: $$(dir_$(1))/1_synth.v $$(SDC_$(1)) $(FLOW_LIB) $$(block_$(1)) \
     $$(ABSTRACTS_$(1)) $(FLOORPLAN_EXTRA_TCL) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE))
 
 $$(dir_$(1))/2_floorplan.odb: $$(dir_$(1))/stamps/floorplan
 	@$$(call logged,$$(openroad_$(1)) flow/lib/floorplan.tcl,$$(dir_$(1))/logs/2_floorplan.log)
 
-$$(dir_$(1))/stamps/gp: $$(dir_$(1))/2_floorplan.odb $$(SDC_$(1)) $(FLOW_LIB) $$(wildcard flow/$(1)/*) FORCE
+$$(dir_$(1))/stamps/gp: $$(dir_$(1))/2_floorplan.odb $$(SDC_$(1)) $(FLOW_LIB) $$(block_$(1)) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE))
 
 $$(dir_$(1))/3_1_place_gp.odb: $$(dir_$(1))/stamps/gp
 	@$$(call logged,$$(openroad_$(1)) flow/lib/global_place.tcl,$$(dir_$(1))/logs/3_1_place_gp.log)
 
-$$(dir_$(1))/stamps/place: $$(dir_$(1))/3_1_place_gp.odb $$(SDC_$(1)) $(FLOW_LIB) $$(wildcard flow/$(1)/*) FORCE
+$$(dir_$(1))/stamps/place: $$(dir_$(1))/3_1_place_gp.odb $$(SDC_$(1)) $(FLOW_LIB) $$(block_$(1)) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE))
 
 $$(dir_$(1))/3_place.odb: $$(dir_$(1))/stamps/place

@@ -4,17 +4,17 @@ Castlegate-EQ floorplan
 The die is a strip of 560.2 x 243.8 um between the FFT on the west and
 carrier recovery on the east. The four lanes stand in a row along the south
 edge, subcarrier 0 at the west, each lane 129.2 x 104.8 um. The estimator,
-248.8 x 126.4 um, sits above lanes 2 and 3 with its south-east corner over
-lane 3's east edge, where the accumulation and coefficient buses end. The
-top's own logic takes the north-west region above lanes 0 and 1, a 10 um
-column west of lane 0 (the west station) and a 9.7 um column east of
-lane 3 (the east station and the stations between lane 3 and the
+221.2 x 126.4 um, sits above lane 3 and part of lane 2, with its south-east
+corner over lane 3's east edge, where the accumulation and coefficient
+buses end. The top's own logic takes the north-west region above lanes 0
+to 2, a 10 um column west of lane 0 (the west station) and a 9.7 um column
+east of lane 3 (the east station and the stations between lane 3 and the
 estimator).
 
 Every figure below names the run in ``runs/runs.csv`` that produced it.
 Placed figures come from the flow's own report at the end of ``make
-place-LEVEL`` (slow corner, ideal clocks, placement parasitics, 5% derates
-and 30 ps setup uncertainty from the SDC). The memories have only a typical
+place-LEVEL``: slow corner, ideal clocks, placement parasitics, and the
+derates and uncertainty of the SDC. The memories have only a typical
 timing view, so every figure that involves a memory pin is an estimate.
 
 Outlines
@@ -31,79 +31,80 @@ timing.
    :header-rows: 1
 
    * - figure
-     - lane
-     - estimator
+     - lane (lane-11)
+     - estimator (estimator-8)
    * - cells after synthesis
-     - 19,440 (lane-8)
-     - 45,664 (estimator-3)
+     - 19,217
+     - 35,337
    * - flops
-     - 2,655
-     - 7,678
+     - 2,657
+     - 7,168
    * - cell area after synthesis
-     - 2,495 um2
-     - 6,264 um2
+     - 2,488 um2
+     - 5,048 um2
    * - cell area after scan and placement repair
-     - 2,904 um2 (lane-8)
-     - 7,158 um2 (estimator-3)
+     - 2,918 um2
+     - 5,878 um2
    * - growth from synthesis to placement
+     - 17.3%
      - 16.4%
-     - 14.3%
    * - projected cell area with tree and hold repair (+8%)
-     - 3,136 um2
-     - 7,731 um2
+     - 3,151 um2
+     - 6,348 um2
    * - taps and end caps
-     - 66 um2
-     - about 120 um2
+     - 56 um2
+     - 99 um2
    * - macros
      - 3,955 um2 (2 x 64x256, 3 x 128x64)
      - 7,725 um2 (5 x 256x128, 1 x 256x64)
    * - core area needed at the target
-     - 13,250 um2 at 54%
-     - 29,950 um2 at 52%
+     - 13,260 um2 at 54%
+     - 27,250 um2 at 52%
    * - core chosen
      - 127.01 x 102.60 um = 13,031 um2
-     - 246.67 x 124.20 um = 30,637 um2
-   * - utilisation after placement (run)
-     - 53.1% (lane-8)
-     - 49.0% (estimator-3)
+     - 219.02 x 124.20 um = 27,203 um2
+   * - utilisation after placement
+     - 53.2%
+     - 50.4%
    * - projected final utilisation
-     - 54.9%
-     - 50.8%
+     - 55.0%
+     - 52.1%
 
 Both cores are whole sites (0.054 um) and rows (0.27 um) with a margin of
 1.08 um to the die edge. The row count is a multiple of eight plus four,
 so the core's north edge lies on the 0.048 um M4 track pitch and the
-memories flush with it have every pin on a track. The lane's height
-follows from the die and its width from the area. If the tree and hold
-repair add the 8% assumed here, the lane ends at 54.9%, 0.9 points over
-its share. We keep that open rather than move every lane origin at the top
-before the clock tree has been built.
+memories flush with it have every pin on a track. The estimator's site
+count is a multiple of eight, so its die width, and with it its origin at
+the top, is a multiple of 0.144 um.
+
+The lane's height follows from the die and its width from the area. If
+the tree and hold repair add the 8% assumed here, the lane ends at 55.0%,
+one point over its share. We leave that open until the clock tree has been
+built, rather than move every lane origin at the top now.
 
 The estimator's height is set by its 84 um memories and by the band below
 them. The memories block both horizontal layers of a partition, so every
 route between their channels and the rest of the estimator runs below
-them. A 94 um core left a 10 um band and overflowed on 42,244 gcell edges
-(estimator-2). The 124 um core leaves 40 um and overflowed on 4,020
-(estimator-3). Its width carries the rest of the area.
-
-The estimator's synthesis gives 45,664 cells against the 21,000 planned,
-so its core is 1.5 times the plan's, and the die is 244 um tall instead
-of 224 um. The outline must be derived again when the estimator's RTL
-changes.
+them. A 94 um core left a 10 um band and its global route overflowed on
+42,244 gcell edges (estimator-2). A 124 um core leaves 40 um and
+overflowed on 4,020 (estimator-3). The width then carries the area. With
+``MULTIPLIERS`` at 2 the estimator has 35,337 cells, so the core narrowed
+from 246.7 to 219.0 um (estimator-7). The die is 244 um tall, not the
+plan's 224 um, which makes it 2.3:1.
 
 Lane
 ----
 
 All five memories stand flush with the north core edge, because the
-lane's pins cover both side edges. The pin side of each memory faces the
-logic that uses it:
+lane's pins cover both side edges. The first memory also stands on the
+west core edge. The pin side of each memory faces the logic that uses it:
 
 .. list-table::
    :header-rows: 1
 
    * - memory
      - orientation
-     - x from the core edge
+     - x from the core edge (um)
      - pins face
    * - pilot buffer C word (64x256)
      - MY
@@ -142,7 +143,8 @@ pin. The routes from pins beside the memories had to cross them, and the
 global route found 12,201 congested gcells (lane-4). With the pins below
 the memories the overflow fell to 2,253 (lane-5), with the first memory on
 the west core edge to 112 (lane-6), and with a 10 um coefficient channel
-to 1 (lane-7) and 2 (lane-8). The record is ``runs/lane-5.rst``.
+to 1 (lane-7). It is 154 in lane-11, at the mouth of the pilot buffer
+channel. The record is ``runs/lane-5.rst``.
 
 Estimator
 ---------
@@ -169,7 +171,7 @@ Top
    * - ``u_lane_0`` to ``u_lane_3``
      - x = 10.080 + 137.088 k, y = 2.160
    * - ``u_estimator``
-     - (301.680, 114.912)
+     - (329.328, 114.912)
 
 Every origin is a multiple of 0.144 um, so the partitions' M4 and M5 pins
 lie on the top's tracks. The lane channels are 7.92 um and the channel
@@ -178,7 +180,7 @@ blockage, so the placer leaves them to the crossing wires while repair may
 still use them. The FFT pins stand on M4 along the west edge beside
 lane 0, the carrier recovery pins along the east edge beside lane 3. The
 ring, frame sync, resets and test pins enter on M5 from the north edge
-between x = 20 and 290 um, and ``clk_i`` at x = 296 um, between the top's
+between x = 20 and 310 um, and ``clk_i`` at x = 322 um, between the top's
 region and the estimator.
 
 Power grid
@@ -195,10 +197,11 @@ stacks join M8 to the top's M5 straps and to the partitions' M5 pins.
 The M9 straps follow the committed bump map, ``flow/top/bumps.csv``
 (generated by ``flow/top/make_bumps.py``, ``make bumps``): 14 columns by 6
 rows of 16 um pads at a 40 um pitch, VDD and VSS alternating in both
-directions. Each
-column has a VDD strap 4 um west and a VSS strap 4 um east of the pad
-centre, so every pad lands on a strap of its own net. The bump map is the
-source of the top's IR analysis, which has not been run yet.
+directions. Each column has a VDD strap 4 um west and a VSS strap 4 um
+east of the pad centre, so every pad lands on a strap of its own net. The
+via arrays between M8 and M9 use a cut pitch of 0.114 um. The other via
+stacks keep pdngen's default, which the kit's rules have not been checked
+against. No IR analysis has been run yet.
 
 Scan
 ----
@@ -219,20 +222,21 @@ synchroniser.
      - flops per chain (run)
    * - lane
      - 0 to 2
-     - 885 (lane-8)
+     - 885 or 886 (lane-11)
    * - estimator
      - 0 to 7
-     - 959 or 960 (estimator-3)
+     - 896 (estimator-8)
    * - top, core clock
      - 20 and 21
-     - 655 and 656 (top-1)
+     - 658 each (top-4)
    * - top, ring clock
      - 22
-     - 84 (top-1)
+     - 84 (top-4)
 
 Every clock gate's test enable is ``scan_en_i``: the gates that the RTL
 instantiates have it already, and the flow joins the ones that synthesis
-adds (17 at the top and about 9 in the estimator).
+adds (5 of the estimator's 61 gates and 17 of the top's 19 in
+estimator-8 and top-4).
 
 Checks of the flow
 ------------------
@@ -247,4 +251,4 @@ The floorplan stage stops with an error, and ``make`` with it, on any of:
 * a supply pin on no net, or a supply net that fails ``check_power_grid``.
 
 The global placement stage repeats the constraint check after the chains
-are stitched again.
+are stitched.

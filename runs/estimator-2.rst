@@ -49,7 +49,8 @@ In estimator-3 only one path misses by more than 7 ps: ``rst_ni`` to
 ``accum_ready_o`` through one AND gate, which the RTL must register. The
 remaining overflow lies in the memory channels and in the 10 um column
 west of the first memory, so estimator-4 puts that memory on the west core
-edge and widens the channels from 20 to 24 um.
+edge and widens the channels from 20 to 24 um. Once ``MULTIPLIERS`` was
+set to 2, estimator-7 kept the height and narrowed the core to 219 um.
 
 The run's make step failed after the figures were written, because the
 flow's repair script was edited while the run read it, and make removed

@@ -6,14 +6,27 @@ lane-4,lane,3_place,-8.3,-146.4,-13.0,12201 congested gcells (total not parsed),
 lane-5,lane,3_place,-3.3,-4.2,-13.5,2253,not routed,2864.4,52.8,20426,edge pins below the memories
 lane-6,lane,3_place,-5.0,-70.5,-13.0,112,not routed,2844.1,52.6,20311,first memory on the west core edge; pilot channel 18 um
 lane-7,lane,3_place,-1.8,-1.8,-14.3,1,not routed,2847.9,52.6,20336,coefficient channel 10 um
-estimator-1,estimator,3_place,-297.1,-169539.6,-13.7,not finished (stopped after 25 min),not routed,7500.3,52.1,48311,first estimator RTL (49020 cells); 313.2 um core
-top-1,top,3_place,-623.0,-256907.0,-1.2,0,not routed,789.1,69.9,4687,partitions as abstracts of lane-6 and estimator-1
 lane-8,lane,3_place,-2.6,-2.8,-14.3,2,not routed,2903.8,53.1,20843,fanout limit of 32 during design repair
+lane-9,lane,3_place,7.2,0.0,-13.1,172,not routed,2911.6,53.1,20700,scan flops shift from their own output until global placement; lane RTL with 2657 flops
+lane-10,lane,3_place,8.0,0.0,-12.9,154,not routed,2918.0,53.2,20740,lane RTL update (accumulation station)
+lane-11,lane,3_place,8.0,0.0,-12.9,154,not routed,2918.0,53.2,20740,synthesis keeps register copies apart (no copies in the lane); repeats lane-10 exactly
+estimator-1,estimator,3_place,-297.1,-169539.6,-13.7,not finished (stopped after 25 min),not routed,7500.3,52.1,48311,first estimator RTL (49020 cells); 313.2 um core
 estimator-2,estimator,3_place,-286.3,-330446.6,-13.3,42244,not routed,7114.8,48.8,45240,estimator RTL with 45664 cells; 326.2 x 94.0 um core; 20 um channels
 estimator-3,estimator,3_place,-240.0,-250.6,-13.5,4020,not routed,7158.3,49.0,45741,246.7 x 124.2 um core with a 40 um band below the memories
 estimator-4,estimator,3_place,-2.0,-18.2,-13.7,2502,not routed,7152.5,48.9,43792,estimator RTL with 8253 flops; first memory on the west core edge; 24 um channels
 estimator-5,estimator,3_place,-1.9,-19.9,-13.5,5617,not routed,5818.4,44.6,35080,estimator RTL with 7168 flops; floorplan as estimator-4
-top-2,top,3_place,-527.8,-22652.1,8.4,7,not routed,1256.3,65.4,6583,top RTL with reset registers per partition; die 560.2 x 243.8 um; abstracts of lane-8 and estimator-5
 estimator-6,estimator,3_place,-10.6,-196.8,-13.7,2699,not routed,5837.9,44.6,35171,scan flops shift from their own output until global placement
-lane-9,lane,3_place,7.2,0.0,-13.1,172,not routed,2911.6,53.1,20700,scan flops shift from their own output until global placement; lane RTL with 2657 flops
 estimator-7,estimator,3_place,-0.0,-0.0,-13.9,1474,not routed,5877.6,50.4,35739,219.0 x 124.2 um core derived from the estimator RTL with 7168 flops
+estimator-8,estimator,3_place,-0.0,-0.0,-13.9,1474,not routed,5877.6,50.4,35739,synthesis keeps register copies apart (none in the estimator); repeats estimator-7 exactly
+top-1,top,3_place,-623.0,-256907.0,-1.2,0,not routed,789.1,69.9,4687,partitions as abstracts of lane-6 and estimator-1
+top-2,top,3_place,-527.8,-22652.1,8.4,7,not routed,1256.3,65.4,6583,die 560.2 x 243.8 um; abstracts of lane-8 and estimator-5
+top-3,top,3_place,-232.8,-1483.3,-1.4,0,not routed,796.5,62.5,4751,scan flops shift from their own output until global placement; abstracts of lane-10 and estimator-7
+top-4,top,3_place,-94.5,-382.5,-1.5,0,not routed,796.6,62.5,4740,one reset register per partition kept apart in synthesis; abstracts of lane-11 and estimator-8
+lane-cts-1,lane,4_cts,1.3,0.0,-50.8,not routed,not routed,3242.0,55.7,25030,clock tree on lane-8; memory clock pins on the nearest register leaf
+lane-cts-2,lane,4_cts,0.6,0.0,6.3,not routed,not routed,3203.7,55.4,24496,memory clock buffers two levels above the nearest leaf
+lane-cts-3,lane,4_cts,5.2,0.0,7.4,not routed,not routed,3158.5,55.0,23350,memory clock buffers on the register tree root; BUFx12 and BUFx16f tree; unrecorded placement after lane-8
+lane-grt-1,lane,5_1_grt,not measured,not measured,not measured,18 (GRT-0116),not routed,not measured,not measured,not measured,global route of lane-cts-3 at a layer adjustment of 0.25
+lane-cts-4,lane,4_cts,3.7,0.0,8.2,not routed,not routed,3172.1,55.1,23289,clock tree of lane-cts-3 on lane-9
+lane-grt-2,lane,5_1_grt,not measured,not measured,not measured,8 (GRT-0116),not routed,not measured,not measured,not measured,layer adjustment 0.15 on M3 and 0.10 on M5
+lane-cts-5,lane,4_cts,5.3,0.0,5.3,not routed,not routed,3215.8,55.5,23850,clock tree of lane-cts-3 on lane-10
+lane-grt-3,lane,5_1_grt,1.4,0.0,9.5,0,not routed,3266.3,55.8,24460,layer adjustment 0.20 / 0.10 / 0.20 / 0.05 on M2 to M5

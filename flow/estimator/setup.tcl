@@ -1,6 +1,7 @@
 set design eq_estimator
 set partitions {}
 set blackbox_modules {}
+set register_copies {}
 set keep_modules {eq_est_mult_slice*}
 set clock_gate_min_flops 8
 

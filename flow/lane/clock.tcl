@@ -3,7 +3,7 @@ set memory_clocks [detach_memory_clocks]
 
 # REGISTER TREE
 # One tree from clk_i serves the flops and the clock gates, which the builder balances against the
-# free branches. Strong buffers only, because the tree's spread grew with BUFx4 and BUFx8 in it.
+# free branches. BUFx12 and BUFx16f spread the registers' latencies less than the builder's own BUFx24.
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_enable -repair_clock_nets
 
 # The memory clock pins stand at the north core edge, 45 um above the nearest flops. Their buffers hang

@@ -1,6 +1,7 @@
 set design eq_lane
 set partitions {}
 set blackbox_modules {}
+set register_copies {}
 set keep_modules {eq_lane_multiplier*}
 set clock_gate_min_flops 8
 

@@ -1,5 +1,3 @@
-# Each check prints what it found and stops the stage on a fault.
-
 proc fail {check lines} {
   foreach line $lines {
     puts "\[$check\] $line"

@@ -80,11 +80,12 @@ sys.exit(1 if errors else 0)
 }
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 set gds_file $build_dir/6_final.gds
-file delete -force $gds_file
-if {[catch {exec $python - $platform_dir/KLayout/asap7.lyt $build_dir/6_final.def $gds_file.new $design {fake.*} \
+set partial_file $build_dir/6_final.partial.gds
+file delete -force $gds_file $partial_file
+if {[catch {exec $python - $platform_dir/KLayout/asap7.lyt $build_dir/6_final.def $partial_file $design {fake.*} \
     $lef_files $gds_files << $stream_script 2>@1} message]} {
   puts $message
   error "gds: streaming failed"
 }
 puts $message
-file rename -force $gds_file.new $gds_file
+file rename -force $partial_file $gds_file

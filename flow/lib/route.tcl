@@ -9,10 +9,10 @@ if {$stage eq "global"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   # The vertical layers carry every bus out of the memory channels, whose mouths overflowed at the
   # placement's 0.25 on all layers. They keep more of their tracks for the global route.
-  set_global_routing_layer_adjustment M2 0.25
-  set_global_routing_layer_adjustment M3 0.15
-  set_global_routing_layer_adjustment M4 0.25
-  set_global_routing_layer_adjustment M5 0.10
+  set_global_routing_layer_adjustment M2 0.20
+  set_global_routing_layer_adjustment M3 0.10
+  set_global_routing_layer_adjustment M4 0.20
+  set_global_routing_layer_adjustment M5 0.05
   pin_access
   global_route -congestion_iterations 30 -verbose -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 
@@ -48,13 +48,21 @@ if {$stage eq "global"} {
 # DETAILED ROUTE
 if {$stage eq "detailed"} {
   load_stage $build_dir/5_1_grt.odb
-  lassign [split $signal_layers -] bottom_layer top_layer
-  detailed_route -output_drc $report_dir/5_route_drc.rpt -output_maze $report_dir/5_route_maze.log \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set drc_report $report_dir/5_route_drc.rpt
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -output_maze $report_dir/5_route_maze.log -droute_end_iter 64 -verbose 1
 
-  set violations [detailed_route_num_drvs]
+  # The router writes its violations to the report, which must exist even when it is clean.
+  if {![file readable $drc_report]} {
+    error "route: no violation report at $drc_report"
+  }
+  set handle [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  puts "figure: router_violations $violations"
   if {$violations} {
-    error "route: $violations violations after detailed routing, listed in $report_dir/5_route_drc.rpt"
+    error "route: $violations violations after detailed routing, listed in $drc_report"
   }
   if {[check_antennas -report_file $report_dir/5_route_antennas.txt]} {
     error "antennas: violations after detailed routing"

@@ -24,22 +24,34 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# HIERARCHY
+# The multipliers keep their own modules through ABC, which maps them faster there than in the flat
+# netlist. OpenROAD flattens them when it links the design.
 foreach module $keep_modules {
   setattr -mod -set keep_hierarchy 1 $module
 }
 
 # GENERIC SYNTHESIS
 # This is the coarse and fine script of Yosys's synth without its early check passes, which ran for
-# more than half an hour on the estimator's multiplier schedule before flattening. The kit's adder map
+# more than 15 minutes on the estimator's multiplier schedule before flattening. The kit's adder map
 # gives slow carry chains at this clock, so adders stay generic for ABC.
 yosys proc
+
+# REGISTER COPIES
+# Copies of one register that serve different places hold the same value, and wreduce and opt_merge
+# would fold them into one flop. Their drivers are kept here and again once techmap has split them
+# into bits, and wreduce leaves kept cells alone.
+foreach register $register_copies {
+  setattr -set keep 1 w:$register %ci1:+\$dff
+}
+
 flatten
 opt_expr
 opt_clean
 opt -nodffe -nosdff
 fsm
 opt
-wreduce
+wreduce a:keep %n
 peepopt
 opt_clean
 alumacc
@@ -51,6 +63,9 @@ opt -fast -full
 memory_map
 opt -full
 techmap
+foreach register $register_copies {
+  setattr -set keep 1 w:$register %ci1:+\$_DFF_P_
+}
 opt -fast
 opt -purge
 
