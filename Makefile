@@ -55,6 +55,11 @@ FORCE:
 
 place: $(addprefix place-,$(LEVELS))
 
+# The checks that CI runs; .ci/run installs their tools first and then calls this.
+.PHONY: test
+test:
+	bash .ci/run checks
+
 # PER LEVEL
 define level_rules
 dir_$(1) := $(BUILD)/$(1)
