@@ -14,6 +14,10 @@ that it is generated. Regenerate them with ``python3 model/make_cases.py``
 after any change of ``eq_pkg::MULTIPLIERS``, since a run stops when its
 case was made for another multiplier count.
 
+The same bench serves all three levels. The lane and the estimator are
+tested where they stand in the top (``dut.u_lane_0`` and
+``dut.u_estimator``), so their coverage and mutants come from these runs.
+
 How a run works
 ---------------
 
@@ -44,7 +48,7 @@ Checks made in each cycle
      - check
    * - ``cr_valid_o``
      - exactly one result 10 cycles after each accepted input, none
-       otherwise, 0 during a core reset
+       otherwise; no result for an input dropped by a core reset
    * - ``cr_data_o``
      - y of all four subcarriers equal to the reference under the live or the
        next coefficient set, and held while ``cr_valid_o`` is 0
@@ -60,7 +64,15 @@ Checks made in each cycle
        to 5 unchanged; at the target, word 6 is 1 or 2 and word 7 carries
        the read data of a done read or is unchanged; nothing during a ring
        reset, nothing of a frame that starts less than 8 cycles after a
-       short one
+       short one or before the ring domain has left reset
+
+Reset timing is checked exactly as the interface gives it (section
+Resets). With ``rst_ni`` falling in cycle f, inputs up to cycle f - 7 still
+leave the east port and later ones do not. With ``rst_ni`` rising in
+cycle c, inputs of cycles c to c + 2 are dropped and every valid input from
+cycle c + 3 on must be accepted. A ring frame whose first word comes less
+than 2 ring cycles after ``ring_rst_ni`` rises must be dropped whole, and
+``ring_valid_o`` must be 0 from the third ring cycle after the pin falls.
 
 The bench also checks its own case: a pilot table entry must land on the
 frame symbol it was made for, a data symbol must not land on a pilot
@@ -85,10 +97,11 @@ and the ports do not show that. The cases use two ways around it.
   same, so each refresh round averages it once per lane whatever the
   timing, and each refresh of the run is known in advance.
 
-The estimator registers (``AVG_SHIFT``, ``LAMBDA``, ``DET_FLOOR``) are only
-written before the first pilot after a reset. ``CONTROL`` is only written
-while a refresh is computing, which is after the start of that round and
-before the start of the next one under any reading of when a round starts.
+The interface takes ``LAMBDA``, ``DET_FLOOR`` and ``CONTROL`` at the start
+of a round. A case writes them either before the first pilot after a reset
+or while a refresh is computing, which is after the start of that round and
+before the start of the next one, so they take effect in the next round.
+``AVG_SHIFT`` is only written before the first pilot after a reset.
 
 Bounds that the interface does not give
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -99,25 +112,25 @@ Bounds that the interface does not give
    * - quantity
      - value used
      - derivation
-   * - reset synchroniser, either edge
-     - 8 cycles (4 ring cycles)
-     - two synchroniser stages and the reset distribution, with margin;
-       outputs are not judged inside this window, and an input later than
-       that after ``rst_ni`` rises must be accepted
+   * - relay and alignment after a core reset
+     - not judged until 9 cycles plus the relay or alignment delay after
+       ``rst_ni`` rises, nor during the reset
+     - the status relay registers have no reset, and the interface does not
+       say when the relay is valid again
    * - averaging round
      - 8,192 cycles
      - four readouts of 256 beats at one beat in four cycles, doubled
    * - refresh
-     - 21,000 cycles
-     - twice the interface bound of 42,000 / ``MULTIPLIERS`` (10,500 at 4)
+     - 42,000 cycles
+     - twice the interface bound of 42,000 / ``MULTIPLIERS`` (21,000 at 2)
    * - slow symbol
-     - one bin every 247 cycles
+     - one bin every 493 cycles
      - a symbol spans 1.5 times the refresh bound, so refresh done falls
        inside it
    * - stall after refresh done
-     - 5,250 cycles
+     - 10,500 cycles
      - half the refresh bound, enough for a premature round to read lane 0
-       (256 beats) and write subcarrier 0 (64 bin pairs at about 35 cycles)
+       (256 beats) and write subcarrier 0
 
 Runs
 ----
@@ -140,17 +153,17 @@ the design review.
    * - ``registers``
      - Reset value, field width and read-only behaviour of each register,
        unused addresses, frames for other nodes (hop 1, 2, 7 and 15), a
-       3-word and a 7-word frame and a frame that starts too soon. The west
-       port runs in parallel with gaps of up to 5 cycles, frame syncs that
-       cut symbols after 1, 37 and 62 bins, and a valid bin in the cycle
-       after a sync. It also measures the latency.
+       header-only, a 3-word and a 7-word frame and a frame that starts too
+       soon. The west port runs in parallel with gaps of up to 5 cycles,
+       frame syncs that cut symbols after 1, 37 and 62 bins, and a valid bin
+       in the cycle after a sync. It also measures the latency.
      - none
    * - ``ring_reset``
      - A ring reset while a write to ``LAMBDA`` is in flight (the register
        must read the old or the new value whole), valid held high across
-       the release (nothing forwarded), and a write in the first ring cycle
-       after a release (done whole, or not at all). Equalisation runs
-       through both.
+       the release (nothing forwarded), and a write that starts in the
+       ring cycle of the release (dropped whole, so ``AVG_SHIFT`` keeps its
+       value). Equalisation runs through both.
      - none
    * - ``first_refresh``
      - No capture before the first frame sync (20 unlocked symbols),
@@ -166,7 +179,9 @@ the design review.
        the first refresh is full and keeps all 256 bin pairs at the floor
        (``FLOOR_COUNT`` 256, identity held). The following cross-term-only
        refresh finds no valid inverse and keeps all without counting. The
-       signal then returns and a full refresh writes all 256 bin pairs.
+       signal then returns and a full refresh writes all 256 bin pairs,
+       three of them with signal in r3 alone, which only the diagonal
+       entry R33 shows.
      - R3, R12
    * - ``keep_floor``
      - With ``AVG_SHIFT`` 0 each readout replaces the averages, and bin
@@ -175,7 +190,10 @@ the design review.
        its W through both commits, and 7 bin pairs silent from the start
        are never written and keep the identity. A cross-term-only refresh
        then writes the kept bin pairs from their older inverse and keeps
-       the 7 without one.
+       the 7 without one. A last full refresh with ``LAMBDA`` 1 and
+       ``DET_FLOOR`` 63 runs on nearly singular R: blocks of equal bin
+       pairs give every determinant length from 2^1 to 2^38, some d round
+       to zero or below and are floored, and W saturates.
      - R1, R3
    * - ``refresh_timing``
      - Refresh done inside a slow symbol that a frame sync cuts: the new
@@ -189,17 +207,19 @@ the design review.
    * - ``core_reset``
      - Three pilots sent while all buffers are full (``OVERRUN_0`` to
        ``OVERRUN_3`` read 3), a pilot capture cut by a frame sync, and a
-       refresh that still follows. Then a core reset in repeated-frame
-       traffic about 300 cycles after a commit, when the spec's schedule has
-       a readout and coefficient writes in flight, with a ring write in
+       refresh that still follows. Then two refreshes in repeated-frame
+       traffic, so that both coefficient banks hold W, and a core reset
+       about 300 cycles after the second commit, when the spec's schedule
+       has a readout and coefficient writes in flight, with a ring write in
        flight and reads during the reset (not ready). The west port and a
        ring write start in the first cycle after the release. After it: the
-       identity, all registers at their reset values, no capture before the
-       first frame sync, and a refresh from fresh averages.
+       identity over bank words that are not zero, all registers at their
+       reset values, no capture before the first frame sync, and a refresh
+       from fresh averages.
      - R6, R2
    * - all runs
-     - Latency and relay, held data, alignment, ring framing; each commit
-       is checked from bin 0 in all four subcarriers.
+     - Latency and relay, held data, alignment, ring framing, exact reset
+       timing; each commit is checked from bin 0 in all four subcarriers.
      - R2
 
 The cases of the second plan review map as follows: a kept bin pair keeps
@@ -214,8 +234,9 @@ Figures
 -------
 
 The workload run prints these lines, which the bench check records. The
-values are from the workload run on the RTL of this landing (Verilator
-5.046, ``+test=workload +period_ns=1``).
+values are from run ``verif2_top`` (``signoff run signoff/eq_top.toml
+--only design,bench,coverage,mutants -j 4``) on the RTL of commit 56f6b9e
+with Verilator 5.046.
 
 .. list-table::
    :header-rows: 1
@@ -231,61 +252,147 @@ values are from the workload run on the RTL of this landing (Verilator
      - 0
      - largest minus smallest over the four subcarriers
    * - ``refresh_cycles``
-     - 10,186
+     - 18,570
      - from the cycle after the last bin pair of the pilot that opens the
        first refresh round to the first east-port output under the new W
    * - ``multipliers``
-     - 4
+     - 2
      - ``eq_pkg::MULTIPLIERS``
 
-The refresh takes 40,744 multiplier-cycles against the bound of 42,000. In
-the bench check of the same RTL (``signoff run ... --only design,bench``)
-the eight runs took 17.9 s of simulation together. A profile of a local
-Verilator build puts about two thirds of that time in the estimator core's
-partial writes of its operand selection arrays, which the simulator cannot
-schedule as plain registers.
+The refresh takes 37,140 multiplier-cycles against the bound of 42,000.
+The eight runs took 18.4 s of simulation together in that run,
+against the limit of 40 s.
+
+Coverage and mutants
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+     - run
+   * - top
+     - 99.4 % (1120 of 1127)
+     - 98.3 % (460 of 468)
+     - 28 of 30
+     - 19 of 20
+     - ``verif2_top`` (mutants), ``s3_top_cov`` (coverage)
+   * - lane
+     - 100 % (203 of 203)
+     - 100 % (100 of 100)
+     - 30 of 30
+     - 20 of 20
+     - ``s3_lane``
+   * - estimator
+     - 99.0 % (664 of 671)
+     - 97.2 % (244 of 251)
+     - 29 of 30
+     - 18 of 20
+     - ``s3_est``
+
+The bars are 90 % of lines and branches, 26 of 30 mutants over all modules
+and 14 of 20 in control logic. Only the top's mutants come from a run of
+the repository as it stands. Its coverage check cannot build the RTL:
+Verilator's line coverage rejects the two clocked blocks of the estimator
+core whose sensitivity list indexes ``slot_clock`` with a function call
+(``eq_est_core.sv`` lines 368 and 428). The lane and estimator
+configurations cannot build the bench at all, because the bench also
+holds the other partition's memories and their configurations have no
+``[[macro]]`` model for them. The ``s3`` runs therefore use a copy of
+the working tree in which those two sensitivity lists take the slot index
+from a localparam and the two configurations carry the missing
+``[[macro]]`` entries. Nothing else differs, and neither change touches
+what the runs check.
+
+One coverage exclusion stands, in the lane and top configurations: the
+branch of the pilot buffer that drops a partial capture at the bin 0 of a
+non-pilot symbol. A capture is cut only by a frame sync, and the symbol
+that a frame sync starts is always a pilot symbol, so no input reaches it.
+
+Lines and branches that are reachable but not reached, without exclusion:
+
+* the saturation arms of the multiplier slice's s24 and s18 outputs and the
+  negative saturation of the smoothing shifters, which no case drives;
+* the coefficient shift for z below -51, which needs a stored exponent
+  below -64;
+* the test-mode arm of the reset synchroniser, since no run sets
+  ``test_mode_i``.
+
+Surviving mutants follow, with our reading of why no run catches them. The
+reasons were worked out from the RTL and were not confirmed by simulating
+each mutant further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it survives
+   * - top 12: test enable of slice 1's clock gate stuck at 1
+     - the slice clock then runs through schedule freezes; no freeze in
+       these runs falls while slice 1 has a product in flight
+   * - top 20: skid entry of lane 0's accumulation station never loads
+     - lane 0 is read while the compute core is idle, the averager then
+       takes one beat per cycle and lane 0's readout is never held
+   * - top 105: receiver writes the overrun count before the last beat is
+       accepted
+     - while the receiver waits for the last beat it writes whatever tag the
+       bus holds, and the last beat's own tag overwrites it one cycle after
+       it is taken; no ring read lands in those few cycles
+   * - estimator 2: e = 45 taken as 44 in the reciprocal
+     - d needs four nearly equal normalised diagonals near 2^23 with small
+       off-diagonals, which no case builds yet
+   * - estimator 96: refresh done at the first flight cycle instead of the
+       last
+     - the last coefficients go to lane 3, next to the estimator, and
+       reach it before the swap does
+   * - estimator 102: subcarrier index bit 0 cleared while the round is idle
+     - the index is reloaded at the start of every refresh round and is not
+       used while idle
 
 Results and misses
 ------------------
 
-On the RTL of this landing, seven runs pass and ``registers`` fails. A
-3-word frame that writes ``LAMBDA`` and a 7-word frame that writes
-``PILOT_SEED`` both take effect, although the interface drops a frame that
-ends early::
+On the RTL of commit 56f6b9e all eight runs pass (run ``verif2_top``, 12
+of 12 bench items). The 3-word and 7-word frames of ``registers``, which
+failed on an earlier landing, now pass under the interface's rule that an
+access started by word 1 is still done.
 
-    BENCH FAIL cycle 9608: register 03 reads 0123, expected 0040 under mask ffff
-    BENCH FAIL cycle 9816: register 21 reads 0789, expected ace1 under mask ffff
+The checks added with this revision were seen to fail on bad input. A copy
+of the RTL whose two reset synchronisers were bypassed outside test mode
+(the test-mode select inverted) failed ``core_reset`` with results missing
+from cycle f - 7 and early results after the release ("cr_valid_o for an
+input of cycle 45105 that the core reset should have dropped"), and
+failed ``ring_reset`` with the release frame forwarded ("ring_valid_o is
+1 where the node should forward nothing"). The new stimulus in
+``keep_floor``, ``zero_input`` and ``core_reset`` was judged by the mutant
+check: it catches the estimator mutants that forced e to at least 14 and
+that read R01 for R33 in the no-signal test, and the lane mutant that let
+the identity path add the carries of a stored word.
 
-The frame that starts too soon after the short one is dropped as it
-should be. The check stays in the bench.
-
-The coverage check could not build the RTL at the time of writing (the
-estimator core calls an impure function in a sensitivity list), so the
-coverage of these runs is not known yet.
-
-The checks were seen to fail on bad input: an RTL that still scaled W by
-2^(E+14) failed all refresh runs at bin 0 of the first commit, a case with
-one coefficient bit flipped failed at that bin pair after the commit, a
-wrong expected ``ID`` failed its read, and a missing pilot file or a case
-made for 5 multipliers stopped the run before the design was started.
+Earlier checks were seen to fail on bad input when the bench was first
+written: an RTL that still scaled W by 2^(E+14) failed all refresh runs at
+bin 0 of the first commit, a case with one coefficient bit flipped failed
+at that bin pair after the commit, a wrong expected ``ID`` failed its read,
+and a missing pilot file or a case made for 5 multipliers stopped the run
+before the design was started.
 
 Readings of the interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The reset synchroniser latency is not given, so "the first input cycle
-  after the reset ends" is taken as the first accepted input, which must
-  come within 8 cycles of ``rst_ni`` rising, after which no input may be
-  dropped.
+* "The core domain leaves reset 3 cycles after ``rst_ni`` rises" is read
+  as: the input of the third cycle after the one in which the pin rises is
+  the first one accepted. The ring domain is read the same way with 2 ring
+  cycles, and entry into reset with the same counts.
 * When refresh done falls between two symbols, the commit symbol may be
   the next symbol or the one after it. Both pass, except in
   ``refresh_timing``, where refresh done falls inside a symbol.
 * The target's outgoing hop count may be 0 or 15.
 * A short frame's first words have already left the node when it ends, so
-  only its effect (no access) is checked, not its output.
-* When a register write takes effect in the estimator is not given. The
-  cases only write the estimator registers where all readings agree.
-  An earlier case that changed ``DET_FLOOR`` between refresh done and the
-  commit saw the RTL use the old value in the next refresh.
+  only its effect is checked, not its output.
 
 Not checked
 ~~~~~~~~~~~
@@ -295,9 +402,11 @@ Not checked
 * ``STATUS[1]`` outside a refresh computation, the symbol index of
   ``TOP_STATUS``, and ``PILOT_COUNT`` and the overrun registers during
   repeated frames, where their values depend on timing.
-* ``DET_FLOOR`` above 46, ``LAMBDA`` large enough to reach the top of R_l,
-  and ring clock ratios other than 8.
+* ``LAMBDA`` large enough to reach the top of R_l, a determinant of 2^45
+  or more, and ring clock ratios other than 8.
 * The accumulation and coefficient buses, back-pressure and the transfers
   in flight at a core reset, which are not visible at the ports. Their
   effect is checked through the coefficients.
+* When a ring access during or right after a core reset is served. Those
+  accesses may read done or not ready.
 * Scan and test mode, which the bench holds at 0.

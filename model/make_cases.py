@@ -101,6 +101,56 @@ def pilot_vectors(seed, frame_symbol):
     return model.pilot_frame(seed)[frame_symbol]
 
 
+def determinant_exponent(S_R, lam):
+    a, _ = model.normalize(model.load(S_R, lam))
+    s, c = model.minors(a)
+    d = model.determinant(s, c)
+    return d.bit_length() - 1 if d > 0 else None
+
+
+def block_exponent(r, lam):
+    # A bin pair whose neighbours carry the same r
+    return determinant_exponent([3 * (r[i] * r[j] << model.AVG_FRACTION) for i, j in model.R_PAIRS], lam)
+
+
+def written_exponents(estimator, lam):
+    found = set()
+    for k in range(model.SUBCARRIERS):
+        for b in range(model.BINS):
+            S_R, _ = model.smooth(estimator.r_average[k], estimator.c_average[k], b)
+            if not model.no_signal(S_R, lam):
+                found.add(determinant_exponent(S_R, lam))
+    return found
+
+
+def ill_conditioned_symbol(rng, lam, channel_data):
+    """Blocks of three equal bin pairs whose d spans exponents 1 to 37, then
+    blocks whose off-diagonals R01 and R23 are negative although the diagonal
+    is strong, and channel data for the rest, which reaches the upper exponents."""
+    chosen = {}
+    while len(chosen) < 37:
+        base = rng.randint(1, 127)
+        r = [max(-128, min(127, base + rng.randint(-6, 6))) for _ in range(4)]
+        if rng.random() < 0.5:
+            r[1] = -r[1]
+        if rng.random() < 0.3:
+            r = [rng.randint(-12, 12) for _ in range(4)]
+        exponent = block_exponent(r, lam)
+        if exponent is not None and 1 <= exponent <= 37 and exponent not in chosen:
+            chosen[exponent] = r
+    blocks = [[chosen[exponent]] * 3 for exponent in sorted(chosen)]
+    for _ in range(8):
+        blocks.append([[rng.randint(20, 100), -rng.randint(20, 100), rng.randint(20, 100), -rng.randint(20, 100)]
+                       for _ in range(3)])
+    data = [list(pair) for pair in channel_data]
+    for index, block in enumerate(blocks):
+        k = index % model.SUBCARRIERS
+        first = 3 * (index // model.SUBCARRIERS)
+        for offset, r in enumerate(block):
+            data[first + offset][k] = list(r)
+    return data
+
+
 def zero_symbol():
     return [[[0, 0, 0, 0] for _ in range(model.SUBCARRIERS)] for _ in range(model.BINS)]
 
@@ -314,7 +364,7 @@ class Case:
         return new_set
 
     # A round that reads the pilot every lane holds, with the west port idle
-    def finish_round(self, during=None, control=None):
+    def finish_round(self, during=None, control=None, settings=None):
         assert self.known and self.lanes == 'full', f'{self.name}: no pilot to read'
         assert self.round is not None and not self.pending_commit
         self.emit('wait_idle')
@@ -330,6 +380,9 @@ class Case:
             self.write('CONTROL', control)
         before = [[self.inverse_entry(k, b) for b in range(model.BINS)] for k in range(model.SUBCARRIERS)]
         self.refresh_model()
+        # Settings written while this refresh computes are taken by the next round
+        for name, value in (settings or {}).items():
+            self.write(name, value)
         if during:
             for k, b in during:
                 self.snapshot(k, b, before[k][b], self.inverse_entry(k, b))
@@ -686,10 +739,16 @@ def zero_input():
     case.poll('COMMIT_COUNT', 2, 2000)
     case.emit('expect_set', b=case.live_index)
 
+    # Three bin pairs carry signal in r3 alone, strong enough to pass both floors
     case.note('signal returns')
     case.until_frame_symbol(8, gaps=(0, 1))
-    case.symbol(case.pilot_data(channel))
+    data = case.pilot_data(channel)
+    for b in range(20, 23):
+        data[b][2] = [0, 0, 0, 20]
+    case.symbol(data)
+    floor_before = case.estimator.floor_count
     case.finish_round(during=[(2, 40)])
+    assert case.estimator.floor_count == floor_before
     case.data_symbols(3, gaps=(0, 1))
     case.expect_commit()
     case.read('REFRESH_COUNT', 3)
@@ -738,13 +797,24 @@ def keep_floor():
 
     case.note('cross-term only')
     case.symbol(with_silence(case.pilot_data(channel), never))
-    case.finish_round()
+    case.finish_round(control=1, settings={'LAMBDA': 1, 'DET_FLOOR': 63})
     invalid = sum(1 for k in range(4) for b in range(64) if not case.estimator.inverse[k][b][2])
     print(f'keep_floor: {invalid} bin pairs without a stored inverse in the cross-term-only refresh')
     assert invalid >= 4
     case.data_symbols(3, gaps=(0, 1))
     case.expect_commit()
     case.read('FLOOR_COUNT', case.estimator.floor_count)
+
+    # Nearly singular R gives d of every length from 2^1 up, and DET_FLOOR 63 floors none of them
+    case.note('ill-conditioned bins')
+    case.symbol(ill_conditioned_symbol(rng, 1, case.pilot_data(channel)))
+    case.finish_round()
+    exponents = written_exponents(case.estimator, 1)
+    print(f'keep_floor: determinant exponents {min(e for e in exponents if e is not None)} '
+          f'to {max(e for e in exponents if e is not None)} in the ill-conditioned refresh')
+    assert set(range(1, 38)) <= exponents
+    case.data_symbols(3, gaps=(0, 1))
+    case.expect_commit()
     return case
 
 
@@ -836,10 +906,13 @@ def core_reset():
         case.read('OVERRUN_0', 3, address=REG['OVERRUN_0'] + k)
     mark = case.new_mark()
     samples = case.repeat_frames(case.pilot_data_for_frame(steady), mark)
-    first = case.repeat_refresh(samples)
-    case.poll('REFRESH_COUNT', 1, REFRESH_TIMEOUT)
-    case.emit('wait_set', b=first, c=2000)
-    case.commit(first)
+    # Two commits leave coefficients in both banks, so the identity after the
+    # reset is read over a bank word that is not zero.
+    for refresh in range(2):
+        new_set = case.repeat_refresh(samples)
+        case.poll('REFRESH_COUNT', refresh + 1, REFRESH_TIMEOUT)
+        case.emit('wait_set', b=new_set, c=2000)
+        case.commit(new_set)
 
     case.note('core reset in traffic')
     case.emit('wait_cycles', c=300)

@@ -87,3 +87,16 @@ hold = { scan_en_i = 0 }
 ports = ["scan_in_i", "scan_out_o"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after synthesis, and the RTL ties scan_out_o low"
+
+# The bench builds the whole top, so it needs the other partition's memory models too.
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/models/fakeregfile_128x64.sv"]

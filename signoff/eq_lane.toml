@@ -93,3 +93,22 @@ hold = { scan_en_i = 0 }
 ports = ["scan_in_i", "scan_out_o"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after synthesis, and the RTL ties scan_out_o low"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "eq_lane_pilot_buffer"
+text = ["if (!pilot_q) begin"]
+reason = "a bin 0 finds the buffer FILLING only when a frame sync has cut the captured symbol, and the symbol that a frame sync starts is symbol 0 of a locked frame, which the top always marks as a pilot symbol"
+
+# The bench builds the whole top, so it needs the other partition's memory models too.
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["rtl/models/fakeram_256x64.sv"]

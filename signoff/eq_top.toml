@@ -83,3 +83,9 @@ reason = "request and acknowledge of the ring handshake, each through a two-flop
 scheme = "qualified"
 from = ["u_ring_crossing.ring_write_q", "u_ring_crossing.ring_addr_q", "u_ring_crossing.ring_wdata_q", "u_ring_crossing.core_rdata_q"]
 reason = "held while the request is open, and sampled only once the synchronised request or acknowledge is seen"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "eq_lane_pilot_buffer"
+text = ["if (!pilot_q) begin"]
+reason = "a bin 0 finds the buffer FILLING only when a frame sync has cut the captured symbol, and the symbol that a frame sync starts is symbol 0 of a locked frame, which the top always marks as a pilot symbol"

@@ -335,6 +335,7 @@ module eq_tb;
   int   core_fall_cycle;
   int   core_rise_cycle;
   bit   core_recovering;
+  int   first_accepted_cycle;
   int   identity_set_after_reset;
 
   // Checker state
@@ -438,47 +439,23 @@ module eq_tb;
     if (source_cycle < 0 || cycle < POWER_UP_QUIET) return;
     slot = source_cycle % HISTORY;
 
-    // Reset windows
-    if (core_in_reset) begin
-      if (cycle >= core_fall_cycle + RESET_BOUND && cr_valid_o !== 1'b0) begin
-        fail("cr_valid_o is not 0 during a core reset");
+    // Inputs lost to a core reset are marked ignored, so the reset needs no window of its own
+    if (hist_state[slot] == INPUT_IGNORED) begin
+      if (cr_valid_o !== 1'b0) begin
+        fail($sformatf("cr_valid_o for an input of cycle %0d that the core reset should have dropped (reset pin fell in %0d, rose in %0d)",
+                       source_cycle, core_fall_cycle, core_rise_cycle));
       end
       return;
     end
-    if (cycle < core_fall_cycle + RESET_BOUND) return;
-
-    case (hist_state[slot])
-      INPUT_IGNORED: begin
-        if (cr_valid_o !== 1'b0) begin
-          fail($sformatf("cr_valid_o for an input of cycle %0d that the reset should have ignored", source_cycle));
-        end
+    if (cr_valid_o !== hist_valid[slot]) begin
+      fail($sformatf("cr_valid_o is %b, expected %b for the input of cycle %0d", cr_valid_o, hist_valid[slot], source_cycle));
+    end else if (hist_valid[slot]) begin
+      if (source_cycle == first_accepted_cycle) begin
+        $display("NOTE cycle %0d: first input accepted after the core reset is cycle %0d (%0d after rst_ni rose)",
+                 cycle, source_cycle, source_cycle - core_rise_cycle);
       end
-      INPUT_MAYBE: begin
-        if (cr_valid_o === 1'b1) begin
-          if (!hist_valid[slot]) begin
-            fail($sformatf("cr_valid_o after reset for cycle %0d, which had no valid input", source_cycle));
-          end else begin
-            core_recovering = 1'b0;
-            for (int later = source_cycle; later <= cycle; later++) begin
-              if (hist_state[later % HISTORY] == INPUT_MAYBE) hist_state[later % HISTORY] = INPUT_MUST;
-            end
-            $display("NOTE cycle %0d: first input accepted after the core reset is cycle %0d (%0d after rst_ni rose)",
-                     cycle, source_cycle, source_cycle - core_rise_cycle);
-            check_bin(source_cycle);
-          end
-        end else if (hist_valid[slot] && source_cycle >= core_rise_cycle + RESET_BOUND) begin
-          fail($sformatf("valid input of cycle %0d, %0d cycles after rst_ni rose, was not accepted",
-                         source_cycle, source_cycle - core_rise_cycle));
-        end
-      end
-      default: begin
-        if (cr_valid_o !== hist_valid[slot]) begin
-          fail($sformatf("cr_valid_o is %b, expected %b for the input of cycle %0d", cr_valid_o, hist_valid[slot], source_cycle));
-        end else if (hist_valid[slot]) begin
-          check_bin(source_cycle);
-        end
-      end
-    endcase
+      check_bin(source_cycle);
+    end
   endtask
 
   task automatic check_outputs();
@@ -544,12 +521,14 @@ module eq_tb;
     hist_valid[slot] = entry.valid && !core_in_reset;
     hist_data[slot] = entry.data;
     hist_status[slot] = cr_status_i;
-    if (core_in_reset) begin
+    if (core_in_reset || cycle < core_rise_cycle + CORE_RESET_DELAY) begin
       hist_state[slot] = INPUT_IGNORED;
-    end else if (core_recovering) begin
-      hist_state[slot] = INPUT_MAYBE;
     end else begin
       hist_state[slot] = INPUT_MUST;
+      if (core_recovering && entry.valid) begin
+        core_recovering = 1'b0;
+        first_accepted_cycle = cycle;
+      end
     end
 
     if (entry.valid && !core_in_reset) begin
@@ -602,6 +581,10 @@ module eq_tb;
       rst_ni = 1'b0;
       core_in_reset = 1'b1;
       core_fall_cycle = cycle;
+      // An input whose result would leave after the domain enters reset is dropped
+      for (int earlier = cycle + CORE_RESET_DELAY + 1 - LATENCY; earlier < cycle; earlier++) begin
+        if (earlier >= 0) hist_state[earlier % HISTORY] = INPUT_IGNORED;
+      end
       mirror_locked = 1'b0;
       mirror_bin = -1;
       mirror_frame_symbol = 0;
@@ -674,31 +657,21 @@ module eq_tb;
   int          expect_frame;
   int          expect_index;
   bit          expect_target;
-  bit          expect_maybe;
 
   task automatic ring_check_output();
     int id = expect_frame % MAX_FRAMES;
     if (ring_cycle < POWER_UP_QUIET / 4) return;
-    if (ring_in_reset && ring_cycle >= ring_fall + RING_RESET_BOUND) begin
+    if (ring_in_reset && ring_cycle > ring_fall + RING_RESET_DELAY) begin
       if (ring_valid_o !== 1'b0) fail("ring_valid_o is not 0 during a ring reset");
       return;
     end
-    if (ring_in_reset || ring_cycle < ring_fall + RING_RESET_BOUND) return;
+    if (ring_in_reset || ring_cycle <= ring_fall + RING_RESET_DELAY) return;
     if (expect_mode == RING_CHECK_ZERO) begin
       if (ring_valid_o !== 1'b0) fail("ring_valid_o is 1 where the node should forward nothing");
       return;
     end
     if (expect_mode != RING_CHECK_WORD || ring_void[id]) return;
 
-    // An all-or-nothing frame is decided by its first word
-    if (expect_maybe && expect_index == 0) begin
-      ring_forwarded[id] = (ring_valid_o === 1'b1);
-    end
-    if (expect_maybe && !ring_forwarded[id]) begin
-      if (ring_valid_o !== 1'b0) fail($sformatf("ring frame %0d forwarded in part after a reset", expect_frame));
-      if (expect_index == 7) ring_finished[id] = 1'b1;
-      return;
-    end
     ring_forwarded[id] = 1'b1;
     if (ring_valid_o !== 1'b1) begin
       fail($sformatf("ring_valid_o is 0 for word %0d of ring frame %0d", expect_index, expect_frame));
@@ -738,7 +711,6 @@ module eq_tb;
     logic [15:0] word = '0;
 
     expect_mode = RING_CHECK_ZERO;
-    expect_maybe = 1'b0;
 
     // Reset pin
     if (ring_reset_request && !ring_in_reset &&
@@ -762,7 +734,8 @@ module eq_tb;
       ring_frame_active = 1'b1;
       ring_word = 0;
       if (ring_in_reset) ring_void[ring_frame.id % MAX_FRAMES] = 1'b1;
-      if (!ring_in_reset && ring_cycle <= ring_rise + RING_RESET_BOUND) ring_frame.may_drop = 1'b1;
+      // The node takes no frame whose first word comes before the ring domain leaves reset
+      if (!ring_in_reset && ring_cycle < ring_rise + RING_RESET_DELAY) ring_frame.early = 1'b1;
     end
 
     if (ring_frame_active) begin
@@ -773,8 +746,7 @@ module eq_tb;
       expect_index = ring_word;
       expect_word = word;
       expect_target = ring_frame.target;
-      expect_maybe = ring_frame.may_drop;
-      if (ring_frame.close || ring_blocked || ring_frame.hold) begin
+      if (ring_frame.close || ring_blocked || ring_frame.hold || ring_frame.early) begin
         expect_mode = RING_CHECK_ZERO;
       end else if (ring_void[id] || ring_frame.length < 8) begin
         expect_mode = RING_CHECK_NONE;
@@ -821,7 +793,7 @@ module eq_tb;
     frame.target = (hop == 0);
     frame.write = write;
     frame.close = 1'b0;
-    frame.may_drop = 1'b0;
+    frame.early = 1'b0;
     frame.after_release = 1'b0;
     frame.id = ring_next_id;
     ring_next_id++;
@@ -1251,6 +1223,7 @@ module eq_tb;
     core_fall_cycle = 0;
     core_rise_cycle = 0;
     core_recovering = 1'b0;
+    first_accepted_cycle = -1;
     identity_set_after_reset = 0;
     live_set = 0;
     output_symbol = -1;
@@ -1269,7 +1242,6 @@ module eq_tb;
     ring_reset_at_word = -1;
     ring_blocked = 1'b0;
     expect_mode = RING_CHECK_NONE;
-    expect_maybe = 1'b0;
     for (int index = 0; index < HISTORY; index++) begin
       hist_valid[index] = 1'b0;
       hist_state[index] = INPUT_IGNORED;
@@ -1338,7 +1310,7 @@ module eq_tb;
     core_reset_request = 1'b0;
     ring_reset_request = 1'b0;
     repeat (2) @(posedge clk_i);
-    while (ring_in_reset || ring_cycle < ring_rise + RING_RESET_BOUND + 2) @(posedge clk_i);
+    while (ring_in_reset || ring_cycle < ring_rise + RING_SETTLE + 2) @(posedge clk_i);
 
     program_counter = 1;
     forever begin

@@ -5,8 +5,10 @@ package eq_tb_pkg;
   localparam int LATENCY          = 10;
   localparam int RELAY_DELAY      = 6;
   localparam int ALIGN_DELAY      = 2;
-  localparam int RESET_BOUND      = 8;      // core cycles from a reset pin edge to the synchronised edge
-  localparam int RING_RESET_BOUND = 4;      // ring cycles, the same for the ring reset
+  localparam int CORE_RESET_DELAY = 3;      // core cycles from a reset pin edge to the domain's first edge in its new state
+  localparam int RING_RESET_DELAY = 2;      // ring cycles, the same for the ring domain
+  localparam int RESET_BOUND      = 8;      // settling window of the relay and alignment checks after a core reset
+  localparam int RING_SETTLE      = 4;      // ring cycles after the power-up release before the first frame
   localparam int PROBE_WINDOW     = 40;
   localparam int POWER_UP_CYCLES  = 64;
   localparam int POWER_UP_QUIET   = 32;     // no output is judged before the power-up reset has acted
@@ -66,8 +68,7 @@ package eq_tb_pkg;
   localparam int ITEM_REPEAT = 2;
 
   localparam int INPUT_IGNORED = 0;
-  localparam int INPUT_MAYBE   = 1;
-  localparam int INPUT_MUST    = 2;
+  localparam int INPUT_MUST    = 1;
 
   localparam int STATUS_DONE      = 1;
   localparam int STATUS_NOT_READY = 2;
@@ -115,7 +116,7 @@ package eq_tb_pkg;
     bit           target;
     bit           write;
     bit           close;           // starts too soon after a short frame
-    bit           may_drop;
+    bit           early;           // starts before the ring domain leaves reset
     bit           after_release;   // held back until the ring reset pin rises
     int           id;
   } frame_t;

@@ -365,7 +365,8 @@ module eq_est_core
           end
         end
       end else begin : g_gated
-        always_ff @(posedge slot_clock[store_slot(i)]) begin
+        localparam int SLOT_INDEX = store_slot(i);
+        always_ff @(posedge slot_clock[SLOT_INDEX]) begin
           entry_q <= entry_d;
         end
       end
@@ -424,8 +425,9 @@ module eq_est_core
 
   for (genvar w = 0; w < 16; w++) begin : g_coef
     logic [9:0] coef_q;
+    localparam int COEF_SLOT_INDEX = coef_slot(w);
 
-    always_ff @(posedge slot_clock[coef_slot(w)]) begin
+    always_ff @(posedge slot_clock[COEF_SLOT_INDEX]) begin
       coef_q <= slice_coef[coef_multiplier(w)];
     end
 
