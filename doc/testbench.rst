@@ -229,6 +229,11 @@ restart at every frame and none is captured before the first frame sync
 not stop later refreshes (``core_reset``); the first refresh waits for four
 pilots in each subcarrier (``first_refresh``); a cross-term-only refresh
 never uses an inverse that was not stored (``zero_input``, ``keep_floor``).
+The sixth case, the clock latency of the alignment register that drives
+``fft_align_o``, is a timing case rather than a bench case. It is planned
+for the flat timing run after the clock tree, which reports the latency
+from ``clk_i`` to that register at SS and the output's slack against its
+650 ps budget counted from the clock at the pin; no run has made it yet.
 
 Figures
 -------
