@@ -30,3 +30,7 @@ lane-cts-4,lane,4_cts,3.7,0.0,8.2,not routed,not routed,3172.1,55.1,23289,clock 
 lane-grt-2,lane,5_1_grt,not measured,not measured,not measured,8 (GRT-0116),not routed,not measured,not measured,not measured,layer adjustment 0.15 on M3 and 0.10 on M5
 lane-cts-5,lane,4_cts,5.3,0.0,5.3,not routed,not routed,3215.8,55.5,23850,clock tree of lane-cts-3 on lane-10
 lane-grt-3,lane,5_1_grt,1.4,0.0,9.5,0,not routed,3266.3,55.8,24460,layer adjustment 0.20 / 0.10 / 0.20 / 0.05 on M2 to M5
+lane-final-1,lane,6_final,24.6,0.0,7.2,0,0,3266.3,55.8,24460,detailed route of lane-grt-3 (0 violations); fillers of every flavour; GDS; extracted parasitics
+lane_full_1,lane,signoff,24.6,0.0,0.7,0,0,3266.3,55.8,24460,first sign-off run of lane-final-1: FAIL on gatesim and rtl and record; timing and layout and decks pass
+estimator-cts-1,estimator,4_cts,0.6,0.0,1.1,not routed,not routed,6956.2,54.3,47483,lane clock plan on estimator-7; 7949 hold buffers
+estimator-grt-1,estimator,5_1_grt,not measured,not measured,not measured,0,not routed,not measured,not measured,not measured,stopped in hold repair at -199 ps; register latencies spread over 292 ps on routed parasitics

@@ -5,9 +5,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # MEMORY CLOCK PINS
-# The tree builder gives memories a macro tree of their own, balanced apart from the flops, which
-# clocked them early and cost hold buffers at their inputs. Their clock pins therefore leave clk_i
-# before the tree is built and join the nearest leaf of the register tree afterwards.
+# The tree builder gives memories a macro tree of their own, balanced apart from the flops that
+# write and read them. Their clock pins therefore leave clk_i before the tree is built and join the
+# register tree afterwards.
 proc detach_memory_clocks {} {
   set detached {}
   foreach inst [block_instances] {

@@ -4,8 +4,12 @@ set ::clock_tree_built 1
 load_stage $build_dir/5_route.odb
 
 # FILL
-# Plain fillers only, since a decap cell placed after routing can break spacing to the wires.
-set fillers [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
+# Plain fillers only, since a decap cell placed after routing can break spacing to the wires. Each
+# flavour needs its own, because a gap takes the threshold implant of its neighbours.
+set fillers {}
+foreach vt $vt_flavours {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fillers
 check_placement -verbose
 global_connect
@@ -19,6 +23,8 @@ set physical_only [concat $fillers $tap_cell]
 write_verilog -remove_cells $physical_only $build_dir/6_final.v
 
 # PARASITICS
+# The fillers go again in this session only, so that the figures below count logic cells.
+remove_fillers
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 foreach corner [dict keys $corner_process] {
