@@ -277,8 +277,15 @@ module eq_est_average
                       || (step_valid_q && step_addr_q == sample_addr_i)
                       || (result_valid_q && result_addr_q == sample_addr_i);
 
+  // Checks wait for the first reset, because a gate-level run starts from
+  // random states. A bit variable starts at 0.
+  bit reset_seen;
+
   always @(posedge clk_i) begin
-    if (rst_ni) begin
+    if (!rst_ni) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_ni && reset_seen) begin
       assert (!(step_valid_q && (result_valid_q || port_write_q)))
         else $error("average result overwritten before its write");
       assert (!(fetch_q && (update_q || difference_valid_q)))

@@ -546,8 +546,15 @@ module eq_est_core
   assign busy_o = busy_q;
 
   // PROTOCOL
+  // Checks wait for the first reset, because a gate-level run starts from
+  // random states. A bit variable starts at 0.
+  bit reset_seen;
+
   always @(posedge clk_i) begin
-    if (rst_ni) begin
+    if (!rst_ni) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_ni && reset_seen) begin
       assert (!(start_i && busy_q)) else $error("start while busy");
       assert (!(inv_read_o && inv_write_o)) else $error("inverse read and write together");
     end

@@ -153,8 +153,15 @@ module eq_est_inverse
   assign snapshot_valid_o = snapshot_valid_q;
 
   // PROTOCOL CHECKS
+  // Checks wait for the first reset, because a gate-level run starts from
+  // random states. A bit variable starts at 0.
+  bit reset_seen;
+
   always @(posedge clk_i) begin
-    if (rst_ni) begin
+    if (!rst_ni) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_ni && reset_seen) begin
       assert (!(core_read_i && core_write_i))
         else $error("inverse store read and write requested together");
     end

@@ -212,8 +212,15 @@ module eq_est_receiver
   assign overrun_value_o = overrun_value_q;
 
   // TAG ORDER
+  // Checks wait for the first reset, because a gate-level run starts from
+  // random states. A bit variable starts at 0.
+  bit reset_seen;
+
   always @(posedge clk_i) begin
-    if (rst_ni && accept) begin
+    if (!rst_ni) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_ni && reset_seen && accept) begin
       assert (tag_bin == bin_q && tag_beat == beat_q)
         else $error("readout beat out of order: tag %0d.%0d, expected %0d.%0d",
                     tag_bin, tag_beat, bin_q, beat_q);

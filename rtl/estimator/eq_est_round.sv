@@ -270,8 +270,15 @@ module eq_est_round
   assign refresh_done_o    = done_q;
 
   // PROTOCOL CHECKS
+  // Checks wait for the first reset, because a gate-level run starts from
+  // random states. A bit variable starts at 0.
+  bit reset_seen;
+
   always @(posedge clk_i) begin
-    if (rst_ni) begin
+    if (!rst_ni) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_ni && reset_seen) begin
       assert (!(averaged_i && state_q == ROUND_AVERAGE && averaged_lane_i != read_lane_q))
         else $error("readout of lane %0d averaged, lane %0d expected", averaged_lane_i, read_lane_q);
       assert (!(result_accept_i && !computing_q))

@@ -96,8 +96,15 @@ module eq_est_writer
   assign coef_valid_o = coef_valid_q;
 
   // PROTOCOL CHECKS
+  // Checks wait for the first reset, because a gate-level run starts from
+  // random states. A bit variable starts at 0.
+  bit reset_seen;
+
   always @(posedge clk_i) begin
-    if (rst_ni) begin
+    if (!rst_ni) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_ni && reset_seen) begin
       assert (!(read_request_i && command_pending_q))
         else $error("second read command before the first was sent");
     end

@@ -105,11 +105,18 @@ module eq_lane_accum_station
   assign accum_east_valid_o = main_valid_q;
 
   // HELD BEATS
+  // Checks wait for the first reset, because a gate-level run starts from
+  // random states. A bit variable starts at 0.
+  bit reset_seen;
+
   // Entry count moves only by beats taken in and out, a stalled main entry
   // keeps its beat, a full skid entry takes nothing new, and the two sources
   // are never both ready.
   always @(posedge clk_i) begin
-    if (rst_ni) begin
+    if (!rst_ni) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_ni && reset_seen) begin
       beat_count: assert (2'(main_valid_d) + 2'(skid_valid_d)
                           == 2'(main_valid_q) + 2'(skid_valid_q) + 2'(accept) - 2'(take))
         else $error("accumulation station dropped or repeated a beat");

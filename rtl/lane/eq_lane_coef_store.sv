@@ -144,8 +144,15 @@ module eq_lane_coef_store
   assign identity_o = identity_read_q;
 
   // PROTOCOL
+  // Checks wait for the first reset, because a gate-level run starts from
+  // random states. A bit variable starts at 0.
+  bit reset_seen;
+
   always @(posedge clk_i) begin
-    if (rst_ni) begin
+    if (!rst_ni) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_ni && reset_seen) begin
       no_write_at_swap: assert (!(swap_i && (coef_write_i || coef_keep_i)))
         else $error("coefficient write or keep in a swap cycle");
     end

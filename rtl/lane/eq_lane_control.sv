@@ -30,8 +30,15 @@ module eq_lane_control (
   assign next_bin_o = bin_d;
 
   // STREAM RULES
+  // Checks wait for the first reset, because a gate-level run starts from
+  // random states. A bit variable starts at 0.
+  bit reset_seen;
+
   always @(posedge clk_i) begin
-    if (rst_ni) begin
+    if (!rst_ni) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_ni && reset_seen) begin
       swap_with_first: assert (!swap_i || next_first_i)
         else $error("swap without next first");
     end

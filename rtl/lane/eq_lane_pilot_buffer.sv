@@ -209,8 +209,15 @@ module eq_lane_pilot_buffer
   assign own_data_o = {tag, beat_data};
 
   // PROTOCOL
+  // Checks wait for the first reset, because a gate-level run starts from
+  // random states. A bit variable starts at 0.
+  bit reset_seen;
+
   always @(posedge clk_i) begin
-    if (rst_ni) begin
+    if (!rst_ni) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_ni && reset_seen) begin
       single_port: assert (!(capture_q && fetch))
         else $error("pilot buffer capture and readout in one cycle");
     end

@@ -61,8 +61,15 @@ module eq_top_accum_station import eq_pkg::*; (
   assign valid_o = out_valid_q;
 
   // HANDSHAKE CHECKS
+  // Checks wait for the first reset, because a gate-level run starts from
+  // random states. A bit variable starts at 0.
+  bit reset_seen;
+
   always @(posedge clk_i) begin
-    if (rst_ni) begin
+    if (!rst_ni) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_ni && reset_seen) begin
       assert (!(accept && skid_valid_q))
         else $error("beat accepted while the skid register is full");
       assert (!skid_valid_q || out_valid_q)

@@ -57,8 +57,15 @@ module eq_top_commit_seq import eq_pkg::*; (
   assign commit_count_o = count_q;
 
   // PROTOCOL CHECKS
+  // Checks wait for the first reset, because a gate-level run starts from
+  // random states. A bit variable starts at 0.
+  bit reset_seen;
+
   always @(posedge clk_i) begin
-    if (rst_ni) begin
+    if (!rst_ni) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_ni && reset_seen) begin
       assert (!(refresh_done_i && (pending_q || delay_q != '0 || commit_q)))
         else $error("refresh done before the previous commit");
     end
