@@ -47,6 +47,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {
 }]
 set_load 5.0 [all_outputs]
 
+# DESIGN RULES
+# The partitions' timing views carry no slew limit on their pins, so the kit's 320 ps is set here.
+# Without it repair leaves the long wires into the partitions unbuffered.
+set_max_transition 320 [current_design]
+
 # PORT BUDGETS
 set west_budget 650
 set east_budget 450
@@ -97,10 +102,14 @@ for {set chain 0} {$chain < $ring_chain} {incr chain} {
 
 set_input_delay {*}$core -max $core_half [get_ports {scan_en_i test_mode_i}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en_i test_mode_i}]
-# Implement mode times both test pins at the core period only to build their
-# trees; they change only at shift speed, where shift mode gives them half of 10 ns.
+# Implement mode leaves both test pins free only so that placement and repair build their trees and
+# see the shift paths for hold. Func and shift hold them constant, and they change only at shift speed.
 if {$mode eq "implement"} {
   set_input_delay {*}$core -max 0 [get_ports {scan_en_i test_mode_i}]
+  # Setup is checked one 10 ns shift period after launch, and hold stays at the launch edge.
+  set_multicycle_path -setup 10 -from [get_ports {scan_en_i test_mode_i}]
+  # The hold check moves back by the same nine cycles, to the edge that launches the change.
+  set_multicycle_path -hold 9 -from [get_ports {scan_en_i test_mode_i}]
 }
 set_input_delay {*}$core -max $core_half [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]

@@ -349,7 +349,16 @@ budgets then count from the register nearest the mean clock arrival.
 writing a partition's timing views, because the model would otherwise
 count that cell into every arc.
 
-The only exceptions are at the top. The asynchronous resets and the paths
+At the top, implement mode also moves the setup check from ``scan_en_i``
+and ``test_mode_i`` to ten cycles after launch, with hold at the launch
+edge. The argument that no real path is hidden: both pins are held
+constant in operation (func, by case analysis), and in test they change
+only between the shift and capture windows, which both run on the 10 ns
+scan clock, so a change always has a whole 10 ns period before the next
+active edge. Shift mode times exactly that. Implement mode is read only by
+the flow and never by sign-off.
+
+The only exceptions of the sign-off modes are at the top. The asynchronous resets and the paths
 between the ring clock and the core clock each have a maximum delay of one
 core period, ignoring clock latency, and no hold check. The memories have
 only a typical timing view, so they take a 10% derate in place of the 5%

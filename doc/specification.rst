@@ -152,7 +152,8 @@ Clocks, resets and modes
 * The two clocks are asynchronous in both modes. Uncertainty is 30 ps for
   setup and 10 ps for hold on every clock.
 * The modes are ``func`` and ``shift``. Shift runs at 100 MHz with
-  ``scan_en_i`` = 1 and ``test_mode_i`` = 1. Scan chains never mix the two
+  ``scan_en_i`` = 1 and ``test_mode_i`` = 1. Scan capture also runs on the
+  10 ns scan clock; the design has no at-speed capture. Scan chains never mix the two
   domains, so no lockup latch is needed.
 * ``rst_ni`` and ``ring_rst_ni`` are asynchronous inputs. Each is
   synchronised in its own domain by two flops. All functional flops use a

@@ -34,3 +34,6 @@ lane-final-1,lane,6_final,24.6,0.0,7.2,0,0,3266.3,55.8,24460,detailed route of l
 lane_full_1,lane,signoff,24.6,0.0,0.7,0,0,3266.3,55.8,24460,first sign-off run of lane-final-1: FAIL on gatesim and rtl and record; timing and layout and decks pass
 estimator-cts-1,estimator,4_cts,0.6,0.0,1.1,not routed,not routed,6956.2,54.3,47483,lane clock plan on estimator-7; 7949 hold buffers
 estimator-grt-1,estimator,5_1_grt,not measured,not measured,not measured,0,not routed,not measured,not measured,not measured,stopped in hold repair at -199 ps; register latencies spread over 292 ps on routed parasitics
+top-5,top,3_place,-75.7,-137.9,-1.5,0,not routed,808.0,62.5,4786,SDC slew limit of 320 ps on the whole top (the partition views have none); abstracts of lane-11 and estimator-8
+top-6,top,3_place,19.1,0.0,-1.2,0,not routed,801.8,62.5,4756,scan pins of each partition on the north edge near it; implement-mode setup multicycle of 10 from scan_en_i and test_mode_i; abstracts as top-5
+top-7,top,3_place,12.6,0.0,-1.3,1,not routed,804.5,62.5,4761,top-6 on commit b9a32b6 (assertions wait for the first reset); lane and estimator placed again in the same build (3.4 ps and -3.3 ps; 20671 and 35601 cells)

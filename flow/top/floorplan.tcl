@@ -49,9 +49,20 @@ foreach name $east_pins y $positions {
 # The clock enters between that region and the estimator.
 place_top_pin clk_i north [lindex [slot_positions 1 322 323 M5 x] 0] M5
 
+# Each partition's chains enter and leave the north edge near its own scan pins. Lane 3's pins lie
+# under the estimator, so its chains take the slots next to the clock, the nearest that has rows below.
 set north_pins [concat rst_ni frame_sync_i ring_clk_i ring_rst_ni [bus_bits ring_data_i 16] ring_valid_i \
-  [bus_bits ring_data_o 16] ring_valid_o scan_en_i test_mode_i [bus_bits scan_in_i 23] [bus_bits scan_out_o 23]]
-set positions [slot_positions [llength $north_pins] 20 310 M5 x]
-foreach name $north_pins x $positions {
-  place_top_pin $name north $x M5
+  [bus_bits ring_data_o 16] ring_valid_o scan_en_i test_mode_i [bus_bits scan_in_i 3 20] [bus_bits scan_out_o 3 20]]
+set north_groups [list \
+  {20 36} [concat [bus_bits scan_in_i 3 0] [bus_bits scan_out_o 3 0]] \
+  {40 175} $north_pins \
+  {180 200} [concat [bus_bits scan_in_i 3 3] [bus_bits scan_out_o 3 3]] \
+  {215 260} [concat [bus_bits scan_in_i 8 12] [bus_bits scan_out_o 8 12]] \
+  {265 290} [concat [bus_bits scan_in_i 3 6] [bus_bits scan_out_o 3 6]] \
+  {295 318} [concat [bus_bits scan_in_i 3 9] [bus_bits scan_out_o 3 9]]]
+foreach {range names} $north_groups {
+  lassign $range low high
+  foreach name $names x [slot_positions [llength $names] $low $high M5 x] {
+    place_top_pin $name north $x M5
+  }
 }
