@@ -180,8 +180,12 @@ blockage, so the placer leaves them to the crossing wires while repair may
 still use them. The FFT pins stand on M4 along the west edge beside
 lane 0, the carrier recovery pins along the east edge beside lane 3. The
 ring, frame sync, resets and test pins enter on M5 from the north edge
-between x = 20 and 310 um, and ``clk_i`` at x = 322 um, between the top's
-region and the estimator.
+between x = 40 and 175 um, and ``clk_i`` at x = 322 um, between the top's
+region and the estimator. Each partition's scan chains enter and leave the
+north edge near that partition: lane 0 at x = 20 to 36 um, lane 1 at 180
+to 200, the estimator at 215 to 260, lane 2 at 265 to 290 and lane 3 at
+295 to 318, next to the clock, since no rows lie above the estimator
+(top-6).
 
 Power grid
 ----------

@@ -68,7 +68,7 @@ memory pin are estimates. Nothing below is a sign-off figure.
 |---|---|---|---|
 | main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | WNS +8.0 ps after placement | lane-11, 0d98763 |
 | main clock, estimator | as above | WNS -0.0 ps after placement | estimator-8, 0d98763 |
-| main clock, top | as above | WNS -94.5 ps after placement, on scan paths only | top-4, 4bac737 (build/int) |
+| main clock, top | as above | WNS +12.6 ps after placement | top-7, b9a32b6 (build/int) |
 | hold at FF, 10 ps uncertainty | no negative slack | not repaired before the clock tree | |
 | latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 | bench workload, 4bac737 |
 | full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers (37,140) | bench workload, 4bac737 |
@@ -76,7 +76,7 @@ memory pin are estimates. Nothing below is a sign-off figure.
 | lane utilisation | 54% | 53.2% after placement; 55.8% after the clock tree and global route | lane-11; lane-grt-3 |
 | estimator utilisation | 52% | 50.4% after placement | estimator-8 |
 | channels between partitions | at most 12 um | 7.92 um between lanes, 7.99 um below the estimator | `doc/floorplan.rst`, top-4 |
-| SLVT share | at most 32% of cells | lane 19.8%, estimator 15.1%, top 3.9% | lane-11, estimator-8, top-4 |
+| SLVT share | at most 32% of cells | lane 19.8%, estimator 15.1%, top 2.6% | lane-11, estimator-8, top-7 |
 | routing layers | partitions M1 to M5, top M1 to M7 | not routed at every level yet | |
 | static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | not run | |
 | coverage | 90% of lines and branches | top 99.4 / 98.3%, lane 100 / 100%, estimator 99.0 / 97.2% | `doc/testbench.rst`, 56f6b9e |
@@ -89,12 +89,26 @@ This is the trial netlist: the specification, the reference model, the
 full RTL of all three levels, the testbench, the constraints and the flow
 through placement. Nothing is signed off. Open items:
 
-* The top misses its placed timing by 94.5 ps on the paths from its scan
-  pins into lane 3 (top-4).
+* The partitions' timing views carry no slew limit, so the top sets the
+  kit's 320 ps itself; 18 pins on the west station's nets into lane 0
+  still reach 358 ps after legalisation (top-7).
 * The lane will end above its 54% utilisation once the clock tree and hold
   repair are in (55.8% after global route, lane-grt-3). Widening the lane
   moves every lane origin at the top and is not done yet.
-* Clock trees, routing, GDS, hand-off views, IR, flat timing and the full
-  `signoff run` at every level are the next pass.
+* The lane is routed, streamed to GDS and has its views (lane-final-1).
+  Its first full `signoff run` (lane_full_1, on 426d105) passed every
+  timing, layout and deck check: setup +24.6 ps, hold +0.7 ps, clock slew
+  27.9 ps, 0 DRC markers, LVS clean, IR drop 0.58% against 1.0%. It failed
+  gatesim, which an assertion before reset caused (fixed in b9a32b6, lane
+  gatesim 16 of 16 in run rtlfix2_gatesim), and rtl, whose listed points
+  are registers that synthesis merged or renamed (a constant carry bit,
+  duplicate sign bits, bit 0 of negated C entries) and one result valid
+  that the check reports as different; whether the check or the design is
+  at fault is not settled. The lane's utilisation after routing is 55.8%.
+* The estimator's clock tree met timing but hold repair after global
+  route did not converge (-199 ps, estimator-grt-1): its register
+  latencies spread over 292 ps, and it needs its own clock plan.
+* The top's clock tree, routing, IR, flat timing across the levels and the
+  full `signoff run` of the estimator and the top are the next pass.
 * The die is 560.2 x 243.8 um, 2.3:1 rather than about 2.5:1, because the
   estimator needs a routing band below its memories (`doc/floorplan.rst`).
