@@ -110,6 +110,8 @@ $$(dir_$(1))/abstract/$$(design_$(1)).lef: $$(dir_$(1))/3_place.odb $$(SDC_$(1))
 	  -threads $(THREADS) -exit flow/lib/timing_view.tcl,$$(dir_$(1))/logs/timing_view_slow.log)
 	@$$(call logged,$$(env_$(1)) SDC_TIMING_VIEW=1 VIEW_CORNER=fast $(OPENROAD) -no_init -no_splash \
 	  -threads $(THREADS) -exit flow/lib/timing_view.tcl,$$(dir_$(1))/logs/timing_view_fast.log)
+	@$$(call logged,$$(env_$(1)) SDC_TIMING_VIEW=1 VIEW_CORNER=typical $(OPENROAD) -no_init -no_splash \
+	  -threads $(THREADS) -exit flow/lib/timing_view.tcl,$$(dir_$(1))/logs/timing_view_typical.log)
 
 runs/$(1)_place.png: $$(dir_$(1))/3_place.odb flow/lib/image.tcl flow/lib/image.py
 	@$$(call logged,$$(env_$(1)) $(OPENROAD) -no_init -no_splash -exit flow/lib/image.tcl,$$(dir_$(1))/logs/image.log)

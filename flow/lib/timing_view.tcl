@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/lib/session.tcl
 
 # One corner a session, or the fast view takes the slow clock-to-output.
 set corner $::env(VIEW_CORNER)
-set process [dict get $corner_process $corner]
+set process [dict get [dict merge $corner_process {typical TT}] $corner]
 foreach lib [corner_libs $process] {
   read_liberty $lib
 }
