@@ -144,7 +144,7 @@ global route found 12,201 congested gcells (lane-4). With the pins below
 the memories the overflow fell to 2,253 (lane-5), with the first memory on
 the west core edge to 112 (lane-6), and with a 10 um coefficient channel
 to 1 (lane-7). It is 154 in lane-11, at the mouth of the pilot buffer
-channel. The record is ``runs/lane-5.rst``.
+channel. The record of run lane-5 in the run records explains it.
 
 Estimator
 ---------
@@ -213,7 +213,7 @@ Scan
 Every flop becomes the scan flop of the same drive and flavour (``SDFH``),
 whose only output is QN, so each chain inverts. Until global placement
 each scan flop shifts from its own output, because a chain in netlist
-order pulls unrelated flops together in placement (``runs/top-2.rst``).
+order pulls unrelated flops together in placement (run top-2).
 After global placement the chains are cut from a serpentine through 10 um
 bands and keep to one clock. No chain ends on the first stage of a
 synchroniser.

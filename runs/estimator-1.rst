@@ -16,7 +16,7 @@ the mapped netlist. The estimator then synthesised in 2.6 minutes.
 
 The estimator has 49,020 cells and 7,659 flops after synthesis, against
 the plan's 21,000 cells and the specification's limit of 42,000. Its
-outline was derived from this run (``doc/floorplan.rst``), so it is 1.5
+outline was derived from this run (the floorplan note, section Outlines), so it is 1.5
 times the planned area.
 
 Placed timing misses by far more than 5% of the period. The worst groups

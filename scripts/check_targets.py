@@ -104,7 +104,7 @@ def check_settings(report, target, settings):
     report.check("routing_layers", faults, f"signal and clock layers end at or below {target['top_layer']}")
 
 
-# HELPERS
+# FUNCTIONS
 def microns(block, value):
     return value / block.getDbUnitsPerMicron()
 

@@ -1,4 +1,4 @@
-# PIN HELPERS
+# PIN PROCEDURES
 # Pins are centred on a track, and place_pin reports each one as moved onto it.
 suppress_message PPL 70
 
@@ -68,7 +68,7 @@ proc place_paired_pins {pairs low high layer} {
   }
 }
 
-# MACRO HELPERS
+# MACRO PROCEDURES
 proc instances_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -15,18 +15,20 @@ partition placed four times, an estimator partition and a top.
 
 ## Documents
 
+The documents are reStructuredText in `doc/`, and the run records in
+`runs/` (one table of runs and a note for each run that decided something).
+
 | document | content |
 |---|---|
-| `doc/specification.rst` | the plan: data flow, units and memories, clocks, floorplan, buses, power, scan |
-| `doc/interface.rst` | every port, format, register and timing rule, enough to verify from |
-| `doc/integration.rst` | what chip integration needs |
-| `doc/bus_plan.rst` | every long bus with its stations, layers and pins, and the partition port budgets |
-| `doc/floorplan.rst` | outlines derived from synthesis, macro and pin placement |
-| `doc/estimator_schedule.rst` | the multiplier bank's modulo schedule |
-| `doc/model.rst` | the bit-exact reference model |
-| `doc/testbench.rst` | the test plan and its results |
-| `doc/design_review.rst` | review findings, fixes and the tests that cover them |
-| `runs/` | run records: `runs/runs.csv` and a note for each run that decided something |
+| Castlegate-EQ specification | the plan: data flow, units and memories, clocks, floorplan, buses, power, scan |
+| Castlegate-EQ interface | every port, format, register and timing rule, enough to verify from |
+| Castlegate-EQ integration notes | what chip integration needs |
+| Castlegate-EQ bus plan | every long bus with its stations, layers and pins, and the partition port budgets |
+| Castlegate-EQ floorplan | outlines derived from synthesis, macro and pin placement |
+| Estimator schedule | the multiplier bank's modulo schedule |
+| Reference model | the bit-exact reference model |
+| Top-level testbench | the test plan and its results |
+| Castlegate-EQ design review | review findings, fixes and the tests that cover them |
 
 ## Tools
 
@@ -72,14 +74,14 @@ memory pin are estimates. Nothing below is a sign-off figure.
 | hold at FF, 10 ps uncertainty | no negative slack | not repaired before the clock tree | |
 | latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 | bench workload, 4bac737 |
 | full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers (37,140) | bench workload, 4bac737 |
-| size | about 118,000 cells | 115,605 cells after synthesis (4 x 19,298 + 34,644 + 3,769) | `runs/multipliers.rst`, 7bd2c7e |
+| size | about 118,000 cells | 115,605 cells after synthesis (4 x 19,298 + 34,644 + 3,769) | the multiplier count record in `runs/`, 7bd2c7e |
 | lane utilisation | 54% | 53.2% after placement; 55.8% after the clock tree and global route | lane-11; lane-grt-3 |
 | estimator utilisation | 52% | 50.4% after placement | estimator-8 |
-| channels between partitions | at most 12 um | 7.92 um between lanes, 7.99 um below the estimator | `doc/floorplan.rst`, top-4 |
+| channels between partitions | at most 12 um | 7.92 um between lanes, 7.99 um below the estimator | the floorplan note, section Top; top-4 |
 | SLVT share | at most 32% of cells | lane 19.8%, estimator 15.1%, top 2.6% | lane-11, estimator-8, top-7 |
 | routing layers | partitions M1 to M5, top M1 to M7 | not routed at every level yet | |
 | static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | not run | |
-| coverage | 90% of lines and branches | top 99.4 / 98.3%, lane 100 / 100%, estimator 99.0 / 97.2% | `doc/testbench.rst`, 56f6b9e |
+| coverage | 90% of lines and branches | top 99.4 / 98.3%, lane 100 / 100%, estimator 99.0 / 97.2% | the test plan, section Results and misses; 56f6b9e |
 | mutants | 26 of 30 and 14 of 20 | top 28 and 19, lane 30 and 20, estimator 29 and 18 | CI, 4bac737 |
 | CI | green within about 20 minutes | 24 passed, 0 failed, 10 minutes | `bash .ci/run`, 4bac737 |
 
@@ -111,4 +113,4 @@ through placement. Nothing is signed off. Open items:
 * The top's clock tree, routing, IR, flat timing across the levels and the
   full `signoff run` of the estimator and the top are the next pass.
 * The die is 560.2 x 243.8 um, 2.3:1 rather than about 2.5:1, because the
-  estimator needs a routing band below its memories (`doc/floorplan.rst`).
+  estimator needs a routing band below its memories (the floorplan note, section Outlines).
