@@ -71,7 +71,7 @@ memory pin are estimates. Nothing below is a sign-off figure.
 | main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | WNS +8.0 ps after placement | lane-11, 0d98763 |
 | main clock, estimator | as above | WNS -0.0 ps after placement | estimator-8, 0d98763 |
 | main clock, top | as above | WNS +12.6 ps after placement | top-7, b9a32b6 (build/int) |
-| hold at FF, 10 ps uncertainty | no negative slack | not repaired before the clock tree | |
+| hold at FF, 10 ps uncertainty | no negative slack | lane +0.7 ps in sign-off; estimator and top not routed | lane_full_2, f6f9056 |
 | latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 | bench workload, 4bac737 |
 | full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers (37,140) | bench workload, 4bac737 |
 | size | about 118,000 cells | 115,605 cells after synthesis (4 x 19,298 + 34,644 + 3,769) | the multiplier count record in `runs/`, 7bd2c7e |
@@ -79,8 +79,8 @@ memory pin are estimates. Nothing below is a sign-off figure.
 | estimator utilisation | 52% | 50.4% after placement | estimator-8 |
 | channels between partitions | at most 12 um | 7.92 um between lanes, 7.99 um below the estimator | the floorplan note, section Top; top-4 |
 | SLVT share | at most 32% of cells | lane 19.8%, estimator 15.1%, top 2.6% | lane-11, estimator-8, top-7 |
-| routing layers | partitions M1 to M5, top M1 to M7 | not routed at every level yet | |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | not run | |
+| routing layers | partitions M1 to M5, top M1 to M7 | lane routed on M1 to M5 with 0 violations; estimator and top not routed | lane-final-1 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.58%; estimator and top not run | lane_full_2, f6f9056 |
 | coverage | 90% of lines and branches | top 99.4 / 98.3%, lane 100 / 100%, estimator 99.0 / 97.2% | the test plan, section Results and misses; 56f6b9e |
 | mutants | 26 of 30 and 14 of 20 | top 28 and 19, lane 30 and 20, estimator 29 and 18 | CI, 4bac737 |
 | CI | green within about 20 minutes | 24 passed, 0 failed, 10 minutes | `bash .ci/run`, 4bac737 |
@@ -98,15 +98,15 @@ through placement. Nothing is signed off. Open items:
   repair are in (55.8% after global route, lane-grt-3). Widening the lane
   moves every lane origin at the top and is not done yet.
 * The lane is routed, streamed to GDS and has its views (lane-final-1).
-  Its first full `signoff run` (lane_full_1, on 426d105) passed every
-  timing, layout and deck check: setup +24.6 ps, hold +0.7 ps, clock slew
-  27.9 ps, 0 DRC markers, LVS clean, IR drop 0.58% against 1.0%. It failed
-  gatesim, which an assertion before reset caused (fixed in b9a32b6, lane
-  gatesim 16 of 16 in run rtlfix2_gatesim), and rtl, whose listed points
-  are registers that synthesis merged or renamed (a constant carry bit,
-  duplicate sign bits, bit 0 of negated C entries) and one result valid
-  that the check reports as different; whether the check or the design is
-  at fault is not settled. The lane's utilisation after routing is 55.8%.
+  Its second full `signoff run` (lane_full_2, on f6f9056, figures in
+  `runs/signoff.csv`) is open on one item: every timing, layout, deck and
+  function check passes (setup +24.6 ps, hold +0.7 ps, clock slew 27.9 ps,
+  0 DRC and router violations, LVS clean, IR drop 0.58% against 1.0%,
+  gatesim 16 of 16), and the rtl check lists registers that synthesis
+  merged or renamed (a constant carry bit, duplicate sign bits, bit 0 of
+  negated C entries) and reports the result valid as different; whether
+  the check or the design is at fault is not settled (`signoff/pending`).
+  The lane's utilisation after routing is 55.8%.
 * The estimator's clock tree met timing but hold repair after global
   route did not converge (-199 ps, estimator-grt-1): its register
   latencies spread over 292 ps, and it needs its own clock plan.
