@@ -37,3 +37,6 @@ estimator-grt-1,estimator,5_1_grt,not measured,not measured,not measured,0,not r
 top-5,top,3_place,-75.7,-137.9,-1.5,0,not routed,808.0,62.5,4786,SDC slew limit of 320 ps on the whole top (the partition views have none); abstracts of lane-11 and estimator-8
 top-6,top,3_place,19.1,0.0,-1.2,0,not routed,801.8,62.5,4756,scan pins of each partition on the north edge near it; implement-mode setup multicycle of 10 from scan_en_i and test_mode_i; abstracts as top-5
 top-7,top,3_place,12.6,0.0,-1.3,1,not routed,804.5,62.5,4761,top-6 on commit b9a32b6 (assertions wait for the first reset); lane and estimator placed again in the same build (3.4 ps and -3.3 ps; 20671 and 35601 cells)
+estimator-cts-2A,estimator,4_cts,-189.5,not measured,-120.8,not measured,not routed,not measured,not measured,not measured,lane clock plan again without repair; global route without repair: hold -222.9 ps and TNS -198557 ps; latencies 412 to 557 ps (p5 to p95)
+estimator-cts-2C,estimator,4_cts,not measured,not measured,-103.6,not measured,not routed,not measured,not measured,not measured,clock gates split at 40 registers; global route without repair: hold TNS -98356 ps; latencies 399 to 489 ps
+estimator-cts-2I,estimator,4_cts,not measured,not measured,-103.5,not measured,not routed,not measured,not measured,not measured,C with memory clock buffers two levels above the leaf; global route without repair: hold TNS -104987 ps; latencies 393 to 475 ps and max 545 ps
