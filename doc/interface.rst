@@ -348,7 +348,9 @@ of the next refresh before that commit has taken effect in every lane. If
 Status relay and alignment
 --------------------------
 
-``fft_align_o[7:0]`` is ``cr_status_i`` from 6 cycles earlier.
+``fft_align_o[7:0]`` is ``cr_status_i`` from 6 cycles earlier. The relay
+registers are cleared by a core reset, so the relayed status reads 0 until
+6 cycles after the core leaves reset.
 ``fft_align_o[15:8]`` is the alignment word of the bin pair accepted 2
 cycles earlier, or of the last valid one before it: bit 15 is the frame
 lock, bits 14 to 12 are 0 and bits 11 to 8 are the symbol index within the
