@@ -42,6 +42,7 @@ LEVELS = {
     },
 }
 
+SLVT_LIMIT_PCT = 32.0
 CHAIN_LIMIT = 1200
 FLUSH_UM = 0.3
 PIN_CHANNEL_UM = 2.0
@@ -173,6 +174,30 @@ def check_utilisation(report, block, target, stage):
     if not low <= percent <= high:
         faults.append(f"utilisation {percent:.1f}% lies outside {low:.1f}% to {high:.1f}% for a {stage} design (target {goal:.0f}%)")
     report.check("utilisation", faults, f"{percent:.1f}% of {core_area:.0f} um2, within {low:.1f}% to {high:.1f}%")
+
+
+# THRESHOLD VOLTAGE
+# The share counts logic cells only: fillers, taps and decaps carry no function.
+def check_slvt(report, block):
+    cells = 0
+    slvt = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        name = master.getName()
+        if master.isBlock() or master.getType() == "CORE_SPACER" or name.startswith(("TAPCELL", "DECAP", "FILLER")):
+            continue
+        cells += 1
+        if name.endswith("_SL"):
+            slvt += 1
+    faults = []
+    if not cells:
+        faults.append("no logic cells to count")
+        percent = 0.0
+    else:
+        percent = 100.0 * slvt / cells
+        if percent > SLVT_LIMIT_PCT:
+            faults.append(f"SLVT cells are {percent:.1f}% of {cells}, over {SLVT_LIMIT_PCT:.0f}%")
+    report.check("slvt", faults, f"{slvt} of {cells} cells SLVT ({percent:.1f}%)")
 
 
 # MACROS
@@ -571,6 +596,7 @@ def main(arguments):
             print(f"FAIL  design: {database} holds {block.getName()}, not {target['design']}")
             report.failed += 1
         check_utilisation(report, block, target, stage)
+        check_slvt(report, block)
         check_macros(report, block, target, stage)
         check_channels(report, block, target)
         check_pins(report, block, target)
