@@ -93,6 +93,7 @@ module eq_lane
   logic                         identity;
   logic [RESULT_SLOT_WIDTH-1:0] result;
   logic                         result_valid;
+  logic                         stage_valid;
 
   eq_lane_coef_store u_coef_store (
     .clk_i        (clk_i),
@@ -120,7 +121,8 @@ module eq_lane
     .coef_i         (coef),
     .identity_i     (identity),
     .result_o       (result),
-    .result_valid_o (result_valid)
+    .result_valid_o (result_valid),
+    .stage_valid_o  (stage_valid)
   );
 
   eq_lane_result_station u_result_station (
@@ -154,7 +156,7 @@ module eq_lane
   eq_lane_pilot_buffer u_pilot_buffer (
     .clk_i          (clk_i),
     .rst_ni         (rst_ni),
-    .valid_i        (valid),
+    .stage_valid_i  (stage_valid),
     .pilot_i        (pilot),
     .bin_i          (bin),
     .r_word_i       (r_word),

@@ -58,10 +58,16 @@ module eq_lane_correlator
   assign r_word_o[255:R_ENTRIES*R_SAMPLE_WIDTH] = '0;
 
   // CROSS TERM
-  logic [4*SAMPLE_WIDTH-1:0] sample_q;
-  logic [3:0]                signs_q;
-  logic [C_ENTRIES*C_SAMPLE_WIDTH-1:0] cross_d;
-  logic [C_ENTRIES*C_SAMPLE_WIDTH-1:0] cross_q;
+  // Negation keeps bit 0, so all four entries of one sample share a single
+  // register for it and the rest of each entry is registered alone.
+  localparam int HIGH_WIDTH = C_SAMPLE_WIDTH - 1;
+
+  logic [4*SAMPLE_WIDTH-1:0]           sample_q;
+  logic [3:0]                          signs_q;
+  logic [C_ENTRIES*HIGH_WIDTH-1:0]     cross_d;
+  logic [C_ENTRIES*HIGH_WIDTH-1:0]     cross_q;
+  logic [3:0]                          low_q;
+  logic [C_ENTRIES*C_SAMPLE_WIDTH-1:0] entries;
 
   always_ff @(posedge stage_clk) begin
     sample_q <= sample_i;
@@ -70,17 +76,24 @@ module eq_lane_correlator
 
   for (genvar i = 0; i < 4; i++) begin : g_pilot
     for (genvar j = 0; j < 4; j++) begin : g_sample
+      localparam int ENTRY = 4*i + j;
+
       logic [C_SAMPLE_WIDTH-1:0] extended;
 
       assign extended = {sample_q[31 - 8*j], sample_q[(31 - 8*j) -: SAMPLE_WIDTH]};
-      assign cross_d[C_SAMPLE_WIDTH*(4*i + j) +: C_SAMPLE_WIDTH] = signs_q[3 - i] ? -extended : extended;
+      assign cross_d[HIGH_WIDTH*ENTRY +: HIGH_WIDTH] = signs_q[3 - i] ? HIGH_WIDTH'((-extended) >> 1)
+                                                                      : extended[C_SAMPLE_WIDTH-1:1];
+      assign entries[C_SAMPLE_WIDTH*ENTRY +: C_SAMPLE_WIDTH] = {cross_q[HIGH_WIDTH*ENTRY +: HIGH_WIDTH], low_q[j]};
     end
   end
 
   always_ff @(posedge stage_clk) begin
     cross_q <= cross_d;
+    for (int j = 0; j < 4; j++) begin
+      low_q[j] <= sample_q[24 - 8*j];
+    end
   end
 
-  assign c_word_o = {{(256 - C_ENTRIES*C_SAMPLE_WIDTH){1'b0}}, cross_q};
+  assign c_word_o = {{(256 - C_ENTRIES*C_SAMPLE_WIDTH){1'b0}}, entries};
 
 endmodule

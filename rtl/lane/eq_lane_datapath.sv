@@ -9,7 +9,8 @@ module eq_lane_datapath
   input  logic [16*COEF_WIDTH-1:0]          coef_i,
   input  logic                              identity_i,
   output logic [RESULT_SLOT_WIDTH-1:0]      result_o,
-  output logic                              result_valid_o
+  output logic                              result_valid_o,
+  output logic                              stage_valid_o    // valid beat in stage 1
 );
 
   localparam int PRODUCT_WIDTH = SAMPLE_WIDTH + COEF_WIDTH;   // 18
@@ -55,11 +56,13 @@ module eq_lane_datapath
   end
 
   // CARRY-SAVE SUMS, STAGE 3
-  // The top bit of each carry leaves the word, since every sum fits.
-  logic [SUM_WIDTH-1:0] sum_q [4];
-  logic [SUM_WIDTH-1:0] carry_q [4];
-
+  // The top bit of each carry leaves the word, since every sum fits. Sum bits
+  // 19 and 18 are always equal, and carry bit 0 is always 0, so neither is
+  // registered. Sum bit 0 is then dropped as well, because it cannot carry
+  // into the bits that rounding keeps.
   for (genvar i = 0; i < 4; i++) begin : g_sum
+    logic [SUM_WIDTH-2:1] sum_q;
+    logic [SUM_WIDTH-1:1] carry_q;
     logic [SUM_WIDTH-1:0] extended [4];
     logic [SUM_WIDTH-1:0] first_sum;
     logic [SUM_WIDTH-2:0] first_majority;
@@ -83,13 +86,17 @@ module eq_lane_datapath
 
     always_ff @(posedge clk_i) begin
       if (identity_q[1]) begin
-        sum_q[i]   <= {{4{sample_q[1][31 - 8*i]}}, sample_q[1][(31 - 8*i) -: SAMPLE_WIDTH], 8'h00};
-        carry_q[i] <= '0;
+        sum_q   <= {{3{sample_q[1][31 - 8*i]}}, sample_q[1][(31 - 8*i) -: SAMPLE_WIDTH], 7'h00};
+        carry_q <= '0;
       end else begin
-        sum_q[i]   <= second_sum;
-        carry_q[i] <= {second_majority, 1'b0};
+        sum_q   <= second_sum[SUM_WIDTH-2:1];
+        carry_q <= second_majority;
       end
     end
+
+    logic unused_sum;
+
+    assign unused_sum = second_sum[SUM_WIDTH-1] ^ second_sum[0];
   end
 
   // ADD, ROUND AND SATURATE, STAGE 4
@@ -97,12 +104,16 @@ module eq_lane_datapath
   logic [RESULT_SLOT_WIDTH-1:0] result_q;
 
   for (genvar i = 0; i < 4; i++) begin : g_round
+    logic [SUM_WIDTH-1:0] sum;
+    logic [SUM_WIDTH-1:0] carry;
     logic [SUM_WIDTH-1:0] biased;
     logic [SUM_WIDTH-1:0] scaled;
     logic                 overflow;
     logic [OUT_WIDTH-1:0] value;
 
-    assign biased = sum_q[i] + carry_q[i] + SUM_WIDTH'(1 << (OUT_SHIFT - 1));
+    assign sum = {g_sum[i].sum_q[SUM_WIDTH-2], g_sum[i].sum_q, 1'b0};
+    assign carry = {g_sum[i].carry_q, 1'b0};
+    assign biased = sum + carry + SUM_WIDTH'(1 << (OUT_SHIFT - 1));
     assign scaled = $signed(biased) >>> OUT_SHIFT;
     assign overflow = (scaled[SUM_WIDTH-1:OUT_WIDTH-1] != '0) && (scaled[SUM_WIDTH-1:OUT_WIDTH-1] != '1);
 
@@ -123,5 +134,6 @@ module eq_lane_datapath
 
   assign result_o = result_q;
   assign result_valid_o = valid_q[4];
+  assign stage_valid_o = valid_q[1];
 
 endmodule

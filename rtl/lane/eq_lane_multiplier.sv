@@ -51,8 +51,9 @@ module eq_lane_multiplier #(
   logic [PRODUCT_WIDTH-1:0] first_carry;
   logic [PRODUCT_WIDTH-1:0] second_sum;
   logic [CARRY_WIDTH-1:0]   second_majority;
-  logic [PRODUCT_WIDTH-1:0] sum_q;
-  logic [PRODUCT_WIDTH-1:0] carry_q;
+  logic [PRODUCT_WIDTH-2:0] sum_q;
+  logic [PRODUCT_WIDTH-1:4] carry_q;
+  logic                     carry_two_q;
   logic                     negate_top_q;
 
   assign first_sum = row[0] ^ row[1] ^ row[2];
@@ -65,17 +66,32 @@ module eq_lane_multiplier #(
                          | (first_sum[CARRY_WIDTH-1:0] & row[3][CARRY_WIDTH-1:0])
                          | (first_carry[CARRY_WIDTH-1:0] & row[3][CARRY_WIDTH-1:0]);
 
+  // Only bits that can differ are registered, so synthesis keeps every flop
+  // under its own name. The top sum bit always equals the one below it, since
+  // every row is sign extended there. Carry bits 0, 1 and 3 are always 0,
+  // since the second adder has a single input bit in columns 0 and 2.
   always_ff @(posedge clk_i) begin
-    sum_q        <= second_sum;
-    carry_q      <= {second_majority, 1'b0};
+    sum_q        <= second_sum[PRODUCT_WIDTH-2:0];
+    carry_q      <= second_majority[CARRY_WIDTH-1:3];
+    carry_two_q  <= second_majority[1];
     negate_top_q <= negate[3];
   end
 
+  logic unused_constant;
+
+  assign unused_constant = second_sum[PRODUCT_WIDTH-1] ^ second_majority[0] ^ second_majority[2];
+
   // PRODUCT, STAGE 2
+  logic [PRODUCT_WIDTH-1:0] sum;
+  logic [PRODUCT_WIDTH-1:1] carry;
   logic [PRODUCT_WIDTH-1:0] product_q;
 
+  assign sum = {sum_q[PRODUCT_WIDTH-2], sum_q};
+  assign carry = {carry_q, 1'b0, carry_two_q, 1'b0};
+
+  // Bit 0 never takes a carry and bypasses the adder.
   always_ff @(posedge clk_i) begin
-    product_q <= sum_q + carry_q + PRODUCT_WIDTH'({negate_top_q, 6'b000000});
+    product_q <= {sum[PRODUCT_WIDTH-1:1] + carry + (PRODUCT_WIDTH-1)'({negate_top_q, 5'b00000}), sum[0]};
   end
 
   assign product_o = product_q;

@@ -4,7 +4,7 @@ module eq_lane_pilot_buffer
 (
   input  logic                   clk_i,
   input  logic                   rst_ni,
-  input  logic                   valid_i,       // beat in the stream station
+  input  logic                   stage_valid_i, // valid beat in stage 1
   input  logic                   pilot_i,
   input  logic [5:0]             bin_i,
   input  logic [255:0]           r_word_i,      // correlator stage 2
@@ -23,26 +23,19 @@ module eq_lane_pilot_buffer
   } state_e;
 
   // BEAT AT STAGE 1
-  logic       valid_q;
+  // The valid flag of stage 1 comes from the datapath, whose register for it
+  // would otherwise be a copy of one here.
   logic       pilot_q;
   logic [5:0] bin_q;
   logic       symbol_start;
   logic       pilot_start;
 
   always_ff @(posedge clk_i) begin
-    if (!rst_ni) begin
-      valid_q <= 1'b0;
-    end else begin
-      valid_q <= valid_i;
-    end
-  end
-
-  always_ff @(posedge clk_i) begin
     pilot_q <= pilot_i;
     bin_q   <= bin_i;
   end
 
-  assign symbol_start = valid_q && (bin_q == 6'd0);
+  assign symbol_start = stage_valid_i && (bin_q == 6'd0);
   assign pilot_start = symbol_start && pilot_q;
 
   // STATE
@@ -73,7 +66,7 @@ module eq_lane_pilot_buffer
           if (!pilot_q) begin
             state_d = EMPTY;
           end
-        end else if (valid_q) begin
+        end else if (stage_valid_i) begin
           capture = 1'b1;
           if (bin_q == 6'(BINS - 1)) begin
             state_d = FULL;
