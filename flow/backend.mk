@@ -1,25 +1,25 @@
 # BACK END
-# Clock tree, routing, fill and hand-off views of the partitions, each stage from the one before.
+# Clock tree, routing, fill and GDS of every level, and the hand-off views of the partitions, each
+# stage from the one before.
 HOLD_MARGIN_PS ?= 10
-BACKEND_LEVELS := lane estimator
+BACKEND_LEVELS := lane estimator top
+PARTITION_LEVELS := lane estimator
 BACKEND_LIB := flow/lib/session.tcl flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/pins.tcl \
   flow/lib/report.tcl
 
-.PHONY: $(foreach stage,cts route final views,$(addprefix $(stage)-,$(BACKEND_LEVELS)))
+.PHONY: $(foreach stage,cts route final,$(addprefix $(stage)-,$(BACKEND_LEVELS))) $(addprefix views-,$(PARTITION_LEVELS))
 
 define backend_rules
 backend_$(1) = $$(env_$(1)) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) -no_init -no_splash \
   -threads $(THREADS) -exit
-views_$(1) := $$(addprefix $$(dir_$(1))/abstract/$$(design_$(1)),.v _slow.lib _typical.lib _fast.lib)
 
 cts-$(1): $$(dir_$(1))/4_cts.odb
 route-$(1): $$(dir_$(1))/5_route.odb
 final-$(1): $$(dir_$(1))/6_final.gds
-views-$(1): $$(views_$(1))
 
 # CLOCK TREE
 $$(dir_$(1))/stamps/cts: $$(dir_$(1))/3_place.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/cts.tcl flow/$(1)/setup.tcl \
-    flow/$(1)/clock.tcl FORCE
+    flow/$(1)/clock.tcl flow/lib/clock_gates.tcl FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE) $(HOLD_MARGIN_PS))
 
 $$(dir_$(1))/4_cts.odb: $$(dir_$(1))/stamps/cts
@@ -47,10 +47,14 @@ $$(dir_$(1))/stamps/final: $$(dir_$(1))/5_route.odb $$(SDC_$(1)) $(BACKEND_LIB) 
 $$(dir_$(1))/6_final.gds: $$(dir_$(1))/stamps/final
 	@$$(call logged,$$(backend_$(1)) flow/lib/finish.tcl,$$(dir_$(1))/logs/6_final.log)
 	cat $$(dir_$(1))/reports/6_final_figures.txt
+endef
 
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session with one corner loaded, from the SDC without a driving
 # cell on clk_i, so the fast view keeps its own clock-to-output and no arc carries the driver.
+define view_rules
+views-$(1): $$(views_$(1))
+
 $$(dir_$(1))/stamps/views: $$(dir_$(1))/6_final.gds $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/views.tcl FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE))
 
@@ -64,3 +68,4 @@ $$(views_$(1)) &: $$(dir_$(1))/stamps/views
 endef
 
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_rules,$(level))))
+$(foreach level,$(PARTITION_LEVELS),$(eval $(call view_rules,$(level))))

@@ -40,3 +40,5 @@ top-7,top,3_place,12.6,0.0,-1.3,1,not routed,804.5,62.5,4761,top-6 on commit b9a
 estimator-cts-2A,estimator,4_cts,-189.5,not measured,-120.8,not measured,not routed,not measured,not measured,not measured,lane clock plan again without repair; global route without repair: hold -222.9 ps and TNS -198557 ps; latencies 412 to 557 ps (p5 to p95)
 estimator-cts-2C,estimator,4_cts,not measured,not measured,-103.6,not measured,not routed,not measured,not measured,not measured,clock gates split at 40 registers; global route without repair: hold TNS -98356 ps; latencies 399 to 489 ps
 estimator-cts-2I,estimator,4_cts,not measured,not measured,-103.5,not measured,not routed,not measured,not measured,not measured,C with memory clock buffers two levels above the leaf; global route without repair: hold TNS -104987 ps; latencies 393 to 475 ps and max 545 ps
+top-cts-1,top,4_cts,4.0,0.0,-51.7,not routed,not routed,1083.7,62.7,6600,partition pins on branches of their own and chains balancing every level at the slow corner; development views; west station 42 to 59 ps after the mean
+top-cts-2,top,4_cts,not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,port registers' leaf buffers moved up or delayed toward the mean; did not converge in four rounds; not kept

@@ -40,7 +40,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 # GDS
 # KLayout reads the DEF with the kit's layer map and LEF files named here in full, so no path depends
 # on the folder of the DEF. Cells without layout are allowed only for the memories, which the kit
-# ships as abstracts.
+# ships as abstracts, and at the top for the partitions, whose own GDS files go beside it.
 set lef_files [concat [list $tech_lef] $cell_lefs [lmap name $macro_masters {macro_lef $name}]]
 set gds_files [lmap vt $vt_flavours {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
 set stream_script {
@@ -84,11 +84,12 @@ result.write(out_file)
 print(f"gds: {result.cells()} cells written to {out_file}")
 sys.exit(1 if errors else 0)
 }
+set gds_allow_empty [expr {[info exists gds_allow_empty] ? $gds_allow_empty : {fake.*}}]
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 set gds_file $build_dir/6_final.gds
 set partial_file $build_dir/6_final.partial.gds
 file delete -force $gds_file $partial_file
-if {[catch {exec $python - $platform_dir/KLayout/asap7.lyt $build_dir/6_final.def $partial_file $design {fake.*} \
+if {[catch {exec $python - $platform_dir/KLayout/asap7.lyt $build_dir/6_final.def $partial_file $design $gds_allow_empty \
     $lef_files $gds_files << $stream_script 2>@1} message]} {
   puts $message
   error "gds: streaming failed"

@@ -31,12 +31,14 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.0 -pitch 20.0 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch $bump_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# The via stacks from M5 to M8 take a cut pitch of 0.078 um, since pdngen's default spaces its V6 and
+# V7 cuts closer than the kit's 0.046 um. M8 to M9 takes 0.114 um for V8's 0.057 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
 # The partitions bring their supply as M5 pins, which the M8 straps cross.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {eq_lane eq_estimator} -halo {1 1 1 1}
-add_pdn_connect -grid partitions -layers {M5 M8}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
