@@ -17,23 +17,29 @@ if {$stage eq "global"} {
   global_route -congestion_iterations 30 -verbose -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 
   # REPAIR ON ROUTED PARASITICS
-  # The incremental route starts ahead of each repair, so that it follows every cell the repair adds
-  # or moves. Hold is repaired again while detailed placement and rerouting leave it short.
+  # Each repair is followed by legalisation and a full global route. The incremental route stopped
+  # inside timing repair on the estimator and the top (GRT-0228 and GRT-0229, an edge usage of 65535),
+  # and before that it had left the lane's new hold buffers unrouted when it started after the repair.
+  # Hold is repaired again while legalisation and rerouting leave it short.
+  proc routed_repair {script} {
+    uplevel 1 $script
+    detailed_placement
+    global_route -congestion_iterations 30
+  }
+
   estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_design.rpt
+  routed_repair {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
 
   for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -global_routing
-    global_route -start_incremental
-    if {$round == 1} {
-      repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    routed_repair {
+      if {$round == 1} {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+      }
+      repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
     }
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_timing.rpt
     estimate_parasitics -global_routing
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     puts [format "figure: hold_wns_round_%d_ps %.1f" $round $hold]
