@@ -60,6 +60,16 @@ place: $(addprefix place-,$(LEVELS))
 test:
 	bash .ci/run checks
 
+# PARTITION VIEWS
+# The top is built on the partitions' hand-off views from their final databases. Their LEF is written
+# in the same session as the netlist, so it is hashed into the top's floorplan stamp but is no target.
+# abstract-LEVEL writes early views from the placed database into the same folder, for a top that
+# starts before its partitions are routed (make place-top ABSTRACTS_top=).
+$(foreach level,lane estimator,$(eval views_$(level) := \
+  $(addprefix $(BUILD)/$(level)/abstract/$(design_$(level)),.v _slow.lib _typical.lib _fast.lib)))
+ABSTRACTS_top ?= $(views_lane) $(views_estimator)
+HASHED_top := $(BUILD)/lane/abstract/eq_lane.lef $(BUILD)/estimator/abstract/eq_estimator.lef
+
 # PER LEVEL
 define level_rules
 dir_$(1) := $(BUILD)/$(1)
@@ -85,7 +95,7 @@ $$(dir_$(1))/1_synth.v: $$(dir_$(1))/stamps/synth
 
 $$(dir_$(1))/stamps/floorplan: $$(dir_$(1))/1_synth.v $$(SDC_$(1)) $(FLOW_LIB) $$(block_$(1)) \
     $$(ABSTRACTS_$(1)) $(FLOORPLAN_EXTRA_TCL) FORCE
-	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE))
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^) $$(HASHED_$(1)),$(THREADS) $(MODE))
 
 $$(dir_$(1))/2_floorplan.odb: $$(dir_$(1))/stamps/floorplan
 	@$$(call logged,$$(openroad_$(1)) flow/lib/floorplan.tcl,$$(dir_$(1))/logs/2_floorplan.log)
@@ -118,12 +128,37 @@ runs/$(1)_place.png: $$(dir_$(1))/3_place.odb flow/lib/image.tcl flow/lib/image.
 	$(PYTHON_EXE) flow/lib/image.py $$(dir_$(1))/reports/image_boxes.txt $$@ 1000
 endef
 
-ABSTRACTS_top := $(BUILD)/lane/abstract/eq_lane.lef $(BUILD)/estimator/abstract/eq_estimator.lef
 
-# The bump map is committed. This rewrites it from its generator.
+# The bump map and the top's supply feed points for sign-off are committed. This rewrites both from
+# their generator.
 .PHONY: bumps
 bumps:
-	python3 flow/top/make_bumps.py flow/top/bumps.csv
+	python3 flow/top/make_bumps.py flow/top/bumps.csv signoff/eq_top.power.toml
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include flow/backend.mk
+include flow/own_checks.mk
+include flow/flat.mk
+
+# SIGN-OFF
+# Every level to GDS, then signoff on each level and the project's own checks. This runs outside CI.
+# The partitions go first, since the top's decks take their earlier drc and lvs runs from
+# build/signoff. A run that ends FAIL is recorded and the rest still run.
+SIGNOFF_CORES ?= $(THREADS)
+.PHONY: signoff own-checks $(addprefix targets-final-,$(LEVELS))
+
+signoff: $(addprefix final-,$(LEVELS)) $(addprefix views-,$(PARTITION_LEVELS))
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/eq_$$level.toml --out build/signoff/eq_$$level -j $(SIGNOFF_CORES) \
+	    > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
+	  echo "eq_$$level: $$(tail -n 1 $(BUILD)/signoff_$$level.log)"; \
+	done; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(addprefix targets-final-,$(LEVELS)) flat-timing
+
+$(foreach level,$(LEVELS),$(eval targets-final-$(level): ; \
+  openroad -python -no_init -no_splash -exit scripts/check_targets.py $(level) $(BUILD)/$(level)/6_final.odb \
+  flow/$(level)/setup.tcl final))
