@@ -62,12 +62,45 @@ view's shortest and longest clock tree path:
 The common arrival is about 540 ps at the slow corner: the estimator's
 355 ps inside, plus 186 ps from the port to its pin.
 
-Not solved: the west station's registers arrive 42 ps (slow) to 59 ps
-(fast) after the stations' mean, and the east station's status registers
-56 to 61 ps after it, where sign-off allows registers on port paths 30 ps
-or 5% of the period. Input hold at the west edge then costs about 1,000
-hold buffers. A script that moved lagging leaf buffers one level up the
+The west station's registers then arrived 42 ps (slow) to 59 ps (fast)
+after the stations' mean, and the east station's status registers 56 to
+61 ps after it, where sign-off allows registers on port paths 30 ps or 5%
+of the period. A script that moved lagging leaf buffers one level up the
 tree and delayed leading ones (top-cts-2, not kept) did not converge: the
-mean moved with every round, and after four rounds the west station
-lagged by 77 ps. The port registers need branches of their own, like the
-partitions.
+mean moved with every round, and after four rounds the west station lagged
+by 77 ps. The port registers now leave the builder's tree as well: the
+registers with paths from or to the FFT and carrier-recovery ports within
+80 um of the west and east core edges (or the clock gate in front of them)
+are clustered by location, at most 16 sinks behind a BUFx12 each, with a
+BUFx16f at the group's centre on a branch of its own (top-cts-3):
+
+::
+
+    fast: stations' mean arrival 371.3 ps
+      clkbuf_port_west/A     pin  336.0 + inside   44.1 =  380.1 ps,   +8.8 ps from the stations
+      clkbuf_port_east/A     pin  297.8 + inside   71.5 =  369.3 ps,   -2.0 ps from the stations
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers, fast corner
+     - top-cts-1, from the mean (ps)
+     - top-cts-3, from the mean (ps)
+   * - west station
+     - +59
+     - +12
+   * - alignment output
+     - +43
+     - +17
+   * - east status
+     - +61
+     - -20
+   * - carrier-recovery data
+     - -4
+     - +19
+
+Hold after the tree's repair went from -51.7 ps to +1.0 ps, with 1,073
+hold buffers against 1,537. A few single valid registers of the middle
+stations still sit 60 ps after the mean, and lane 0's registers 35 ps
+before it at the slow corner. These trials used development views of the
+partitions; the figures of the final views are in the top's own runs.

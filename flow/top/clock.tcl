@@ -1,9 +1,10 @@
 # CLOCK PLAN
 # The stations and the commit sequencer get a tree from the builder. The partitions' clock pins stay
 # off it, because each partition has its own tree and its registers see the arrival at its pin plus
-# the insertion delay of its view. Every partition pin gets a branch of its own from the clock port,
-# and the builder's tree gets a chain at its root, both sized so that the registers of every level
-# meet at the same mean arrival at the slow corner. ring_clk_i gets its own small tree for the ring node.
+# the insertion delay of its view. So do the registers at the west and east ports, which the builder
+# would clock last. Every partition pin and each port side gets a branch of its own from the clock
+# port, and the builder's tree gets a chain at its root, all sized so that the registers of every
+# level meet at the same mean arrival at the slow corner. ring_clk_i gets its own small tree.
 set partition_clocks {}
 set port_net [[[ord::get_db_block] findBTerm clk_i] getNet]
 foreach iterm [$port_net getITerms] {
@@ -14,13 +15,71 @@ foreach iterm [$port_net getITerms] {
 }
 puts "clock: [llength $partition_clocks] partition clock pins detached"
 
+# PORT REGISTERS
+# The stations at the west and east die edges are the sinks farthest from the port, and the builder
+# clocked them 42 to 61 ps after the stations' mean (top-cts-1), where sign-off allows 30 ps on port
+# paths. Their clock sinks leave the builder's tree like the partitions' pins and get a local tree and
+# a branch of their own. A sink is a register's clock pin, or the clock gate in front of it.
+proc port_registers {} {
+  set cells {}
+  set inputs [get_ports {fft_bins_i* fft_valid_i cr_status_i*}]
+  set outputs [get_ports {fft_align_o* cr_data_o* cr_valid_o}]
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    lappend cells [get_cells -of_objects [get_property $path endpoint]]
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    lappend cells [get_cells -of_objects [get_property $path startpoint]]
+  }
+  return $cells
+}
+
+proc port_register_sinks {port_net side_width} {
+  lassign [ord::get_core_area] core_left core_bottom core_right core_top
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set sinks {}
+  foreach cell [port_registers] {
+    set inst [sta::sta_to_db_inst $cell]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    if {[$clock getNet] ne $port_net} {
+      set gate ""
+      foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          set gate [$iterm getInst]
+        }
+      }
+      if {$gate eq "" || [[$gate findITerm CLK] getNet] ne $port_net} continue
+      set clock [$gate findITerm CLK]
+    }
+    lassign [$clock getAvgXY] found x y
+    set x [expr {double($x) / $unit}]
+    if {$x < $core_left + $side_width} {
+      dict set sinks west [$clock getInst] $clock
+    } elseif {$x > $core_right - $side_width} {
+      dict set sinks east [$clock getInst] $clock
+    }
+  }
+  return $sinks
+}
+
+# The clock gates are split first, so that no gate in front of a port register drives more than 20.
+source $::env(FLOW_DIR)/lib/clock_gates.tcl
+split_clock_gates 20
+set port_groups {}
+dict for {side members} [port_register_sinks $port_net 80.0] {
+  set iterms [dict values $members]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  dict set port_groups $side $iterms
+  puts "clock: [llength $iterms] port register sinks on the $side side detached"
+}
+
 # STATION TREE
 # The stations lie along the whole row, up to 320 um from the port. Clock gates with more than 20
 # registers are split by location as in the estimator, and the root buffer is a BUFx24 with repeaters
 # every 100 um. Registers then spread over 76 ps (p5 to p95) at the slow corner instead of 79 ps, and
 # the earliest sat 83 ps nearer the mean (top-cts-1).
-source $::env(FLOW_DIR)/lib/clock_gates.tcl
-split_clock_gates 20
 estimate_parasitics -placement
 repair_design
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
@@ -89,6 +148,12 @@ proc insert_chain {net_name loads count from to prefix {cell BUFx4_ASAP7_75t_L}}
   }
 }
 
+# The branch's arrival is taken at the output of the buffer that drives the pin, since at the pin
+# itself the timing view adds its own clock tree path.
+proc branch_arrival {branch corner} {
+  return [pin_arrival [lindex $::chains([dict get $branch prefix]) 0]/Y $corner]
+}
+
 # BRANCHES
 # Each partition pin joins the port again through a branch of BUFx12 repeaters, one every 80 um at most
 # from the port to the pin. Delay for balance is added later as BUFx4 stages next to the port. The
@@ -106,6 +171,7 @@ foreach iterm [$port_net getITerms] {
   lappend tree_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
+puts "clock: the builder's tree hangs on [join $tree_loads {, }]"
 set corner slow
 set branches {}
 foreach item $partition_clocks {
@@ -122,12 +188,83 @@ foreach item $partition_clocks {
     [list $x $y] $prefix BUFx12_ASAP7_75t_L
   dict set branches $pin [dict create prefix $prefix master $master insertion [view_insertion_delay $view]]
 }
+
+# Each port register group gets clusters of at most 16 sinks, each behind a BUFx12 at its centre, and
+# a BUFx16f at the group's centre that a branch from the port drives.
+proc place_buffer {master_name name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set unit [$block getDbUnitsPerMicron]
+dict for {side iterms} $port_groups {
+  set root_net [odb::dbNet_create $block clknet_port_$side]
+  $root_net setSigType CLOCK
+  set groups [bisect_sinks [lmap iterm $iterms {sink_location $iterm}] 16]
+  set index 0
+  set centres {}
+  foreach group $groups {
+    lassign [group_centre $group] x y
+    lappend centres [list $x $y]
+    set buffer [place_buffer BUFx12_ASAP7_75t_L clkbuf_port_${side}_$index $x $y]
+    set net [odb::dbNet_create $block clknet_port_${side}_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    foreach sink $group {
+      [lindex $sink 2] connect $net
+    }
+    incr index
+  }
+  lassign [group_centre [lmap centre $centres {concat $centre NULL}]] x y
+  set root [place_buffer BUFx16f_ASAP7_75t_L clkbuf_port_${side} $x $y]
+  [$root findITerm Y] connect $root_net
+  [$root findITerm A] connect $port_net
+  puts "clock: $side port registers on $index clusters"
+  set prefix clkbuf_branch_port_$side
+  set distance [expr {abs($x / double($unit) - [lindex $port_location 0]) + abs($y / double($unit) - [lindex $port_location 1])}]
+  estimate_parasitics -placement
+  insert_chain $port_net_name [list clkbuf_port_${side}/A] [expr {max(2, int(ceil($distance / 80.0)))}] \
+    $port_location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] $prefix BUFx12_ASAP7_75t_L
+  dict set branches clkbuf_port_${side}/A [dict create prefix $prefix master "" insertion 0.0 \
+    registers [lmap iterm $iterms {[$iterm getInst] getName}]]
+}
+global_connect
 refresh_timing
 
-# The branch's arrival is taken at the output of the buffer that drives the pin, since at the pin
-# itself the timing view adds its own clock tree path.
-proc branch_arrival {branch corner} {
-  return [pin_arrival [lindex $::chains([dict get $branch prefix]) 0]/Y $corner]
+# A group's insertion is measured: the mean arrival of the registers behind its sinks, less the arrival
+# at its root.
+proc group_insertion {branch corner} {
+  set members [dict get $branch registers]
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set total 0.0
+  set count 0
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set driver ""
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {[$inst getName] in $members || ($driver ne "" && [$driver getName] in $members)} {
+      set total [expr {$total + [sta::time_sta_ui [dict get $corners $corner]]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "clock: no registers behind [dict get $branch prefix]"
+  }
+  return [expr {$total / $count - [branch_arrival $branch $corner]}]
+}
+
+dict for {pin branch} $branches {
+  if {[dict get $branch master] eq ""} {
+    dict set branches $pin insertion [group_insertion $branch $corner]
+  }
 }
 
 # ROOT CHAIN
@@ -151,6 +288,7 @@ for {set round 0} {$round < 2} {incr round} {
   set loads [expr {[info exists ::chains(clkbuf_root)] ? [list [lindex $::chains(clkbuf_root) end]/A] : $tree_loads}]
   insert_chain $port_net_name $loads $count $port_location $port_location clkbuf_root
   refresh_timing
+
   set step [expr {max(5.0, ([mean_clock_arrival core_clk $corner] - $stations) / $count)}]
 }
 
@@ -176,10 +314,13 @@ foreach corner [dict keys $corner_process] {
   puts $handle [format "%s: stations' mean arrival %.1f ps" $corner $stations]
   dict for {pin branch} $branches {
     set master [dict get $branch master]
-    set view [file dirname $build_dir]/[dict get $partitions $master]/abstract/${master}_$corner.lib
     set arrival [branch_arrival $branch $corner]
-    set inside [view_insertion_delay $view]
-    puts $handle [format "  %-22s pin %6.1f + view %6.1f = %6.1f ps, %+6.1f ps from the stations" $pin $arrival \
+    if {$master eq ""} {
+      set inside [group_insertion $branch $corner]
+    } else {
+      set inside [view_insertion_delay [file dirname $build_dir]/[dict get $partitions $master]/abstract/${master}_$corner.lib]
+    }
+    puts $handle [format "  %-22s pin %6.1f + inside %6.1f = %6.1f ps, %+6.1f ps from the stations" $pin $arrival \
       $inside [expr {$arrival + $inside}] [expr {$arrival + $inside - $stations}]]
   }
 }
