@@ -43,7 +43,7 @@ module eq_est_core
   logic             advance;
   logic [6:0]       slot_q;
   logic [6:0]       slot_d;
-  logic [MAX_II-1:0] slot_hot_q;
+  logic [MAX_II-1:0] slot_hot;
   logic             starting;
 
   assign starting = start_i && !busy_q;
@@ -61,12 +61,8 @@ module eq_est_core
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
       slot_q <= '0;
-      slot_hot_q <= '0;
     end else begin
       slot_q <= slot_d;
-      for (int s = 0; s < MAX_II; s++) begin
-        slot_hot_q[s] <= s < II && slot_d == 7'(s);
-      end
     end
   end
 
@@ -85,13 +81,37 @@ module eq_est_core
     return slot == RNORM_SLOT;
   endfunction
 
+  function automatic bit slot_read(input int slot);
+    return slot == 0 || slot == RESULT_SLOT || slot == INV_WRITE_SLOT || slot == INV_READ_SLOT
+        || slot_used(slot);
+  endfunction
+
+  // One-hot slot flags exist only for the slots that some logic reads.
+  for (genvar s = 0; s < MAX_II; s++) begin : g_slot_hot
+    if (s < II && slot_read(s)) begin : g_flag
+      logic hot_q;
+
+      always_ff @(posedge clk_i) begin
+        if (!rst_ni) begin
+          hot_q <= 1'b0;
+        end else begin
+          hot_q <= slot_d == 7'(s);
+        end
+      end
+
+      assign slot_hot[s] = hot_q;
+    end else begin : g_none
+      assign slot_hot[s] = 1'b0;
+    end
+  end
+
   logic [MAX_II-1:0] slot_clock;
 
   for (genvar s = 0; s < MAX_II; s++) begin : g_slot_gate
     if (s < II && slot_used(s)) begin : g_gate
       eq_clock_gate u_gate (
         .clk_i         (clk_i),
-        .enable_i      (advance && slot_hot_q[s]),
+        .enable_i      (advance && slot_hot[s]),
         .test_enable_i (scan_en_i),
         .clk_o         (slot_clock[s])
       );
@@ -104,7 +124,7 @@ module eq_est_core
   logic [6:0] issued_q;
   logic       issue;
 
-  assign issue = advance && slot_hot_q[0] && issued_q < 7'd64;
+  assign issue = advance && slot_hot[0] && issued_q < 7'd64;
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
@@ -146,9 +166,6 @@ module eq_est_core
   );
 
   // MULTIPLIER BANK
-  logic [MAX_STORE-1:0] select_a_q [M];
-  logic [MAX_STORE-1:0] select_b_q [M];
-  logic [MAX_STORE-1:0] select_e_q [M];
   logic                 negate_q [M];
   logic                 first_q [M];
   logic [2:0]           format_q [M];
@@ -200,6 +217,9 @@ module eq_est_core
     logic [7:0]  source_b;
     logic [7:0]  source_e;
     logic [4:0]  control;
+    logic [MAX_STORE-1:0] select_a;
+    logic [MAX_STORE-1:0] select_b;
+    logic [MAX_STORE-1:0] select_e;
 
     // Operand selects are decoded one cycle ahead from the next slot.
     assign source_a = ROM_A[8*slot_d +: 8];
@@ -207,12 +227,52 @@ module eq_est_core
     assign source_e = ROM_E[8*slot_d +: 8];
     assign control = ROM_CONTROL[5*slot_d +: 5];
 
-    always_ff @(posedge clk_i) begin
-      for (int i = 0; i < MAX_STORE; i++) begin
-        select_a_q[m][i] <= MASK_A[i] && source_a == 8'(i);
-        select_b_q[m][i] <= MASK_B[i] && source_b == 8'(i);
-        select_e_q[m][i] <= MASK_E[i] && source_e == 8'(i);
+    // A select is registered only for the entries that its port reads.
+    for (genvar i = 0; i < MAX_STORE; i++) begin : g_select
+      if (MASK_A[i]) begin : g_a
+        logic select_q;
+
+        always_ff @(posedge clk_i) begin
+          select_q <= source_a == 8'(i);
+        end
+
+        assign select_a[i] = select_q;
+      end else begin : g_no_a
+        assign select_a[i] = 1'b0;
       end
+
+      if (MASK_B[i]) begin : g_b
+        logic select_q;
+
+        always_ff @(posedge clk_i) begin
+          select_q <= source_b == 8'(i);
+        end
+
+        assign select_b[i] = select_q;
+      end else begin : g_no_b
+        assign select_b[i] = 1'b0;
+      end
+
+      if (MASK_E[i]) begin : g_e
+        logic select_q;
+
+        always_ff @(posedge clk_i) begin
+          select_q <= source_e == 8'(i);
+        end
+
+        assign select_e[i] = select_q;
+      end else begin : g_no_e
+        assign select_e[i] = 1'b0;
+      end
+    end
+
+    if (MASK_E == '0) begin : g_no_exponent
+      logic unused_source;
+
+      assign unused_source = ^source_e;
+    end
+
+    always_ff @(posedge clk_i) begin
       negate_q[m] <= control[0];
       first_q[m] <= control[1];
       format_q[m] <= control[4:2];
@@ -223,13 +283,13 @@ module eq_est_core
       operand_b = '0;
       exponent = '0;
       for (int i = 0; i < MAX_STORE; i++) begin
-        if (MASK_A[i] && select_a_q[m][i]) begin
+        if (select_a[i]) begin
           operand_a = operand_a | store_value[i];
         end
-        if (MASK_B[i] && select_b_q[m][i]) begin
+        if (select_b[i]) begin
           operand_b = operand_b | store_value[i];
         end
-        if (MASK_E[i] && select_e_q[m][i]) begin
+        if (select_e[i]) begin
           exponent = exponent | store_value[i][7:0];
         end
       end
@@ -315,8 +375,12 @@ module eq_est_core
       localparam int SOURCE   = store_multiplier(i);
       localparam int ELEMENT  = store_element(i);
 
-      logic [WIDTH-1:0] entry_d;
-      logic [WIDTH-1:0] entry_q;
+      // A seed lies in [2^21, 2^22), so only its low 21 bits are registered.
+      localparam int KEPT_WIDTH = (PRODUCER == PRODUCER_Y0) ? 21 : WIDTH;
+
+      logic [WIDTH-1:0]      entry_d;
+      logic [KEPT_WIDTH-1:0] entry_q;
+      logic [WIDTH-1:0]      entry;
 
       if (PRODUCER == PRODUCER_COPY) begin : g_copy
         assign entry_d = store_value[i-1][WIDTH-1:0];
@@ -360,21 +424,30 @@ module eq_est_core
         always_ff @(posedge clk_i) begin
           if (!rst_ni || starting) begin
             entry_q <= '0;
-          end else if (advance && slot_hot_q[0]) begin
-            entry_q <= entry_d;
+          end else if (advance && slot_hot[0]) begin
+            entry_q <= entry_d[KEPT_WIDTH-1:0];
           end
         end
       end else begin : g_gated
         localparam int SLOT_INDEX = store_slot(i);
         always_ff @(posedge slot_clock[SLOT_INDEX]) begin
-          entry_q <= entry_d;
+          entry_q <= entry_d[KEPT_WIDTH-1:0];
         end
       end
 
+      if (PRODUCER == PRODUCER_Y0) begin : g_seed
+        logic unused_seed;
+
+        assign entry = WIDTH'({1'b1, entry_q});
+        assign unused_seed = ^entry_d[WIDTH-1:KEPT_WIDTH];
+      end else begin : g_whole
+        assign entry = entry_q;
+      end
+
       if (store_signed(i) != 0) begin : g_signed
-        assign store_value[i] = 24'(signed'(entry_q));
+        assign store_value[i] = 24'(signed'(entry));
       end else begin : g_unsigned
-        assign store_value[i] = 24'(entry_q);
+        assign store_value[i] = 24'(entry);
       end
     end else begin : g_empty
       assign store_value[i] = '0;
@@ -390,7 +463,7 @@ module eq_est_core
   logic       floor_q;
   logic       last_accepted_q;
 
-  assign result_set = advance && slot_hot_q[RESULT_SLOT] && store_value[RESULT_VALID_STORE][0];
+  assign result_set = advance && slot_hot[RESULT_SLOT] && store_value[RESULT_VALID_STORE][0];
   assign accept = result_valid_q && result_ready_i;
 
   always_ff @(posedge clk_i) begin
@@ -449,9 +522,9 @@ module eq_est_core
   logic       read_granted;
   logic       write_granted;
 
-  assign write_trigger = advance && slot_hot_q[INV_WRITE_SLOT] && !cross_only_i
+  assign write_trigger = advance && slot_hot[INV_WRITE_SLOT] && !cross_only_i
                       && store_value[INV_WRITE_VALID_STORE][0] && !store_value[INV_WRITE_KEEP_STORE][0];
-  assign read_trigger = advance && slot_hot_q[INV_READ_SLOT] && cross_only_i
+  assign read_trigger = advance && slot_hot[INV_READ_SLOT] && cross_only_i
                      && store_value[INV_READ_VALID_STORE][0];
   assign read_granted = read_pending_q && inv_grant_i;
   assign write_granted = write_pending_q && inv_grant_i;

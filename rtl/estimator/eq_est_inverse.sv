@@ -66,11 +66,19 @@ module eq_est_inverse
     .clk_o         (wdata_clk)
   );
 
-  logic [191:0] wdata_q;
+  // Bits 191 to 188 of an entry are always 0, so they are not registered.
+  localparam int DATA_BITS = R_ENTRIES * INV_ENTRY_WIDTH + INV_EXP_WIDTH;   // 188
+
+  logic [DATA_BITS-1:0] wdata_q;
+  logic [191:0]         wdata;
+  logic                 unused_wdata;
 
   always_ff @(posedge wdata_clk) begin
-    wdata_q <= core_wdata_i;
+    wdata_q <= core_wdata_i[DATA_BITS-1:0];
   end
+
+  assign wdata = {{(192 - DATA_BITS){1'b0}}, wdata_q};
+  assign unused_wdata = ^core_wdata_i[191:DATA_BITS];
 
   // INVERSE MACROS
   logic [191:0] rdata;
@@ -80,7 +88,7 @@ module eq_est_inverse
     .enable_i (port_enable_q),
     .write_i  (port_write_q),
     .addr_i   (port_addr_q),
-    .wdata_i  (wdata_q[LOW_BITS-1:0]),
+    .wdata_i  (wdata[LOW_BITS-1:0]),
     .rdata_o  (rdata[LOW_BITS-1:0])
   );
 
@@ -89,7 +97,7 @@ module eq_est_inverse
     .enable_i (port_enable_q),
     .write_i  (port_write_q),
     .addr_i   (port_addr_q),
-    .wdata_i  (wdata_q[LOW_BITS +: HIGH_BITS]),
+    .wdata_i  (wdata[LOW_BITS +: HIGH_BITS]),
     .rdata_o  (rdata[LOW_BITS +: HIGH_BITS])
   );
 

@@ -105,9 +105,24 @@ module eq_est_mult (
   end
 
   // TREE STAGE
+  // Whatever the operands, sum bits 51 to 49 are 1 and carry bits 51, 50, 5, 3, 1 and 0
+  // are 0, so only the other bits are registered.
+  logic [48:0] sum_q;
+  logic [49:6] carry_q;
+  logic        carry_four_q;
+  logic        carry_two_q;
+  logic        unused_constant;
+
   always_ff @(posedge clk_i) begin
-    sum_o <= level5[WIDTH-1:0];
-    carry_o <= level5[2*WIDTH-1:WIDTH];
+    sum_q <= level5[48:0];
+    carry_q <= level5[WIDTH+49:WIDTH+6];
+    carry_four_q <= level5[WIDTH+4];
+    carry_two_q <= level5[WIDTH+2];
   end
+
+  assign sum_o = {3'b111, sum_q};
+  assign carry_o = {2'b00, carry_q, 1'b0, carry_four_q, 1'b0, carry_two_q, 2'b00};
+  assign unused_constant = ^{level5[2*WIDTH-1:WIDTH+50], level5[WIDTH+5], level5[WIDTH+3], level5[WIDTH+1:WIDTH],
+                             level5[WIDTH-1:49]};
 
 endmodule

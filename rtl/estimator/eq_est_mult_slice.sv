@@ -42,15 +42,39 @@ module eq_est_mult_slice
   // CONTROL ALONGSIDE THE MULTIPLIER
   logic       first_q [2];
   logic [2:0] format_q [2];
-  logic [7:0] exponent_q [2];
+  logic [7:0] exponent;          // E beside the accumulator
+  logic [7:0] total_exponent;    // E of the finished sum
 
   always_ff @(posedge clk_i) begin
     first_q[0] <= first_i;
     format_q[0] <= format_i;
-    exponent_q[0] <= exponent_i;
     first_q[1] <= first_q[0];
     format_q[1] <= format_q[0];
-    exponent_q[1] <= exponent_q[0];
+  end
+
+  // Only a multiplier that issues coefficients carries E.
+  if (USES_W) begin : g_exponent
+    logic [7:0] exponent_q [2];
+    logic [7:0] accumulator_exponent_q;
+    logic [7:0] total_exponent_q;
+
+    always_ff @(posedge clk_i) begin
+      exponent_q[0] <= exponent_i;
+      exponent_q[1] <= exponent_q[0];
+      if (first_q[1]) begin
+        accumulator_exponent_q <= exponent_q[1];
+      end
+      total_exponent_q <= accumulator_exponent_q;
+    end
+
+    assign exponent = exponent_q[1];
+    assign total_exponent = total_exponent_q;
+  end else begin : g_no_exponent
+    logic unused_exponent;
+
+    assign unused_exponent = ^exponent_i;
+    assign exponent = '0;
+    assign total_exponent = '0;
   end
 
   // ROUNDING CONSTANTS
@@ -61,7 +85,7 @@ module eq_est_mult_slice
   always_comb begin
     logic signed [8:0] z;
     logic [5:0]        shift;
-    z = 9'(signed'(exponent_q[1])) + 9'sd13;
+    z = 9'(signed'(exponent)) + 9'sd13;
     shift = (z < -9'sd51) ? 6'd51 : 6'(-z);
     round_constant = '0;
     if (USES_W && z < 0) begin
@@ -83,36 +107,38 @@ module eq_est_mult_slice
   end
 
   // ACCUMULATOR
+  // Carry bits 1 and 0 are always 0 and are not registered. Bit 0 of every carry
+  // input is 0, so column 0 never produces a carry.
   logic [51:0]   accumulator_sum_q;
-  logic [51:0]   accumulator_carry_q;
-  logic [7:0]    accumulator_exponent_q;
+  logic [51:2]   accumulator_carry_q;
+  logic [51:0]   accumulator_carry;
   logic [103:0]  partial;
   logic [103:0]  accumulated;
+  logic          unused_carry;
+
+  assign accumulator_carry = {accumulator_carry_q, 2'b00};
 
   always_comb begin
     if (first_q[1]) begin
       partial = compress(start_value, '0, product_sum);
     end else begin
-      partial = compress(accumulator_sum_q, accumulator_carry_q, product_sum);
+      partial = compress(accumulator_sum_q, accumulator_carry, product_sum);
     end
     accumulated = compress(partial[51:0], partial[103:52], product_carry);
   end
 
   always_ff @(posedge clk_i) begin
     accumulator_sum_q <= accumulated[51:0];
-    accumulator_carry_q <= accumulated[103:52];
-    if (first_q[1]) begin
-      accumulator_exponent_q <= exponent_q[1];
-    end
+    accumulator_carry_q <= accumulated[103:54];
   end
+
+  assign unused_carry = ^accumulated[53:52];
 
   // FINAL ADDITION
   logic [51:0] total_q;
-  logic [7:0]  total_exponent_q;
 
   always_ff @(posedge clk_i) begin
-    total_q <= accumulator_sum_q + accumulator_carry_q;
-    total_exponent_q <= accumulator_exponent_q;
+    total_q <= accumulator_sum_q + accumulator_carry;
   end
 
   assign total_o = total_q;
@@ -139,7 +165,7 @@ module eq_est_mult_slice
     always_comb begin
       logic signed [8:0] z;
       logic [5:0]        amount;
-      z = 9'(signed'(total_exponent_q)) + 9'sd13;
+      z = 9'(signed'(total_exponent)) + 9'sd13;
       if (z > 9'sd10) begin
         amount = 6'd0;
       end else if (z < -9'sd51) begin
@@ -155,7 +181,7 @@ module eq_est_mult_slice
                   : shifted[9:0];
   end else begin : g_no_coef
     logic unused;
-    assign unused = ^total_exponent_q;
+    assign unused = ^total_exponent;
     assign coef_o = '0;
   end
 

@@ -6,7 +6,7 @@ module eq_est_writer
   input  logic                      rst_ni,
 
   input  logic                      read_request_i,
-  input  logic [1:0]                read_lane_i,
+  input  logic [1:0]                command_lane_i,   // lane of the last read request, held by the receiver
 
   input  logic [1:0]                subcarrier_i,
   input  logic                      result_valid_i,
@@ -22,20 +22,15 @@ module eq_est_writer
   localparam int WORD_BITS = COEF_BEATS * COEF_BUS_DATA_WIDTH;   // 192
 
   // READ COMMAND
-  logic       command_pending_q;
-  logic [1:0] command_lane_q;
+  // The receiver registers the lane of every read request on the same edge,
+  // so the command takes it from there rather than from a copy here.
+  logic command_pending_q;
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
       command_pending_q <= 1'b0;
-      command_lane_q    <= '0;
     end else begin
-      if (read_request_i) begin
-        command_pending_q <= 1'b1;
-        command_lane_q    <= read_lane_i;
-      end else begin
-        command_pending_q <= 1'b0;
-      end
+      command_pending_q <= read_request_i;
     end
   end
 
@@ -69,7 +64,7 @@ module eq_est_writer
 
   always_comb begin
     if (command_pending_q) begin
-      word_d = {COEF_TYPE_READ, 2'd3 - command_lane_q, 6'd0, 2'd0, 64'd0};
+      word_d = {COEF_TYPE_READ, 2'd3 - command_lane_i, 6'd0, 2'd0, 64'd0};
     end else if (result_keep_i) begin
       word_d = {COEF_TYPE_KEEP, 2'd3 - subcarrier_i, result_bin_i, 2'd0, 64'd0};
     end else begin

@@ -241,7 +241,7 @@ module eq_estimator
     .clk_i          (clk_i),
     .rst_ni         (rst_ni),
     .read_request_i (read_request),
-    .read_lane_i    (read_lane),
+    .command_lane_i (overrun_lane),
     .subcarrier_i   (core_subcarrier),
     .result_valid_i (result_valid),
     .result_keep_i  (result_keep),
