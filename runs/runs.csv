@@ -43,3 +43,4 @@ estimator-cts-2I,estimator,4_cts,not measured,not measured,-103.5,not measured,n
 top-cts-1,top,4_cts,4.0,0.0,-51.7,not routed,not routed,1083.7,62.7,6600,partition pins on branches of their own and chains balancing every level at the slow corner; development views; west station 42 to 59 ps after the mean
 top-cts-2,top,4_cts,not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,port registers' leaf buffers moved up or delayed toward the mean; did not converge in four rounds; not kept
 top-cts-3,top,4_cts,-0.0,0.0,1.0,not routed,not routed,not measured,not measured,not measured,west and east port registers on local trees and branches of their own; groups within 20 ps of the mean at the fast corner; 1073 hold buffers; development views
+estimator-cts-3,estimator,4_cts,not measured,not measured,-53.4,not routed,not routed,not measured,not measured,not measured,estimator RTL without redundant registers on the split-gate clock plan; hold repair stopped at the tool's 20% buffer limit (RSZ-0060) after 8159 buffers at -53.4 ps on configuration inputs

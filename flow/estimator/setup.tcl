@@ -23,3 +23,14 @@ set scan_chain_last_avoid {first_q}
 set signal_layers M2-M5
 set clock_layers M4-M5
 set setup_margin 0
+
+# HOLD REPAIR
+# The tree leaves the estimator's registers spread over about 100 ps, and hold repair stopped at its
+# default of 20% new buffers (RSZ-0060 after 8,159 buffers, estimator-cts-3). Every repair of this
+# level may add up to 40%.
+if {[info commands repair_timing] ne "" && [info commands repair_timing_tool] eq ""} {
+  rename repair_timing repair_timing_tool
+  proc repair_timing {args} {
+    repair_timing_tool {*}$args -max_buffer_percent 40
+  }
+}
