@@ -207,6 +207,35 @@ via arrays between M8 and M9 use a cut pitch of 0.114 um. The other via
 stacks keep pdngen's default, which the kit's rules have not been checked
 against. No IR analysis has been run yet.
 
+Clock trees
+-----------
+
+Every level's tree runs on M4 and M5 above the leaves, estimated at M5's
+resistance, with BUFx12 and BUFx16f. The memories' clock pins leave the
+clock net before the tree is built and hang on the register tree afterwards,
+each behind a BUFx8 at its pins, so that the builder does not balance them
+on a macro tree of their own.
+
+* Lane: the memory buffers hang on the root of the register tree, four
+  levels above the nearest leaf, which clocks each memory a little before
+  the flops that write it (lane-cts-3).
+* Estimator: every clock gate with more than 40 registers is split by
+  location into copies at the centre of each group (166 copies), so that
+  gated branches stand at the leaves and need no balancing chains, and the
+  memory buffers hang two levels above the nearest leaf. On the lane's plan
+  the routed register latencies spread over 145 ps (p5 to p95) and the
+  memory buffers loaded the root with wire around the memories; with this
+  plan they spread over 82 ps (estimator-cts-2).
+* Top: the partitions' clock pins and the registers at the FFT and
+  carrier-recovery ports stay off the builder's tree. Each partition pin
+  and each port side gets a branch of BUFx12 repeaters from ``clk_i``, the
+  builder's tree gets a chain of BUFx4 at its root, and each branch gets
+  BUFx4 stages next to the port, sized so that every level's registers
+  meet the stations' mean arrival at the slow corner. A partition's
+  registers count as the arrival at its pin plus the insertion delay of its
+  timing view. The port registers sit on local trees of at most 16 sinks a
+  buffer (top-cts-1, top-cts-3).
+
 Scan
 ----
 
