@@ -27,7 +27,8 @@ $$(dir_$(1))/4_cts.odb: $$(dir_$(1))/stamps/cts
 	cat $$(dir_$(1))/reports/4_cts_figures.txt
 
 # ROUTING
-$$(dir_$(1))/stamps/grt: $$(dir_$(1))/4_cts.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl FORCE
+$$(dir_$(1))/stamps/grt: $$(dir_$(1))/4_cts.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl \
+    $$(wildcard flow/$(1)/route.tcl) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE) $(HOLD_MARGIN_PS))
 
 $$(dir_$(1))/5_1_grt.odb: $$(dir_$(1))/stamps/grt

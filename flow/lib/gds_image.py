@@ -1,16 +1,23 @@
 import sys
 
+import klayout.db as db
 import klayout.lay as lay
 
 gds, layer_properties, png = sys.argv[1:4]
 size = int(sys.argv[4]) if len(sys.argv) > 4 else 1000
+partition_gds = sys.argv[5:]
 
-# Routing layers M2 to M5 only, with solid fill, so the wiring and the
-# memories' blockages show instead of the cells' own layers.
+# Routing layers only, with solid fill, so the wiring and the memories' blockages show instead of the
+# cells' own layers. A top is drawn with its partitions' GDS read into their cells, and with M6 and M7.
 SHOWN = {"20/0": 0x3060c0, "30/0": 0xc03030, "40/0": 0x30a040, "50/0": 0xe08020, "40/4": 0x808080}
+if partition_gds:
+    SHOWN.update({"60/0": 0x8040c0, "70/0": 0x20a0a0})
 
 view = lay.LayoutView()
-view.load_layout(gds, True)
+index = view.load_layout(gds, True)
+layout = view.cellview(index).layout()
+for path in partition_gds:
+    layout.read(path)
 view.load_layer_props(layer_properties)
 view.set_config("background-color", "#ffffff")
 view.max_hier()
@@ -27,4 +34,5 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 view.zoom_fit()
-view.save_image(png, size, int(size * 0.8))
+box = layout.top_cell().dbbox()
+view.save_image(png, size, max(1, int(size * box.height() / box.width())))

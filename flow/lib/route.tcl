@@ -9,10 +9,13 @@ if {$stage eq "global"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   # The vertical layers carry every bus out of the memory channels, whose mouths overflowed at the
   # placement's 0.25 on all layers. They keep more of their tracks for the global route.
-  set_global_routing_layer_adjustment M2 0.20
-  set_global_routing_layer_adjustment M3 0.10
-  set_global_routing_layer_adjustment M4 0.20
-  set_global_routing_layer_adjustment M5 0.05
+  set route_adjustments {M2 0.20 M3 0.10 M4 0.20 M5 0.05}
+  if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl]} {
+    source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
+  }
+  dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   pin_access
   global_route -congestion_iterations 30 -verbose -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 
