@@ -44,3 +44,5 @@ top-cts-1,top,4_cts,4.0,0.0,-51.7,not routed,not routed,1083.7,62.7,6600,partiti
 top-cts-2,top,4_cts,not measured,not measured,not measured,not routed,not routed,not measured,not measured,not measured,port registers' leaf buffers moved up or delayed toward the mean; did not converge in four rounds; not kept
 top-cts-3,top,4_cts,-0.0,0.0,1.0,not routed,not routed,not measured,not measured,not measured,west and east port registers on local trees and branches of their own; groups within 20 ps of the mean at the fast corner; 1073 hold buffers; development views
 estimator-cts-3,estimator,4_cts,not measured,not measured,-53.4,not routed,not routed,not measured,not measured,not measured,estimator RTL without redundant registers on the split-gate clock plan; hold repair stopped at the tool's 20% buffer limit (RSZ-0060) after 8159 buffers at -53.4 ps on configuration inputs
+estimator-grt-2,estimator,5_1_grt,not measured,not measured,not measured,18 (GRT-0116),not routed,not measured,not measured,not measured,first global route after the tree stage's 11286 hold buffers; 16 overflows on M4 and 2 on M3 at the lane's layer adjustments
+estimator-grt-3,estimator,5_1_grt,not measured,not measured,not measured,10 (GRT-0116),not routed,not measured,not measured,not measured,M4 adjustment 0.10: one global cell at the top of the first memory channel beside the memory pins still overflowed

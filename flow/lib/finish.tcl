@@ -31,6 +31,117 @@ foreach corner [dict keys $corner_process] {
   read_spef -corner $corner $build_dir/6_final.spef
 }
 
+# THRESHOLD VOLTAGE ECO
+# The last hold and slew misses on the extracted parasitics are mended by swapping threshold voltage
+# flavours, which keeps every footprint and wire. The cell nearest the endpoint of a short path
+# becomes one step slower, and the driver of a slow edge one step faster. The swaps are found in this
+# session, where extraction has already dropped the router's patches, and applied to the saved
+# database in a session of their own. Sign-off's own extraction read hold 3 ps worse than this one
+# on the lane, and slew up to 5 ps higher (lane_full_3), hence the margins.
+set eco_hold_margin 3.0
+set eco_slew_limit 310.0
+set flavour_order {SL L R}
+
+proc flavour_step {master step} {
+  if {![regexp {^(.*_)(SL|L|R)$} $master -> stem flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch -exact $::flavour_order $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::flavour_order]} {
+    return ""
+  }
+  return $stem[lindex $::flavour_order $index]
+}
+
+proc swap_instance {inst master} {
+  set db_inst [sta::sta_to_db_inst $inst]
+  $db_inst swapMaster [[ord::get_db] findMaster $master]
+  dict set ::eco_swaps [$db_inst getName] $master
+}
+
+# The data path of the worst hold path to a pin, from its endpoint back, without flops and gates.
+proc hold_path_cells {pin} {
+  utl::teeStringBegin
+  report_checks -path_delay min -to $pin -format full
+  set text [utl::teeStringEnd]
+  set cells {}
+  foreach line [split [lindex [split [string map {"data arrival time" \x01} $text] \x01] 0] "\n"] {
+    if {[regexp {^\s*-?[0-9.]+\s+-?[0-9.]+\s+[v^]\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> name port master]} {
+      if {![regexp {^(SDF|DFF|ICG)} $master]} {
+        set cells [linsert $cells 0 [[sta::find_pin $name/$port] instance]]
+      }
+    }
+  }
+  return $cells
+}
+
+set eco_swaps {}
+for {set round 1} {$round <= 6} {incr round} {
+  set count 0
+  foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 500 \
+      -endpoint_path_count 1] {
+    foreach inst [hold_path_cells [get_property $path endpoint]] {
+      set slower [flavour_step [get_property $inst ref_name] 1]
+      if {$slower ne ""} {
+        swap_instance $inst $slower
+        incr count
+        break
+      }
+    }
+  }
+  puts "eco: hold round $round, $count cells one flavour slower"
+  if {!$count} {
+    break
+  }
+}
+
+set_max_transition $eco_slew_limit [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set text [utl::teeStringEnd]
+set count 0
+foreach line [split $text "\n"] {
+  if {[regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name port]} {
+    set net [get_nets -of_objects [sta::find_pin $name/$port]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} continue
+    set inst [$driver instance]
+    set faster [flavour_step [get_property $inst ref_name] -1]
+    if {$faster ne ""} {
+      swap_instance $inst $faster
+      incr count
+    }
+  }
+}
+puts "eco: $count drivers of slow edges one flavour faster"
+puts "figure: eco_swaps [dict size $eco_swaps]"
+
+set handle [open $report_dir/6_final_swaps.txt w]
+dict for {name master} $eco_swaps {
+  puts $handle [list $name $master]
+}
+close $handle
+set apply_script {
+  read_db $::env(BUILD_DIR)/6_final.odb
+  set handle [open $::env(BUILD_DIR)/reports/6_final_swaps.txt]
+  while {[gets $handle line] >= 0} {
+    lassign $line name master
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+  close $handle
+  write_db $::env(BUILD_DIR)/6_final.odb
+  write_def $::env(BUILD_DIR)/6_final.def
+  write_verilog -remove_cells $::env(PHYSICAL_ONLY) $::env(BUILD_DIR)/6_final.v
+}
+if {[dict size $eco_swaps]} {
+  set script_file $report_dir/6_final_swaps.tcl
+  set handle [open $script_file w]
+  puts $handle $apply_script
+  close $handle
+  set ::env(PHYSICAL_ONLY) $physical_only
+  exec openroad -no_init -no_splash -exit $script_file >@ stdout 2>@ stderr
+}
+
 # REPORTS
 check_constrained
 set report_stage 6_final
