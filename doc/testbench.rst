@@ -281,37 +281,28 @@ Coverage and mutants
      - mutants, control
      - run
    * - top
-     - 99.4 % (1120 of 1127)
-     - 98.3 % (460 of 468)
+     - 99.6 % (1149 of 1154)
+     - 98.8 % (484 of 490)
      - 28 of 30
      - 19 of 20
-     - ``verif2_top`` (mutants), ``s3_top_cov`` (coverage)
+     - ``h_rtl_top``
    * - lane
-     - 100 % (203 of 203)
-     - 100 % (100 of 100)
+     - 100 % (210 of 210)
+     - 100 % (106 of 106)
      - 30 of 30
      - 20 of 20
-     - ``s3_lane``
+     - ``h_rtl_lane``
    * - estimator
-     - 99.0 % (664 of 671)
-     - 97.2 % (244 of 251)
-     - 29 of 30
-     - 18 of 20
-     - ``s3_est``
+     - 99.3 % (682 of 687)
+     - 98.1 % (258 of 263)
+     - 28 of 30
+     - 17 of 20
+     - ``h_rtl_estimator``
 
-The bars are 90 % of lines and branches, 26 of 30 mutants over all modules
-and 14 of 20 in control logic. Only the top's mutants come from a run of
-the repository as it stands. Its coverage check cannot build the RTL:
-Verilator's line coverage rejects the two clocked blocks of the estimator
-core whose sensitivity list indexes ``slot_clock`` with a function call
-(``eq_est_core.sv`` lines 368 and 428). The lane and estimator
-configurations cannot build the bench at all, because the bench also
-holds the other partition's memories and their configurations have no
-``[[macro]]`` model for them. The ``s3`` runs therefore use a copy of
-the working tree in which those two sensitivity lists take the slot index
-from a localparam and the two configurations carry the missing
-``[[macro]]`` entries. Nothing else differs, and neither change touches
-what the runs check.
+The bars are 90 % of lines and branches, 85 % of all mutants and 70 % of
+those in control logic. Each run is ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the RTL of commit ff5ed03, the
+RTL freeze, and CI runs the same checks on every landing.
 
 One coverage exclusion stands, in the lane and top configurations: the
 branch of the pilot buffer that drops a partial capture at the bin 0 of a
@@ -329,32 +320,39 @@ Lines and branches that are reachable but not reached, without exclusion:
 
 Surviving mutants follow, with our reading of why no run catches them. The
 reasons were worked out from the RTL and were not confirmed by simulating
-each mutant further.
+each mutant further. Each needs a better test, which none has yet.
 
 .. list-table::
    :header-rows: 1
 
-   * - mutant
+   * - mutant (run)
      - why it survives
-   * - top 12: test enable of slice 1's clock gate stuck at 1
+   * - test enable of slice 1's clock gate stuck at 1 (``h_rtl_top``)
      - the slice clock then runs through schedule freezes; no freeze in
        these runs falls while slice 1 has a product in flight
-   * - top 20: skid entry of lane 0's accumulation station never loads
+   * - ``skid_valid_d`` of an accumulation station stuck at 0 (``h_rtl_top``)
      - lane 0 is read while the compute core is idle, the averager then
        takes one beat per cycle and lane 0's readout is never held
-   * - top 105: receiver writes the overrun count before the last beat is
-       accepted
+   * - receiver line 202, the overrun count written before the last beat
+       (``h_rtl_top``)
      - while the receiver waits for the last beat it writes whatever tag the
        bus holds, and the last beat's own tag overwrites it one cycle after
        it is taken; no ring read lands in those few cycles
-   * - estimator 2: e = 45 taken as 44 in the reciprocal
+   * - reciprocal exponent constant bit 0 inverted (``h_rtl_estimator`` 2)
      - d needs four nearly equal normalised diagonals near 2^23 with small
        off-diagonals, which no case builds yet
-   * - estimator 96: refresh done at the first flight cycle instead of the
-       last
+   * - S18 start value of the multiplier slice, bit 0 of its format
+       constant (``h_rtl_estimator`` 7)
+     - not worked out yet
+   * - refresh done at the first flight cycle instead of the last
+       (``h_rtl_estimator`` 96)
      - the last coefficients go to lane 3, next to the estimator, and
        reach it before the swap does
-   * - estimator 102: subcarrier index bit 0 cleared while the round is idle
+   * - commit pending set whenever the round is in flight
+       (``h_rtl_estimator`` 101)
+     - not worked out yet
+   * - subcarrier index bit 0 cleared at a refresh start while refresh is
+       disabled (``h_rtl_estimator`` 102)
      - the index is reloaded at the start of every refresh round and is not
        used while idle
 

@@ -46,3 +46,5 @@ top-cts-3,top,4_cts,-0.0,0.0,1.0,not routed,not routed,not measured,not measured
 estimator-cts-3,estimator,4_cts,not measured,not measured,-53.4,not routed,not routed,not measured,not measured,not measured,estimator RTL without redundant registers on the split-gate clock plan; hold repair stopped at the tool's 20% buffer limit (RSZ-0060) after 8159 buffers at -53.4 ps on configuration inputs
 estimator-grt-2,estimator,5_1_grt,not measured,not measured,not measured,18 (GRT-0116),not routed,not measured,not measured,not measured,first global route after the tree stage's 11286 hold buffers; 16 overflows on M4 and 2 on M3 at the lane's layer adjustments
 estimator-grt-3,estimator,5_1_grt,not measured,not measured,not measured,10 (GRT-0116),not routed,not measured,not measured,not measured,M4 adjustment 0.10: one global cell at the top of the first memory channel beside the memory pins still overflowed
+lane-final-2,lane,6_final,11.4,0.0,2.9,0,0,3178.9,55.2,23579,lane rebuilt on the RTL without redundant registers; global route hold repaired in rounds (+5.3 ps after the first)
+lane_full_3,lane,signoff,11.4,0.0,-0.02,0,0,3178.9,55.2,23579,sign-off of lane-final-2: FAIL on one hold path (-0.02 ps) and one 325 ps edge; rtl check pairs every register
