@@ -48,3 +48,4 @@ estimator-grt-2,estimator,5_1_grt,not measured,not measured,not measured,18 (GRT
 estimator-grt-3,estimator,5_1_grt,not measured,not measured,not measured,10 (GRT-0116),not routed,not measured,not measured,not measured,M4 adjustment 0.10: one global cell at the top of the first memory channel beside the memory pins still overflowed
 lane-final-2,lane,6_final,11.4,0.0,2.9,0,0,3178.9,55.2,23579,lane rebuilt on the RTL without redundant registers; global route hold repaired in rounds (+5.3 ps after the first)
 lane_full_3,lane,signoff,11.4,0.0,-0.02,0,0,3178.9,55.2,23579,sign-off of lane-final-2: FAIL on one hold path (-0.02 ps) and one 325 ps edge; rtl check pairs every register
+estimator-grt-4,estimator,5_1_grt,-115.6,-9147.2,-498.2,10 (allowed),not routed,not measured,not measured,not measured,first global route allowed to keep its one congested cell; setup repair left -115.6 ps at split gate enables; hold repair found 1639 endpoints (worst -498 ps on scan inputs of the averager) and was stopped after 110 iterations

@@ -10,6 +10,7 @@ if {$stage eq "global"} {
   # The vertical layers carry every bus out of the memory channels, whose mouths overflowed at the
   # placement's 0.25 on all layers. They keep more of their tracks for the global route.
   set route_adjustments {M2 0.20 M3 0.10 M4 0.20 M5 0.05}
+  set route_options {}
   if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl]} {
     source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
   }
@@ -17,7 +18,8 @@ if {$stage eq "global"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   pin_access
-  global_route -congestion_iterations 30 -verbose -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+  global_route -congestion_iterations 30 -verbose -congestion_report_file $report_dir/5_1_grt_congestion.rpt \
+    {*}$route_options
 
   # REPAIR ON ROUTED PARASITICS
   # Each repair is followed by legalisation and a full global route. The incremental route stopped
@@ -27,7 +29,7 @@ if {$stage eq "global"} {
   proc routed_repair {script} {
     uplevel 1 $script
     detailed_placement
-    global_route -congestion_iterations 30
+    global_route -congestion_iterations 30 {*}$::route_options
   }
 
   estimate_parasitics -global_routing
