@@ -49,3 +49,7 @@ estimator-grt-3,estimator,5_1_grt,not measured,not measured,not measured,10 (GRT
 lane-final-2,lane,6_final,11.4,0.0,2.9,0,0,3178.9,55.2,23579,lane rebuilt on the RTL without redundant registers; global route hold repaired in rounds (+5.3 ps after the first)
 lane_full_3,lane,signoff,11.4,0.0,-0.02,0,0,3178.9,55.2,23579,sign-off of lane-final-2: FAIL on one hold path (-0.02 ps) and one 325 ps edge; rtl check pairs every register
 estimator-grt-4,estimator,5_1_grt,-115.6,-9147.2,-498.2,10 (allowed),not routed,not measured,not measured,not measured,first global route allowed to keep its one congested cell; setup repair left -115.6 ps at split gate enables; hold repair found 1639 endpoints (worst -498 ps on scan inputs of the averager) and was stopped after 110 iterations
+estimator-cts-4,estimator,4_cts,-65.6,-483.4,-12.2,not routed,not routed,7144.8,55.0,48659,frozen RTL; split-gate clock plan; hold repair allowed 40% new buffers: 11286 hold buffers
+estimator-grt-5,estimator,5_1_grt,-403.9,-45998.3,-474.3,one congested cell allowed,not routed,not measured,55.0,48659,global route without repair; detailed routing at 3019 violations in its third iteration when the pass ended
+top-final-1,top,6_final,-44.4,-3949.3,-8.5,0,0,1075.3,62.7,7083,top on the lane's final views and the estimator's tree-stage views; branches balance the levels within -30 to +17 ps at SS; 0 router violations; GDS with partition cells
+lane_full_4,lane,signoff,11.4,0.0,1.2,0,0,3178.9,55.2,23579,SIGNOFF PASS eq_lane after three threshold-voltage swaps in the final stage; figures recorded

@@ -77,10 +77,12 @@ proc hold_path_cells {pin} {
 
 set eco_swaps {}
 for {set round 1} {$round <= 6} {incr round} {
+  # Endpoints are taken first, because a swap updates timing and frees the paths found before it.
   set count 0
-  foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 500 \
-      -endpoint_path_count 1] {
-    foreach inst [hold_path_cells [get_property $path endpoint]] {
+  set endpoints [lmap path [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+    -group_path_count 500 -endpoint_path_count 1] {get_property $path endpoint}]
+  foreach endpoint $endpoints {
+    foreach inst [hold_path_cells $endpoint] {
       set slower [flavour_step [get_property $inst ref_name] 1]
       if {$slower ne ""} {
         swap_instance $inst $slower
