@@ -129,7 +129,7 @@ not finished in this pass. Open items:
   budget do not add up.
 * The alignment register has no early clock branch yet; the flat timing
   run will report its latency against 320 ps at the pin.
-* Nine surviving mutants need better tests (the test plan, Coverage and
+* Eight surviving mutants need better tests (the test plan, Coverage and
   mutants).
 * The lane ends at 55.2% utilisation against 54%.
 * The die is 560.2 x 243.8 um, 2.3:1 rather than about 2.5:1, because the
