@@ -5,6 +5,13 @@
 # would clock last. Every partition pin and each port side gets a branch of its own from the clock
 # port, and the builder's tree gets a chain at its root, all sized so that the registers of every
 # level meet at the same mean arrival at the slow corner. ring_clk_i gets its own small tree.
+# CLOCK WIRE ESTIMATE
+# Extraction gave the top's routed clock wires 20 ohm and 0.09 fF a micron (top-final-1), where the M5
+# estimate has 0.17 fF. Branches sized on that estimate reached lane 0 96 ps before the stations and
+# the west registers 34 ps before, so the tree is built and balanced on the extracted figures.
+set_wire_rc -clock -resistance 0.0193 -capacitance 0.09
+estimate_parasitics -placement
+
 set partition_clocks {}
 set port_net [[[ord::get_db_block] findBTerm clk_i] getNet]
 foreach iterm [$port_net getITerms] {
