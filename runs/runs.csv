@@ -53,3 +53,4 @@ estimator-cts-4,estimator,4_cts,-65.6,-483.4,-12.2,not routed,not routed,7144.8,
 estimator-grt-5,estimator,5_1_grt,-403.9,-45998.3,-474.3,one congested cell allowed,not routed,not measured,55.0,48659,global route without repair; detailed routing at 3019 violations in its third iteration when the pass ended
 top-final-1,top,6_final,-44.4,-3949.3,-8.5,0,0,1075.3,62.7,7083,top on the lane's final views and the estimator's tree-stage views; branches balance the levels within -30 to +17 ps at SS; 0 router violations; GDS with partition cells
 lane_full_4,lane,signoff,11.4,0.0,1.2,0,0,3178.9,55.2,23579,SIGNOFF PASS eq_lane after three threshold-voltage swaps in the final stage; figures recorded
+estimator-route-1,estimator,5_route,not measured,not measured,not measured,one congested cell allowed,4 router violations (database not kept),not measured,55.0,48659,detailed route of estimator-grt-5 on 4 threads: 64 iterations in 4 h 21 min; 4 violations at memory pins; the stage stopped before saving

@@ -88,7 +88,7 @@ figure on a memory pin is an estimate.
 | lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | lane_full_4 |
 | main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +11.4 ps | lane_full_4 |
 | hold, lane | FF, 10 ps uncertainty | +1.2 ps | lane_full_4 |
-| main clock, top | as above | setup -44.4 ps (scan outputs in functional mode), hold -8.5 ps | flow report of top-final-1 |
+| main clock, top | as above | setup -44.4 ps (fft_bins_i into the west station), hold -8.5 ps | flow report of top-final-1 |
 | main clock, estimator | as above | setup -403.9 ps, hold -474.3 ps at global route, not repaired there | estimator-grt-5 |
 | clock skew, port skew, lane | port registers within 30 ps of the mean | 38.3 ps, 17.3 ps | lane_full_4 |
 | levels balanced at the top | one mean arrival | partitions and port sides within -30 to +17 ps at SS | top-final-1, `4_cts_partitions.txt` |
@@ -117,16 +117,22 @@ not finished in this pass. Open items:
   after the tree needed 11,286 buffers and hold repair on routed
   parasitics did not converge (1,639 endpoints, worst -498 ps on the
   averager's scan inputs, estimator-grt-4). Its global route now goes
-  without repair, its detailed route had 3,019 violations in its third
-  iteration when this landing was made, and it has no GDS, views or
-  sign-off run yet. The clock gates' enables lose about 250 ps of setup to
-  the early gate clocks.
+  without repair (estimator-grt-5, hold -474.3 ps). The detailed route of
+  that result ran all 64 iterations in 4 h 21 min and left 4 violations at
+  memory pins, and the stage stopped without keeping the database
+  (estimator-route-1). There is no estimator GDS, view or sign-off run yet.
+  The clock gates' enables lose about 250 ps of setup to the early gate
+  clocks.
+* The top's clock plan now estimates clock wires at the extracted 20 ohm
+  and 0.09 fF per um, since top-final-1's branches came out up to 96 ps
+  early after routing. This has not run yet.
 * The top's full `signoff run`, IR with the bump map, flat timing, the scan
   shift through the top's chains and the four-state run need the
   estimator's final netlist, SPEF and GDS, and have not run.
-* The top misses setup on `scan_out_o` from lane 3 in functional mode
-  (-44.4 ps): the lane's scan budget of 700 ps and the top's 50% port
-  budget do not add up.
+* The top misses setup on `fft_bins_i` into the west station in
+  functional mode (-44.4 ps, top-final-1): the west registers are clocked
+  34 ps before the stations' mean after routing, and their inputs carry
+  hold buffers. `scan_out_o` from lane 3 misses by 1.4 ps.
 * The alignment register has no early clock branch yet; the flat timing
   run will report its latency against 320 ps at the pin.
 * Eight surviving mutants need better tests (the test plan, Coverage and
