@@ -190,10 +190,15 @@ the design review.
        its W through both commits, and 7 bin pairs silent from the start
        are never written and keep the identity. A cross-term-only refresh
        then writes the kept bin pairs from their older inverse and keeps
-       the 7 without one. A last full refresh with ``LAMBDA`` 1 and
+       the 7 without one. A full refresh with ``LAMBDA`` 1 and
        ``DET_FLOOR`` 63 runs on nearly singular R: blocks of equal bin
        pairs give every determinant length from 2^1 to 2^38, some d round
-       to zero or below and are floored, and W saturates.
+       to zero or below and are floored, and W saturates. A last full
+       refresh with ``LAMBDA`` 29,000 runs on blocks of three bin pairs
+       that carry three of the four Hadamard sign patterns at nearly full
+       scale. R_l is then close to a multiple of I, d reaches 2^44 and
+       2^45 (e of 44 and 45), and two of those inverse entries are read
+       back after the commit.
      - R1, R3
    * - ``refresh_timing``
      - Refresh done inside a slow symbol that a frame sync cuts: the new
@@ -239,9 +244,9 @@ Figures
 -------
 
 The workload run prints these lines, which the bench check records. The
-values are from run ``verif2_top`` (``signoff run signoff/eq_top.toml
---only design,bench,coverage,mutants -j 4``) on the RTL of commit 56f6b9e
-with Verilator 5.046.
+values are from run ``mut3_top`` (``signoff run signoff/eq_top.toml
+--only design,bench,coverage,mutants -j 4``) on the frozen RTL with
+Verilator 5.046.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +270,7 @@ with Verilator 5.046.
      - ``eq_pkg::MULTIPLIERS``
 
 The refresh takes 37,140 multiplier-cycles against the bound of 42,000.
-The eight runs took 18.4 s of simulation together in that run,
+The eight runs took 7.0 s of simulation together in that run,
 against the limit of 40 s.
 
 Coverage and mutants
@@ -285,24 +290,29 @@ Coverage and mutants
      - 98.8 % (484 of 490)
      - 28 of 30
      - 19 of 20
-     - ``h_rtl_top``
+     - ``mut3_top``
    * - lane
      - 100 % (210 of 210)
      - 100 % (106 of 106)
      - 30 of 30
      - 20 of 20
-     - ``h_rtl_lane``
+     - ``mut3_lane``
    * - estimator
      - 99.3 % (682 of 687)
      - 98.1 % (258 of 263)
-     - 28 of 30
+     - 30 of 30
      - 17 of 20
-     - ``h_rtl_estimator``
+     - ``mut3_estimator``
 
 The bars are 90 % of lines and branches, 85 % of all mutants and 70 % of
-those in control logic. Each run is ``signoff run signoff/NAME.toml --only
-lock,design,bench,coverage,mutants -j 4`` on the RTL of commit ff5ed03, the
-RTL freeze, and CI runs the same checks on every landing.
+those in control logic. Run ``mut3_NAME`` is ``signoff run
+signoff/eq_NAME.toml --only design,bench,coverage,mutants -j 4`` on the
+frozen RTL with the cases of this revision. Runs ``mut3_top_before``,
+``mut3_estimator_before`` and ``mut3_lane_before`` are the same commands
+with the cases before the strong-loading refresh. They gave the same
+coverage, the same top and lane mutant figures, and 29 of 30 and 17 of 20
+for the estimator. CI runs the same checks, with the lock, on every
+landing.
 
 One coverage exclusion stands, in the lane and top configurations: the
 branch of the pilot buffer that drops a partial capture at the bin 0 of a
@@ -318,53 +328,94 @@ Lines and branches that are reachable but not reached, without exclusion:
 * the test-mode arm of the reset synchroniser, since no run sets
   ``test_mode_i``.
 
-Surviving mutants follow, with our reading of why no run catches them. The
-reasons were worked out from the RTL and were not confirmed by simulating
-each mutant further. Each needs a better test, which none has yet.
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The first draw left eight survivors over the top and estimator runs
+(``mut3_top_before`` and ``mut3_estimator_before``, with the cases as
+they stood). We worked each one out from the RTL and from its netlist
+in the mutant check. To see which of them any input can reach, we also ran
+the eight cases on a scratch build with monitors bound into the RTL,
+counting schedule freezes, held beats in each lane's accumulation station
+and cycles in which the receiver waits for the last beat of a readout.
+One survivor is now caught. The other seven stay, for the reasons below.
 
 .. list-table::
    :header-rows: 1
 
-   * - mutant (run)
-     - why it survives
-   * - test enable of slice 1's clock gate stuck at 1 (``h_rtl_top``)
-     - the slice clock then runs through schedule freezes; no freeze in
-       these runs falls while slice 1 has a product in flight
-   * - ``skid_valid_d`` of an accumulation station stuck at 0 (``h_rtl_top``)
-     - lane 0 is read while the compute core is idle, the averager then
-       takes one beat per cycle and lane 0's readout is never held
-   * - receiver line 202, the overrun count written before the last beat
-       (``h_rtl_top``)
-     - while the receiver waits for the last beat it writes whatever tag the
-       bus holds, and the last beat's own tag overwrites it one cycle after
-       it is taken; no ring read lands in those few cycles
-   * - reciprocal exponent constant bit 0 inverted (``h_rtl_estimator`` 2)
-     - d needs four nearly equal normalised diagonals near 2^23 with small
-       off-diagonals, which no case builds yet
-   * - S18 start value of the multiplier slice, bit 0 of its format
-       constant (``h_rtl_estimator`` 7)
-     - not worked out yet
+   * - mutant (run, number)
+     - outcome
+   * - reciprocal exponent constant bit 0 inverted for d whose top bit is
+       45 (``mut3_estimator_before`` 2)
+     - Caught in ``mut3_estimator`` by the strong-loading refresh of
+       ``keep_floor``. The mutant takes e as 44, so u leaves the signed
+       24-bit operand range, and the W and inverse entries of these bin pairs
+       change.
+   * - S18 case label of the multiplier slice's start value, bit 0
+       inverted, in slice 1 (``mut3_estimator_before`` 7)
+     - Not caught, and no input can catch it. The label becomes 5
+       (``FORMAT_W``), which the netlist decodes after the real W label,
+       so only format 4 changes. At two multipliers slice 1 issues formats
+       0, 3 and 5 alone (``uses_format(1)`` is 0x29), so it never sees
+       format 4.
    * - refresh done at the first flight cycle instead of the last
-       (``h_rtl_estimator`` 96)
-     - the last coefficients go to lane 3, next to the estimator, and
-       reach it before the swap does
-   * - commit pending set whenever the round is in flight
-       (``h_rtl_estimator`` 101)
-     - not worked out yet
-   * - subcarrier index bit 0 cleared at a refresh start while refresh is
-       disabled (``h_rtl_estimator`` 102)
-     - the index is reloaded at the start of every refresh round and is not
-       used while idle
+       (``mut3_estimator_before`` 96)
+     - Not caught. Refresh done comes 11 cycles early. The last
+       coefficient of a refresh goes to lane 3, next to the estimator, and
+       is written before the swap reaches that lane, so every commit still
+       carries the exact W. The only change is the cycle of refresh done,
+       which the interface does not give. The commit symbol moves only when
+       a symbol boundary falls in those 11 cycles, and a check of that would
+       need the exact cycle of the design rather than a rule of the
+       interface.
+   * - commit pending set whenever ``flight_q`` is 1, in any state
+       (``mut3_estimator_before`` 101)
+     - Not caught, and no input can catch it. ``flight_q`` is loaded
+       only on entry to the flight state and counts down only there, so it
+       is 1 only in the last flight cycle, where the design sets commit
+       pending anyway.
+   * - subcarrier index bit 0 cleared in the idle state while refresh is
+       enabled and the pilots are ready (``mut3_estimator_before`` 102)
+     - Not caught, and no input can catch it. The index is reloaded with
+       0 at the start of every refresh round. Outside a refresh round the
+       compute core is idle and the writer has no result, so nothing reads
+       the index.
+   * - test enable of slice 1's clock gate stuck at 1
+       (``mut3_top_before`` 12)
+     - Not caught. The slice clock then also runs while the schedule is
+       frozen or the core is idle. While idle, the slice's pipeline holds
+       only products of bin pairs whose valid bits are already clear. A
+       freeze at two multipliers needs 59 cycles without an inverse-store
+       grant, 4 cycles more delay at the writer, or averages not read
+       within 64 cycles, and none of these can happen. The monitors counted
+       no freeze in any of the eight runs.
+   * - ``skid_valid_d`` of lane 0's accumulation station stuck at 0
+       (``mut3_top_before`` 20)
+     - Not caught. Lane 0 is read first in every round, so the compute
+       core is always idle while it is read. The averager then takes a bin
+       pair every four cycles without delay, and the receiver never holds
+       the bus. The monitors counted no held beat at lane 0 in any run
+       (12 to 100 per run at lanes 1 to 3).
+   * - ``accept`` stuck at 1 in the overrun update of the receiver
+       (``mut3_top_before`` 107)
+     - Not caught. The overrun register is then also written in the
+       cycles in which the receiver waits for the last beat of a readout.
+       When that wait comes from back-pressure, the bus already carries the
+       last beat, so the register takes the right count a few cycles early.
+       No ring read can tell that from the correct timing. The monitors
+       counted no such wait in any run.
 
 Results and misses
 ------------------
 
-On the RTL of commit 56f6b9e all eight runs pass (run ``verif2_top``, 12
-of 12 bench items). The 3-word and 7-word frames of ``registers``, which
+On the frozen RTL all eight runs pass with no mutant (run ``mut3_top``, 12
+of 12 bench items, and the bench items of ``mut3_estimator`` and
+``mut3_lane``). The 3-word and 7-word frames of ``registers``, which
 failed on an earlier landing, now pass under the interface's rule that an
 access started by word 1 is still done.
 
-The checks added with this revision were seen to fail on bad input. A copy
+The checks added with the previous revision were seen to fail on bad
+input. A copy
 of the RTL whose two reset synchronisers were bypassed outside test mode
 (the test-mode select inverted) failed ``core_reset`` with results missing
 from cycle f - 7 and early results after the release ("cr_valid_o for an
@@ -375,6 +426,18 @@ failed ``ring_reset`` with the release frame forwarded ("ring_valid_o is
 check: it catches the estimator mutants that forced e to at least 14 and
 that read R01 for R33 in the no-signal test, and the lane mutant that let
 the identity path add the carries of a stored word.
+
+The strong-loading refresh of ``keep_floor`` adds no new kind of check.
+Its W is judged by the east-port check, its inverse entries by two
+readbacks after the commit and its floor count by a ``FLOOR_COUNT`` read.
+Each was seen to fail once. Estimator mutant 2 (e of 44 for d of 2^45)
+failed it at the commit symbol ("east port subcarrier 0 symbol 40 bin 1
+input e2def6e8: expected ... fcfef037ef (set 6), got 00c04ff404"). A
+scratch copy of the case with bit 0 of the stored E flipped in the
+expected entry (0, 1), and with the expected ``FLOOR_COUNT`` raised by
+one, failed with "inverse entry 01 copied as 1/0db29...,
+expected 1/0da29..." and "register 06 reads 010a, expected 010b". The
+copy was never committed.
 
 Earlier checks were seen to fail on bad input when the bench was first
 written: an RTL that still scaled W by 2^(E+14) failed all refresh runs at
@@ -405,8 +468,12 @@ Not checked
 * ``STATUS[1]`` outside a refresh computation, the symbol index of
   ``TOP_STATUS``, and ``PILOT_COUNT`` and the overrun registers during
   repeated frames, where their values depend on timing.
-* ``LAMBDA`` large enough to reach the top of R_l, a determinant of 2^45
-  or more, and ring clock ratios other than 8.
+* ``LAMBDA`` large enough to reach the top of R_l (the strong-loading
+  refresh keeps R_l below 2^23), determinant exponents 39 and 43, which
+  no case reaches (the two refreshes of ``keep_floor`` give 1 to 38 and 40,
+  41, 42, 44 and 45), and ring clock ratios other than 8.
+* The exact cycle of refresh done, which the interface does not give, so
+  the survivor that moves it stays.
 * The accumulation and coefficient buses, back-pressure and the transfers
   in flight at a core reset, which are not visible at the ports. Their
   effect is checked through the coefficients.

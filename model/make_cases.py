@@ -34,6 +34,7 @@ REFRESH_BOUND = 42000 // MULTIPLIERS
 REFRESH_TIMEOUT = 2 * REFRESH_BOUND
 ROUND_TIMEOUT = 8192          # twice four readouts of 256 beats at one beat in four cycles
 SLOW_GAP = -(-3 * REFRESH_BOUND // (2 * model.BINS))
+STRONG_LAMBDA = 29000         # loading just below the diagonal of full-scale pilots
 
 # COMMAND CODES
 OP = dict(header=0x01, end=0x02, note=0x03,
@@ -148,6 +149,27 @@ def ill_conditioned_symbol(rng, lam, channel_data):
         first = 3 * (index // model.SUBCARRIERS)
         for offset, r in enumerate(block):
             data[first + offset][k] = list(r)
+    return data
+
+
+def strong_loading_symbol(rng, lam, channel_data):
+    """Blocks of three bin pairs that carry three of the four Hadamard patterns at
+    nearly full scale. With loading just below their diagonal, R_l is close to a
+    multiple of I and d reaches exponents 41 to 45 (43 does not occur)."""
+    patterns = [(1, 1, 1, 1), (1, -1, 1, -1), (1, 1, -1, -1), (1, -1, -1, 1)]
+    targets = (45, 44, 42, 41) * 2 + (45, 45)
+    data = [list(pair) for pair in channel_data]
+    for k in range(model.SUBCARRIERS):
+        for index, target in enumerate(targets):
+            while True:
+                rho = rng.randint(90, 127)
+                block = [[max(-128, min(127, sign * rho * h + rng.randint(-3, 3))) for h in row]
+                         for row, sign in zip(rng.sample(patterns, 3), (rng.choice((-1, 1)) for _ in range(3)))]
+                S_R = [sum(r[i] * r[j] for r in block) << model.AVG_FRACTION for i, j in model.R_PAIRS]
+                if not model.no_signal(S_R, lam) and determinant_exponent(S_R, lam) == target:
+                    break
+            for offset, r in enumerate(block):
+                data[3 * index + offset][k] = r
     return data
 
 
@@ -756,7 +778,7 @@ def zero_input():
 
 
 def keep_floor():
-    case = Case('keep_floor', seed=0x5EED06, limit=140000)
+    case = Case('keep_floor', seed=0x5EED06, limit=170000)
     rng = case.rng
     channel = Channel(rng)
     never = {(0, b) for b in range(40, 48)}
@@ -808,13 +830,26 @@ def keep_floor():
     # Nearly singular R gives d of every length from 2^1 up, and DET_FLOOR 63 floors none of them
     case.note('ill-conditioned bins')
     case.symbol(ill_conditioned_symbol(rng, 1, case.pilot_data(channel)))
-    case.finish_round()
+    case.finish_round(settings={'LAMBDA': STRONG_LAMBDA})
     exponents = written_exponents(case.estimator, 1)
     print(f'keep_floor: determinant exponents {min(e for e in exponents if e is not None)} '
           f'to {max(e for e in exponents if e is not None)} in the ill-conditioned refresh')
     assert set(range(1, 38)) <= exponents
     case.data_symbols(3, gaps=(0, 1))
     case.expect_commit()
+
+    # LAMBDA was written during the last refresh, so this round takes it
+    case.note('strong loading')
+    case.symbol(strong_loading_symbol(rng, STRONG_LAMBDA, case.pilot_data(channel)))
+    case.finish_round()
+    exponents = written_exponents(case.estimator, STRONG_LAMBDA)
+    print(f'keep_floor: determinant exponents {sorted(e for e in exponents if e is not None)} under strong loading')
+    assert {41, 42, 44, 45} <= exponents
+    case.data_symbols(3, gaps=(0, 1))
+    case.expect_commit()
+    for k, b in ((0, 1), (3, 13)):
+        case.snapshot(k, b, case.inverse_entry(k, b))
+    case.read('FLOOR_COUNT', case.estimator.floor_count)
     return case
 
 
