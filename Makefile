@@ -3,6 +3,12 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 4
+# Each level runs at a fixed thread count, which is in every stamp from the floorplan on, since a run
+# repeats exactly only at the same count. The estimator's detailed route took 4 h 21 min on 4 threads
+# (estimator-route-1), so it runs on 8.
+THREADS_lane ?= $(THREADS)
+THREADS_estimator ?= 8
+THREADS_top ?= $(THREADS)
 MODE ?= implement
 CLOCK_PERIOD_PS ?= 1000
 BUILD ?= build
@@ -63,8 +69,10 @@ test:
 # PARTITION VIEWS
 # The top is built on the partitions' hand-off views from their final databases. Their LEF is written
 # in the same session as the netlist, so it is hashed into the top's floorplan stamp but is no target.
-# abstract-LEVEL writes early views from the placed database into the same folder, for a top that
-# starts before its partitions are routed (make place-top ABSTRACTS_top=).
+# abstract-LEVEL writes early views from the placed database (or from ABSTRACT_SOURCE = 4_cts, the
+# tree stage's) into the same folder, for a top that starts before its partitions are routed
+# (make place-top ABSTRACTS_top=).
+ABSTRACT_SOURCE ?= 3_place
 $(foreach level,lane estimator,$(eval views_$(level) := \
   $(addprefix $(BUILD)/$(level)/abstract/$(design_$(level)),.v _slow.lib _typical.lib _fast.lib)))
 ABSTRACTS_top ?= $(views_lane) $(views_estimator)
@@ -76,7 +84,7 @@ dir_$(1) := $(BUILD)/$(1)
 block_$(1) := $(wildcard $(addprefix flow/$(1)/,setup.tcl floorplan.tcl pdn.tcl bumps.csv))
 env_$(1) = FLOW_DIR=flow LEVEL=$(1) BUILD_DIR=$$(dir_$(1)) SDC_FILE=$$(SDC_$(1)) SIGNOFF_MODE=$(MODE) \
   CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) FLOORPLAN_EXTRA_TCL=$(FLOORPLAN_EXTRA_TCL)
-openroad_$(1) = $$(env_$(1)) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+openroad_$(1) = $$(env_$(1)) $(OPENROAD) -no_init -no_splash -threads $(THREADS_$(1)) -exit
 
 synth-$(1): $$(dir_$(1))/1_synth.v
 floorplan-$(1): $$(dir_$(1))/2_floorplan.odb
@@ -95,33 +103,33 @@ $$(dir_$(1))/1_synth.v: $$(dir_$(1))/stamps/synth
 
 $$(dir_$(1))/stamps/floorplan: $$(dir_$(1))/1_synth.v $$(SDC_$(1)) $(FLOW_LIB) $$(block_$(1)) \
     $$(ABSTRACTS_$(1)) $(FLOORPLAN_EXTRA_TCL) FORCE
-	@$$(call stamp,$$@,$$(filter-out FORCE,$$^) $$(HASHED_$(1)),$(THREADS) $(MODE))
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^) $$(HASHED_$(1)),$(THREADS_$(1)) $(MODE))
 
 $$(dir_$(1))/2_floorplan.odb: $$(dir_$(1))/stamps/floorplan
 	@$$(call logged,$$(openroad_$(1)) flow/lib/floorplan.tcl,$$(dir_$(1))/logs/2_floorplan.log)
 
 $$(dir_$(1))/stamps/gp: $$(dir_$(1))/2_floorplan.odb $$(SDC_$(1)) $(FLOW_LIB) $$(block_$(1)) FORCE
-	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE))
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE))
 
 $$(dir_$(1))/3_1_place_gp.odb: $$(dir_$(1))/stamps/gp
 	@$$(call logged,$$(openroad_$(1)) flow/lib/global_place.tcl,$$(dir_$(1))/logs/3_1_place_gp.log)
 
 $$(dir_$(1))/stamps/place: $$(dir_$(1))/3_1_place_gp.odb $$(SDC_$(1)) $(FLOW_LIB) $$(block_$(1)) FORCE
-	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE))
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE))
 
 $$(dir_$(1))/3_place.odb: $$(dir_$(1))/stamps/place
 	@$$(call logged,$$(openroad_$(1)) flow/lib/resize.tcl,$$(dir_$(1))/logs/3_place.log)
 	cat $$(dir_$(1))/reports/3_place_figures.txt
 
-$$(dir_$(1))/abstract/$$(design_$(1)).lef: $$(dir_$(1))/3_place.odb $$(SDC_$(1)) flow/lib/abstract.tcl \
+$$(dir_$(1))/abstract/$$(design_$(1)).lef: $$(dir_$(1))/$(ABSTRACT_SOURCE).odb $$(SDC_$(1)) flow/lib/abstract.tcl \
     flow/lib/timing_view.tcl
-	@$$(call logged,$$(openroad_$(1)) flow/lib/abstract.tcl,$$(dir_$(1))/logs/abstract.log)
-	@$$(call logged,$$(env_$(1)) SDC_TIMING_VIEW=1 VIEW_CORNER=slow $(OPENROAD) -no_init -no_splash \
-	  -threads $(THREADS) -exit flow/lib/timing_view.tcl,$$(dir_$(1))/logs/timing_view_slow.log)
-	@$$(call logged,$$(env_$(1)) SDC_TIMING_VIEW=1 VIEW_CORNER=fast $(OPENROAD) -no_init -no_splash \
-	  -threads $(THREADS) -exit flow/lib/timing_view.tcl,$$(dir_$(1))/logs/timing_view_fast.log)
-	@$$(call logged,$$(env_$(1)) SDC_TIMING_VIEW=1 VIEW_CORNER=typical $(OPENROAD) -no_init -no_splash \
-	  -threads $(THREADS) -exit flow/lib/timing_view.tcl,$$(dir_$(1))/logs/timing_view_typical.log)
+	@$$(call logged,ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $$(openroad_$(1)) flow/lib/abstract.tcl,$$(dir_$(1))/logs/abstract.log)
+	@$$(call logged,$$(env_$(1)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) SDC_TIMING_VIEW=1 VIEW_CORNER=slow $(OPENROAD) -no_init -no_splash \
+	  -threads $(THREADS_$(1)) -exit flow/lib/timing_view.tcl,$$(dir_$(1))/logs/timing_view_slow.log)
+	@$$(call logged,$$(env_$(1)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) SDC_TIMING_VIEW=1 VIEW_CORNER=fast $(OPENROAD) -no_init -no_splash \
+	  -threads $(THREADS_$(1)) -exit flow/lib/timing_view.tcl,$$(dir_$(1))/logs/timing_view_fast.log)
+	@$$(call logged,$$(env_$(1)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) SDC_TIMING_VIEW=1 VIEW_CORNER=typical $(OPENROAD) -no_init -no_splash \
+	  -threads $(THREADS_$(1)) -exit flow/lib/timing_view.tcl,$$(dir_$(1))/logs/timing_view_typical.log)
 
 runs/$(1)_place.png: $$(dir_$(1))/3_place.odb flow/lib/image.tcl flow/lib/image.py
 	@$$(call logged,$$(env_$(1)) $(OPENROAD) -no_init -no_splash -exit flow/lib/image.tcl,$$(dir_$(1))/logs/image.log)

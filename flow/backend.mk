@@ -11,7 +11,7 @@ BACKEND_LIB := flow/lib/session.tcl flow/lib/platform.tcl flow/lib/checks.tcl fl
 
 define backend_rules
 backend_$(1) = $$(env_$(1)) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) -no_init -no_splash \
-  -threads $(THREADS) -exit
+  -threads $(THREADS_$(1)) -exit
 
 cts-$(1): $$(dir_$(1))/4_cts.odb
 route-$(1): $$(dir_$(1))/5_route.odb
@@ -20,7 +20,7 @@ final-$(1): $$(dir_$(1))/6_final.gds
 # CLOCK TREE
 $$(dir_$(1))/stamps/cts: $$(dir_$(1))/3_place.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/cts.tcl flow/$(1)/setup.tcl \
     flow/$(1)/clock.tcl flow/lib/clock_gates.tcl FORCE
-	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE) $(HOLD_MARGIN_PS))
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE) $(HOLD_MARGIN_PS))
 
 $$(dir_$(1))/4_cts.odb: $$(dir_$(1))/stamps/cts
 	@$$(call logged,$$(backend_$(1)) flow/lib/cts.tcl,$$(dir_$(1))/logs/4_cts.log)
@@ -29,21 +29,28 @@ $$(dir_$(1))/4_cts.odb: $$(dir_$(1))/stamps/cts
 # ROUTING
 $$(dir_$(1))/stamps/grt: $$(dir_$(1))/4_cts.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl \
     $$(wildcard flow/$(1)/route.tcl) FORCE
-	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE) $(HOLD_MARGIN_PS))
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE) $(HOLD_MARGIN_PS))
 
 $$(dir_$(1))/5_1_grt.odb: $$(dir_$(1))/stamps/grt
 	@$$(call logged,ROUTE_STAGE=global $$(backend_$(1)) flow/lib/route.tcl,$$(dir_$(1))/logs/5_1_grt.log)
 	cat $$(dir_$(1))/reports/5_1_grt_figures.txt
 
 $$(dir_$(1))/stamps/route: $$(dir_$(1))/5_1_grt.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl FORCE
-	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE))
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE))
 
-$$(dir_$(1))/5_route.odb: $$(dir_$(1))/stamps/route
-	@$$(call logged,ROUTE_STAGE=detailed $$(backend_$(1)) flow/lib/route.tcl,$$(dir_$(1))/logs/5_route.log)
+$$(dir_$(1))/5_2_route.odb: $$(dir_$(1))/stamps/route
+	@$$(call logged,ROUTE_STAGE=detailed $$(backend_$(1)) flow/lib/route.tcl,$$(dir_$(1))/logs/5_2_route.log)
+
+# The router's last violations are repaired on its database, in a stage of its own.
+$$(dir_$(1))/stamps/route_eco: $$(dir_$(1))/5_2_route.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/route_eco.tcl FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE))
+
+$$(dir_$(1))/5_route.odb: $$(dir_$(1))/stamps/route_eco
+	@$$(call logged,$$(backend_$(1)) flow/lib/route_eco.tcl,$$(dir_$(1))/logs/5_route.log)
 
 # FILL, FINAL DATABASE AND GDS
 $$(dir_$(1))/stamps/final: $$(dir_$(1))/5_route.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/finish.tcl FORCE
-	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE))
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE))
 
 $$(dir_$(1))/6_final.gds: $$(dir_$(1))/stamps/final
 	@$$(call logged,$$(backend_$(1)) flow/lib/finish.tcl,$$(dir_$(1))/logs/6_final.log)
@@ -57,7 +64,7 @@ define view_rules
 views-$(1): $$(views_$(1))
 
 $$(dir_$(1))/stamps/views: $$(dir_$(1))/6_final.gds $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/views.tcl FORCE
-	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS) $(MODE))
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE))
 
 # The LEF is written beside the netlist. It is no target here, because the front end's abstract rule
 # already names it.

@@ -24,6 +24,12 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 set setup_margin 0
 
+# CLOCK WIRE ESTIMATE
+# Extraction gave routed clock wires on M4 to M7 about 20 ohm and 0.09 fF a micron (top-final-1),
+# where the M5 estimate has 0.17 fF. The estimator's tree is built and balanced, and its early timing
+# views written, on the extracted figures.
+set clock_wire_rc {-resistance 0.0193 -capacitance 0.09}
+
 # HOLD REPAIR
 # The tree leaves the estimator's registers spread over about 100 ps, and hold repair stopped at its
 # default of 20% new buffers (RSZ-0060 after 8,159 buffers, estimator-cts-3). Every repair of this

@@ -68,27 +68,24 @@ if {$stage eq "global"} {
 }
 
 # DETAILED ROUTE
+# The router's result is kept as 5_2_route whatever it left, so the repair below starts from it.
+proc count_violations {report} {
+  if {![file readable $report]} {
+    error "route: no violation report at $report"
+  }
+  set handle [open $report]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  return $violations
+}
+
 if {$stage eq "detailed"} {
   load_stage $build_dir/5_1_grt.odb
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set drc_report $report_dir/5_route_drc.rpt
   file delete -force $drc_report
   detailed_route -output_drc $drc_report -output_maze $report_dir/5_route_maze.log -droute_end_iter 64 -verbose 1
-
   # The router writes its violations to the report, which must exist even when it is clean.
-  if {![file readable $drc_report]} {
-    error "route: no violation report at $drc_report"
-  }
-  set handle [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
-  puts "figure: router_violations $violations"
-  if {$violations} {
-    error "route: $violations violations after detailed routing, listed in $drc_report"
-  }
-  if {[check_antennas -report_file $report_dir/5_route_antennas.txt]} {
-    error "antennas: violations after detailed routing"
-  }
-  report_design_area
-  save_stage 5_route
+  puts "figure: router_violations [count_violations $drc_report]"
+  save_stage 5_2_route
 }

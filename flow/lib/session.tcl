@@ -64,8 +64,13 @@ proc partition_views {view} {
 proc set_parasitic_estimates {} {
   global platform_dir
   source $platform_dir/setRC.tcl
-  # The platform estimates clock wires at 51 ohm/um. The tree runs on M5 (19 ohm/um), so estimate it there.
-  set_wire_rc -clock -layer M5
+  # The platform estimates clock wires at 51 ohm/um. The tree runs on M5 (19 ohm/um), so estimate it there,
+  # or at the figures that a level's setup gives.
+  if {[info exists ::clock_wire_rc]} {
+    set_wire_rc -clock {*}$::clock_wire_rc
+  } else {
+    set_wire_rc -clock -layer M5
+  }
 }
 
 # CONSTRAINTS

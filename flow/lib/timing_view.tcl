@@ -10,7 +10,10 @@ foreach name $macro_masters {
   read_liberty [macro_lib $name]
 }
 
-read_db $build_dir/3_place.odb
+read_db $build_dir/$::env(ABSTRACT_SOURCE).odb
+if {$::env(ABSTRACT_SOURCE) ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_constraints
 set_parasitic_estimates
 estimate_parasitics -placement
