@@ -35,14 +35,14 @@ $$(dir_$(1))/5_1_grt.odb: $$(dir_$(1))/stamps/grt
 	@$$(call logged,ROUTE_STAGE=global $$(backend_$(1)) flow/lib/route.tcl,$$(dir_$(1))/logs/5_1_grt.log)
 	cat $$(dir_$(1))/reports/5_1_grt_figures.txt
 
-$$(dir_$(1))/stamps/route: $$(dir_$(1))/5_1_grt.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl FORCE
+$$(dir_$(1))/stamps/route: $$(dir_$(1))/5_1_grt.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/route.tcl flow/lib/violations.tcl flow/$(1)/setup.tcl FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE))
 
 $$(dir_$(1))/5_2_route.odb: $$(dir_$(1))/stamps/route
 	@$$(call logged,ROUTE_STAGE=detailed $$(backend_$(1)) flow/lib/route.tcl,$$(dir_$(1))/logs/5_2_route.log)
 
 # The router's last violations are repaired on its database, in a stage of its own.
-$$(dir_$(1))/stamps/route_eco: $$(dir_$(1))/5_2_route.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/route_eco.tcl FORCE
+$$(dir_$(1))/stamps/route_eco: $$(dir_$(1))/5_2_route.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/route_eco.tcl flow/lib/violations.tcl FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE))
 
 $$(dir_$(1))/5_route.odb: $$(dir_$(1))/stamps/route_eco

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/lib/session.tcl
+source $::env(FLOW_DIR)/lib/violations.tcl
 
 set ::clock_tree_built 1
 set stage $::env(ROUTE_STAGE)
@@ -69,16 +70,6 @@ if {$stage eq "global"} {
 
 # DETAILED ROUTE
 # The router's result is kept as 5_2_route whatever it left, so the repair below starts from it.
-proc count_violations {report} {
-  if {![file readable $report]} {
-    error "route: no violation report at $report"
-  }
-  set handle [open $report]
-  set violations [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
-  return $violations
-}
-
 if {$stage eq "detailed"} {
   load_stage $build_dir/5_1_grt.odb
   set_routing_layers -signal $signal_layers -clock $clock_layers
