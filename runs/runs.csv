@@ -54,3 +54,7 @@ estimator-grt-5,estimator,5_1_grt,-403.9,-45998.3,-474.3,one congested cell allo
 top-final-1,top,6_final,-44.4,-3949.3,-8.5,0,0,1075.3,62.7,7083,top on the lane's final views and the estimator's tree-stage views; branches balance the levels within -30 to +17 ps at SS; 0 router violations; GDS with partition cells
 lane_full_4,lane,signoff,11.4,0.0,1.2,0,0,3178.9,55.2,23579,SIGNOFF PASS eq_lane after three threshold-voltage swaps in the final stage; figures recorded
 estimator-route-1,estimator,5_route,not measured,not measured,not measured,one congested cell allowed,4 router violations (database not kept),not measured,55.0,48659,detailed route of estimator-grt-5 on 4 threads: 64 iterations in 4 h 21 min; 4 violations at memory pins; the stage stopped before saving
+estimator-cts-5,estimator,4_cts,-41.7,-142.0,3.4,not routed,not routed,6993.5,54.5,46664,estimator rebuilt from synthesis at 8 threads on commit 9910ee6; tree built on the extracted clock-wire figures (0.09 fF/um); 9331 hold buffers
+estimator-grt-6,estimator,5_1_grt,-344.6,-44881.3,-550.2,one congested cell allowed,not routed,6993.5,54.5,46664,global route without repair of estimator-cts-5; clock and bus nets between memory channels routed around the memories (net of 57 um half perimeter on 227 um of guides)
+lane-final-3,lane,6_final,11.4,0.0,4.1,0,0,3178.9,55.2,23579,lane rebuilt from an empty build folder on commit 9910ee6 at 4 threads; same figures as lane-final-2
+lane_full_5,lane,signoff,11.4,0.0,1.2,0,0,3178.9,55.2,23579,SIGNOFF PASS eq_lane (27 checks) on lane-final-3; figures equal lane_full_4's
