@@ -53,6 +53,12 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
 model = ["rtl/models/fakeram_256x64.sv"]
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["fft_align_o[12]", "fft_align_o[13]", "fft_align_o[14]"]
+reason = "the interface document (Status relay and alignment) defines bits 14 to 12 of the alignment word as 0"
+
 # SCAN
 [[inserted]]
 hold = { scan_en_i = 0 }
