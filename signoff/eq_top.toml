@@ -67,13 +67,9 @@ stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after synthesis, and the RTL ties scan_out_o low"
 
 # CROSSINGS
-# Test mode hands each reset pin straight to the flops, so shift has an entry of its own ahead of the main one.
-[[crossing]]
-scheme = "other"
-from = ["rst_ni", "ring_rst_ni"]
-modes = ["shift"]
-reason = "test mode bypasses both reset synchronisers, and the resets stay static while the chains shift"
-
+# The crossings check searches the func mode only (its note: mode shift only shifts scan chains). The
+# shift mode's entry for the reset bypass matched nothing in the top's first full run, and an entry
+# that matches nothing fails, so it is gone.
 [[crossing]]
 scheme = "reset"
 from = ["rst_ni", "ring_rst_ni"]
