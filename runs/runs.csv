@@ -58,3 +58,5 @@ estimator-cts-5,estimator,4_cts,-41.7,-142.0,3.4,not routed,not routed,6993.5,54
 estimator-grt-6,estimator,5_1_grt,-344.6,-44881.3,-550.2,one congested cell allowed,not routed,6993.5,54.5,46664,global route without repair of estimator-cts-5; clock and bus nets between memory channels routed around the memories (net of 57 um half perimeter on 227 um of guides)
 lane-final-3,lane,6_final,11.4,0.0,4.1,0,0,3178.9,55.2,23579,lane rebuilt from an empty build folder on commit 9910ee6 at 4 threads; same figures as lane-final-2
 lane_full_5,lane,signoff,11.4,0.0,1.2,0,0,3178.9,55.2,23579,SIGNOFF PASS eq_lane (27 checks) on lane-final-3; figures equal lane_full_4's
+top-final-2,top,6_final,-16.6,-18.7,0.6,0,0,1081.4,62.7,7198,top on lane-final-3's views and estimator-cts-5's tree-stage views; clock wires estimated at 0.09 fF/um; floorplan to GDS in 1 h 23 min at 4 threads
+top_full_1,top,signoff,-16.6,not measured,-10.2,0,not run (no estimator GDS),1081.4,62.7,7198,first full sign-off run of the top: FAIL; drc lvs ir power levels not run without the estimator's GDS; setup -16.6 ps SS; hold -10.2 ps FF; slew 424.7 ps on u_lane_3/scan_in_i[1]
