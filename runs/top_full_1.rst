@@ -46,7 +46,9 @@ What failed, and why:
    * - clocks
      - clock slew at TT 120.1 ps against 60 ps on 213 of 1,400 clock pins
        (worst ``east_coef_valid``), in both modes; SS and FF pass
-     - not yet read; the flow loads the slow and fast corners only
+     - the limit is judged at TT only; leaf clock nets behind repair
+       buffers (``wire1158``: 8 clock pins, 25 fF, 103.9 ps at SS) are
+       too slow; the top's tree needs a slew target
 
 Passed (19): lock, size, equiv, rtl, placement, design, mutants, bench,
 grid, gatesim, coverage, parasitics, corners, constrained, exceptions,

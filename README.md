@@ -61,10 +61,19 @@ views (LEF, Liberty at slow, typical and fast, netlist, SPEF), runs
 `signoff run` on the lane, the estimator and the top, in that order, and
 then the project's own checks (targets on the final databases, scan shift
 through every chain, the four-state run, flat timing). It runs outside
-CI. Single stages are `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`,
-`cts-LEVEL`, `route-LEVEL`, `final-LEVEL` and `views-LEVEL` (LEVEL is
-`lane`, `estimator` or `top`); `make picture-LEVEL` draws the final GDS.
-Each stage runs again only when the content of its inputs changes.
+CI and has not yet been timed from a clean checkout in one piece (see
+Status). Single stages are `make synth-LEVEL`, `floorplan-LEVEL`,
+`place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `final-LEVEL` and
+`views-LEVEL` (LEVEL is `lane`, `estimator` or `top`); `make
+picture-LEVEL` draws the final GDS. Each stage runs again only when the
+content of its inputs changes. The detailed route keeps the router's
+result (`5_2_route.odb`) and a stage of its own (`flow/lib/route_eco.tcl`)
+reroutes the nets of any violations it left, and fails while one stays.
+Each level runs at a pinned thread count (`THREADS_lane` and
+`THREADS_top` 4, `THREADS_estimator` 8), which is part of every stage's
+stamp. `make abstract-estimator ABSTRACT_SOURCE=4_cts` writes early views
+from the estimator's tree stage, on which `make final-top ABSTRACTS_top=`
+builds the top before the estimator is routed.
 `python3 model/make_cases.py` regenerates the testbench cases and
 `make bumps` the bump map.
 
@@ -77,69 +86,84 @@ CI runs signoff's coverage and mutant checks on every landing.
 ## Targets and results
 
 Every figure names its run: rows of `runs/runs.csv` with a note in `runs/`,
-or signoff runs (`lane_full_4` is `signoff run signoff/eq_lane.toml
---record -j 4` on commit c031419's flow, figures in `runs/signoff.csv`).
-Figures of the estimator and the top are the flow's own reports, not
-sign-off figures. The memories have only a typical timing view, so every
-figure on a memory pin is an estimate.
+or signoff runs (`lane_full_5` is `signoff run signoff/eq_lane.toml
+--record -j 3` on commit 9910ee6's flow, figures in `runs/signoff.csv`;
+`top_full_1` is `signoff run signoff/eq_top.toml -j 8` on top-final-2).
+Figures of the estimator are the flow's own reports, not sign-off
+figures. The memories have only a typical timing view, so every figure on
+a memory pin is an estimate.
 
 | target | specification | result | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | lane_full_4 |
-| main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +11.4 ps | lane_full_4 |
-| hold, lane | FF, 10 ps uncertainty | +1.2 ps | lane_full_4 |
-| main clock, top | as above | setup -44.4 ps (fft_bins_i into the west station), hold -8.5 ps | flow report of top-final-1 |
-| main clock, estimator | as above | setup -403.9 ps, hold -474.3 ps at global route, not repaired there | estimator-grt-5 |
-| clock skew, port skew, lane | port registers within 30 ps of the mean | 38.3 ps, 17.3 ps | lane_full_4 |
-| levels balanced at the top | one mean arrival | partitions and port sides within -30 to +17 ps at SS | top-final-1, `4_cts_partitions.txt` |
-| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 | lane_full_4 bench; h_rtl_top |
-| full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | h_rtl_top |
+| lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | lane_full_5 (equal to lane_full_4) |
+| top sign-off | SIGNOFF PASS | FAIL: 19 checks pass; drc, lvs, ir, power and levels not run without the estimator's GDS; slack, electrical, clocks miss (below) | top_full_1 |
+| estimator sign-off | SIGNOFF PASS | not run: no routed database (see Status) | estimator-grt-6 |
+| main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +11.4 ps | lane_full_5 |
+| hold, lane | FF, 10 ps uncertainty | +1.2 ps | lane_full_5 |
+| main clock, top | as above | setup -16.6 ps (2 endpoints, `u_accum_station_0.skid_valid_q` to `accum_middle`) | top_full_1 |
+| hold, top | as above | -10.2 ps at FF (5 endpoints, `cr_status_i` to `east_status`) | top_full_1 |
+| main clock, estimator | as above | setup -344.6 ps, hold -550.2 ps at global route, not repaired there | estimator-grt-6 |
+| slew, top | 320 ps | 424.7 ps at `u_lane_3/scan_in_i[1]`, 9 pins over at SS | top_full_1 |
+| clock skew, port skew | port registers within 30 ps of the mean | lane 38.3 ps, 17.3 ps; top 100.8 ps, 36.0 ps (clocks check passes at SS and FF; TT clock slew 120.1 ps against 60 ps fails) | lane_full_5, top_full_1 |
+| levels balanced at the top | one mean arrival | partitions and port sides within -32.4 to +26.0 ps at SS, on the estimator's tree-stage views | top-final-2, `4_cts_partitions.txt` |
+| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 | lane_full_5 and top_full_1 benches |
+| full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | lane_full_5 bench |
 | size | about 118,000 cells | 115,305 after synthesis (4 x 19,221 + 35,015 + 3,760) | h_rtl synthesis, ff5ed03 |
-| lane utilisation | 54% | 55.2% after routing (targets check band 52 to 56%) | lane_full_4 |
-| estimator utilisation | 52% | 55.0% after the tree (11,286 hold buffers) | estimator-cts-4 |
-| channels between partitions | at most 12 um | pass (7.92 and 7.99 um) | `make targets-final-top` on top-final-1 |
-| SLVT share | at most 32% of cells | lane 22.3%, top 2.9%, estimator 11.7% after the tree | targets check; estimator-cts-4 |
-| routing layers | partitions M1 to M5, top M1 to M7 | lane and top routed, 0 router violations; estimator in detailed routing | lane_full_4, top-final-1 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.74%; estimator and top not run | lane_full_4 |
-| power | none | lane 43.3 mW | lane_full_4 |
+| lane utilisation | 54% | 55.2% after routing (targets check band 52 to 56%) | lane_full_5 |
+| estimator utilisation | 52% | 54.5% after the tree (9,331 hold buffers) | estimator-cts-5 |
+| channels between partitions | at most 12 um | pass | `make targets-final-top` on top-final-2 |
+| SLVT share | at most 32% of cells | lane 22.3%, top 3.6%, estimator 12.2% after the tree | targets check; estimator-cts-5 |
+| routing layers | partitions M1 to M5, top M1 to M7 | lane and top routed, 0 router violations; estimator's detailed route not finished in this pass | lane_full_5, top-final-2 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.74%; top not run (no estimator GDS); estimator not run | lane_full_5, top_full_1 |
+| power | none | lane 43.3 mW | lane_full_5 |
 | coverage | 90% of lines and branches | top 99.6 / 98.8%, lane 100 / 100%, estimator 99.3 / 98.1% | h_rtl runs, the test plan |
-| mutants | 85% of all, 70% of control | top 28/30, 19/20; lane 30/30, 20/20; estimator 28/30, 17/20 | h_rtl runs |
-| scan shift | every chain | lane 3 chains, 2,657 flops pass; estimator and top not run on final netlists | `make scan-shift-lane` |
-| CI | green within about 20 minutes | 25 passed, 0 failed, 13 minutes | `bash .ci/run` on e950530 |
+| mutants | 85% of all, 70% of control | top 28/30, 19/20; lane 30/30, 20/20; estimator 30/30, 17/20 | h_rtl runs, mut3 runs |
+| scan shift | every chain | lane 3 chains, 2,657 flops pass; estimator and top not run on final netlists | `make scan-shift-lane` on lane-final-3 |
+| CI | green within about 20 minutes | 28 passed, 0 failed, 13 minutes | `bash .ci/run checks` with an empty HOME on a clean clone of af4bfe7 |
 
 ## Status
 
-The lane is signed off. The top is routed to GDS on the lane's final views
-and on the estimator's views from its clock tree stage. The estimator is
-not finished in this pass. Open items:
+The lane is signed off, again from an empty build folder (lane_full_5).
+The top is routed to GDS (top-final-2) on the lane's final views and on
+the estimator's views from its tree stage, and its first full sign-off
+run failed (top_full_1). The estimator has no routed database in this
+pass. Open items:
 
-* The estimator's clock tree spreads its registers so far that hold repair
-  after the tree needed 11,286 buffers and hold repair on routed
-  parasitics did not converge (1,639 endpoints, worst -498 ps on the
-  averager's scan inputs, estimator-grt-4). Its global route now goes
-  without repair (estimator-grt-5, hold -474.3 ps). The detailed route of
-  that result ran all 64 iterations in 4 h 21 min and left 4 violations at
-  memory pins, and the stage stopped without keeping the database
-  (estimator-route-1). There is no estimator GDS, view or sign-off run yet.
-  The clock gates' enables lose about 250 ps of setup to the early gate
-  clocks.
-* The top's clock plan now estimates clock wires at the extracted 20 ohm
-  and 0.09 fF per um, since top-final-1's branches came out up to 96 ps
-  early after routing. This has not run yet.
-* The top's full `signoff run`, IR with the bump map, flat timing, the scan
-  shift through the top's chains and the four-state run need the
-  estimator's final netlist, SPEF and GDS, and have not run.
-* The top misses setup on `fft_bins_i` into the west station in
-  functional mode (-44.4 ps, top-final-1): the west registers are clocked
-  34 ps before the stations' mean after routing, and their inputs carry
-  hold buffers. `scan_out_o` from lane 3 misses by 1.4 ps.
+* The estimator's global route takes every net between two memory
+  channels around the memories: they block M1 to M4 over 84 um of the
+  core's height, and M4 is the only horizontal layer above M2 in a
+  partition. A gate copy's 57 um net ran on 227 um of route, and the
+  worst hold path's capture clock arrived at 1,099 ps (estimator-grt-6:
+  setup -344.6 ps, hold -550.2 ps at global route). Grouping each clock
+  gate's registers by channel before halving them, with sink clusters of
+  at most 12 um, gave -185.4 ps and -77.3 ps at the same stage in an
+  experiment (recorded in estimator-grt-6), and is the estimator's clock
+  plan from commit (see git log) on. Keeping registers out of the
+  channels, except those at a memory's pins, is the next floorplan step.
+* The estimator's detailed route (estimator-route-2, 8 threads) reached
+  3 violations at its 13th iteration and was still in its later
+  iterations when this pass had to end; the database of a route that has
+  not ended is not kept. The route now stops after 20 iterations on the
+  estimator and leaves the rest to the repair stage.
+* The top's full sign-off needs the estimator's GDS for drc, lvs, power,
+  IR and levels. Flat timing, the scan shift through the estimator's and
+  the top's chains, and the four-state run need its final netlist and
+  SPEF. None of them has run.
+* The top misses setup by 16.6 ps on two endpoints, hold by 10.2 ps at FF
+  on `cr_status_i` inputs, the 320 ps slew limit on 9 pins (worst the
+  lane 3 scan input, 424.7 ps), and the 60 ps clock slew limit at TT on
+  213 clock pins (top_full_1). A scripted ECO on the routed top is the
+  next step. The clock slew limit is judged at TT (the lane has
+  40.8 ps); some of the top's leaf clock nets run behind repair buffers
+  (`wire1158` drives 8 clock pins and 25 fF) and reach 120.1 ps, so the
+  top's tree needs a slew target of its own.
+* `make signoff` has not been timed from a clean checkout in one piece:
+  in this pass the lane took 20 minutes to its views, the top 1 h 23 min
+  to GDS, and the estimator's route alone more than 3 h.
 * The alignment register has no early clock branch yet; the flat timing
   run will report its latency against 320 ps at the pin.
-* Eight surviving mutants need better tests (the test plan, Coverage and
+* Seven surviving mutants need better tests (the test plan, Coverage and
   mutants).
 * The lane ends at 55.2% utilisation against 54%.
 * The die is 560.2 x 243.8 um, 2.3:1 rather than about 2.5:1, because the
   estimator needs a routing band below its memories.
-* The lane's signed-off database was built before the final stage's swap
-  loop took its endpoints ahead of the swaps (the top crashed on the old
-  loop); with one hold path the two loops do the same.
