@@ -62,9 +62,39 @@ short while registers of one gate or one bus stand in several channels.
 Next steps (not run in this pass):
 
 * split the clock gates per channel and the band below the memories,
-  with a smaller sink-cluster diameter (an experiment at global route is
-  recorded below when it has run);
+  with a smaller sink-cluster diameter (experiments A and B below);
 * keep registers out of the channels except those that face a memory's
   pins, so that buses do not cross from channel to channel.
 
-The detailed route of this global route ran as estimator-route-2.
+Experiments at global route
+---------------------------
+
+Both ran on a copy of the flow, in a scratch build folder, from this
+run's ``3_place.odb``, on 2 threads; neither is a flow run of its own.
+
+A. Each clock gate's registers are grouped by the channel (between two
+memory columns) or the band they stand in before they are halved, and
+gates of 40 or fewer registers that span two regions split too; the tree
+builder's sink clusters are held to 12 um
+(``-sink_clustering_max_diameter 12``). Tree stage: setup -25.5 ps, hold
+-20.3 ps, 45,322 cells, 251 gate copies, 7,885 hold buffers, latencies
+294 to 451 ps at SS. Global route without repair:
+
+::
+
+    figure: setup_wns_ps -185.4
+    figure: hold_wns_ps -77.3
+
+against -344.6 ps and -550.2 ps here.
+
+B. A's tree, with the repair at global route switched back on. Slew and
+capacitance repair added 331 buffers on 175 nets, setup repair left
+-84.7 ps (48 endpoints, worst ``scan_out_o[7]``), and hold repair found
+1,757 endpoints and stayed at -53.0 ps (``u_core.g_store[31].g_entry.
+entry_d[8]`` SI) after 2,723 buffers and about an hour; after
+legalisation and a new global route the first round read -75.7 ps. It
+was stopped in its second round. Hold repair at global route does not
+converge on this tree either.
+
+A is the estimator's clock plan from the commit after this record. The
+detailed route of this run's global route ran as estimator-route-2.
