@@ -60,3 +60,5 @@ lane-final-3,lane,6_final,11.4,0.0,4.1,0,0,3178.9,55.2,23579,lane rebuilt from a
 lane_full_5,lane,signoff,11.4,0.0,1.2,0,0,3178.9,55.2,23579,SIGNOFF PASS eq_lane (27 checks) on lane-final-3; figures equal lane_full_4's
 top-final-2,top,6_final,-16.6,-18.7,0.6,0,0,1081.4,62.7,7198,top on lane-final-3's views and estimator-cts-5's tree-stage views; clock wires estimated at 0.09 fF/um; floorplan to GDS in 1 h 23 min at 4 threads
 top_full_1,top,signoff,-16.6,not measured,-10.2,0,not run (no estimator GDS),1081.4,62.7,7198,first full sign-off run of the top: FAIL; drc lvs ir power levels not run without the estimator's GDS; setup -16.6 ps SS; hold -10.2 ps FF; slew 424.7 ps on u_lane_3/scan_in_i[1]
+estimator-route-2,estimator,5_route,not measured,not measured,not measured,one congested cell allowed,0,6993.5,54.5,46664,detailed route of estimator-grt-6 on 8 threads: clean at iteration 21 after 4 h 22 min; repair stage had nothing to do
+estimator-final-1,estimator,6_final,-246.9,-47692.0,-357.5,one congested cell allowed,0,6993.5,54.5,46664,fill and GDS of estimator-route-2; extracted parasitics; views written one corner a session

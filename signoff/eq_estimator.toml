@@ -68,6 +68,15 @@ output_pct = [0, 50]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# UNREAD INPUTS
+# The bin and beat tags of each readout beat are compared with the receiver's own counters by an
+# assertion only; the logic counts bins and beats itself, so synthesis reads no tag bit.
+[[allow]]
+what = "unread_input"
+names = ["accum_i[128]", "accum_i[129]", "accum_i[130]", "accum_i[131]", "accum_i[132]", "accum_i[133]",
+  "accum_i[134]", "accum_i[135]"]
+reason = "the bin and beat tags of a readout beat are only checked by the receiver's assertion against its own counters"
+
 # MEMORIES
 [[macro]]
 name = "fakeram_256x128"
