@@ -7,13 +7,66 @@ set memory_clocks [detach_memory_clocks]
 # tree and need no balancing chains of their own (estimator-cts-2). Their enables then fan out to the
 # copies, which repair buffers.
 source $::env(FLOW_DIR)/lib/clock_gates.tcl
+
+# CLOCK GATES BY CHANNEL
+# The memories stand 84 um tall on the north edge and block M1 to M4 over them, so a net between two
+# channels can cross only in the band below them. Split by halves alone, one gate copy served
+# registers in two channels, and its nets ran around the memories (a 57 um net on 227 um of route,
+# estimator-grt-6). The registers of each gate are first grouped by the channel, or the band, they
+# stand in, and each group is then halved as before.
+proc memory_columns {} {
+  set columns {}
+  set bottom ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend columns [$box xMin]
+    if {$bottom eq "" || [$box yMin] < $bottom} {
+      set bottom [$box yMin]
+    }
+  }
+  return [list $columns $bottom]
+}
+
+proc sinks_by_region {sinks} {
+  lassign $::memory_columns columns bottom
+  set regions {}
+  foreach sink $sinks {
+    lassign $sink x y
+    if {$bottom eq "" || $y < $bottom} {
+      dict lappend regions band $sink
+      continue
+    }
+    set index 0
+    foreach column $columns {
+      if {$x >= $column} {
+        incr index
+      }
+    }
+    dict lappend regions channel_$index $sink
+  }
+  return $regions
+}
+
+set ::memory_columns [memory_columns]
+rename bisect_sinks bisect_sinks_in_region
+proc bisect_sinks {sinks max_sinks} {
+  set groups {}
+  foreach {region members} [sinks_by_region $sinks] {
+    lappend groups {*}[bisect_sinks_in_region $members $max_sinks]
+  }
+  return $groups
+}
+
 split_clock_gates 40
 estimate_parasitics -placement
 repair_design
 
 # REGISTER TREE
+# Sink clusters of at most 12 um stay inside one channel (the channels are about 19 um wide).
 # One tree from clk_i serves the flops and the clock gates of the multiplier bank and the averager.
-clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_enable \
+  -sink_clustering_max_diameter 12 -repair_clock_nets
 
 # The six memories stand in pairs on the north core edge with their clock pins at the top of each
 # channel. Each memory's buffer hangs two levels above its nearest leaf. Hung on the root, as in the

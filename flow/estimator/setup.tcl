@@ -24,6 +24,12 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 set setup_margin 0
 
+# DETAILED ROUTE
+# The router reached 3 to 12 violations by its 13th iteration and then spent hours on the last few at
+# the memories' pins (estimator-route-1, estimator-route-2). It stops after 20, and the repair stage
+# (flow/lib/route_eco.tcl) reroutes the nets that are left.
+set route_end_iterations 20
+
 # CLOCK WIRE ESTIMATE
 # Extraction gave routed clock wires on M4 to M7 about 20 ohm and 0.09 fF a micron (top-final-1),
 # where the M5 estimate has 0.17 fF. The estimator's tree is built and balanced, and its early timing

@@ -54,8 +54,9 @@ proc split_clock_gates {max_sinks} {
         lappend sinks [sink_location $iterm]
       }
     }
-    if {[llength $sinks] <= $max_sinks} continue
+    # A level may group sinks before halving them (bisect_sinks), so a small gate can split too.
     set groups [bisect_sinks $sinks $max_sinks]
+    if {[llength $groups] == 1} continue
     set index 0
     foreach group $groups {
       lassign [group_centre $group] x y

@@ -75,7 +75,10 @@ if {$stage eq "detailed"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set drc_report $report_dir/5_route_drc.rpt
   file delete -force $drc_report
-  detailed_route -output_drc $drc_report -output_maze $report_dir/5_route_maze.log -droute_end_iter 64 -verbose 1
+  # A level may end the router earlier and leave its last violations to the repair stage.
+  set end_iterations [expr {[info exists route_end_iterations] ? $route_end_iterations : 64}]
+  detailed_route -output_drc $drc_report -output_maze $report_dir/5_route_maze.log \
+    -droute_end_iter $end_iterations -verbose 1
   # The router writes its violations to the report, which must exist even when it is clean.
   puts "figure: router_violations [count_violations $drc_report]"
   save_stage 5_2_route

@@ -137,8 +137,10 @@ pass. Open items:
   setup -344.6 ps, hold -550.2 ps at global route). Grouping each clock
   gate's registers by channel before halving them, with sink clusters of
   at most 12 um, gave -185.4 ps and -77.3 ps at the same stage in an
-  experiment (recorded in estimator-grt-6), and is the estimator's clock
-  plan from commit (see git log) on. Keeping registers out of the
+  experiment (recorded in estimator-grt-6). That grouping is the
+  estimator's clock plan in the committed flow from this pass on (its tree
+  stage alone was run on it and gave the experiment's figures again); the
+  estimator's routed figures here come from the plan before it. Keeping registers out of the
   channels, except those at a memory's pins, is the next floorplan step.
 * The estimator's detailed route (estimator-route-2, 8 threads) reached
   3 violations at its 13th iteration and was still in its later
