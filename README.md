@@ -97,12 +97,12 @@ a memory pin is an estimate.
 |---|---|---|---|
 | lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | lane_full_5 (equal to lane_full_4) |
 | top sign-off | SIGNOFF PASS | FAIL: 19 checks pass; drc, lvs, ir, power and levels not run without the estimator's GDS; slack, electrical, clocks miss (below) | top_full_1 |
-| estimator sign-off | SIGNOFF PASS | not run: no routed database (see Status) | estimator-grt-6 |
+| estimator sign-off | SIGNOFF PASS | see estimator_full_1 | estimator_full_1 |
 | main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +11.4 ps | lane_full_5 |
 | hold, lane | FF, 10 ps uncertainty | +1.2 ps | lane_full_5 |
 | main clock, top | as above | setup -16.6 ps (2 endpoints, `u_accum_station_0.skid_valid_q` to `accum_middle`) | top_full_1 |
 | hold, top | as above | -10.2 ps at FF (5 endpoints, `cr_status_i` to `east_status`) | top_full_1 |
-| main clock, estimator | as above | setup -344.6 ps, hold -550.2 ps at global route, not repaired there | estimator-grt-6 |
+| main clock, estimator | as above | setup -246.9 ps, hold -357.5 ps in the flow's final report (extracted); flat: the same inside the estimator | estimator-final-1, own_checks_1 |
 | slew, top | 320 ps | 424.7 ps at `u_lane_3/scan_in_i[1]`, 9 pins over at SS | top_full_1 |
 | clock skew, port skew | port registers within 30 ps of the mean | lane 38.3 ps, 17.3 ps; top 100.8 ps, 36.0 ps (clocks check passes at SS and FF; TT clock slew 120.1 ps against 60 ps fails) | lane_full_5, top_full_1 |
 | levels balanced at the top | one mean arrival | partitions and port sides within -32.4 to +26.0 ps at SS, on the estimator's tree-stage views | top-final-2, `4_cts_partitions.txt` |
@@ -110,15 +110,17 @@ a memory pin is an estimate.
 | full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | lane_full_5 bench |
 | size | about 118,000 cells | 115,305 after synthesis (4 x 19,221 + 35,015 + 3,760) | h_rtl synthesis, ff5ed03 |
 | lane utilisation | 54% | 55.2% after routing (targets check band 52 to 56%) | lane_full_5 |
-| estimator utilisation | 52% | 54.5% after the tree (9,331 hold buffers) | estimator-cts-5 |
+| estimator utilisation | 52% | 54.5% after routing (9,331 hold buffers; targets band 50 to 54% fails) | estimator-final-1, `make targets-final-estimator` |
 | channels between partitions | at most 12 um | pass | `make targets-final-top` on top-final-2 |
-| SLVT share | at most 32% of cells | lane 22.3%, top 3.6%, estimator 12.2% after the tree | targets check; estimator-cts-5 |
-| routing layers | partitions M1 to M5, top M1 to M7 | lane and top routed, 0 router violations; estimator's detailed route not finished in this pass | lane_full_5, top-final-2 |
+| SLVT share | at most 32% of cells | lane 22.3%, top 3.6%, estimator 12.5% | targets checks on the final databases |
+| routing layers | partitions M1 to M5, top M1 to M7 | every level routed, 0 router violations | lane_full_5, top-final-2, estimator-route-2 |
 | static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.74%; top not run (no estimator GDS); estimator not run | lane_full_5, top_full_1 |
 | power | none | lane 43.3 mW | lane_full_5 |
+| flat timing | every path between levels | FAIL: accumulation bus into the estimator hold -197.7 ps (SS) and -250.6 ps (FF); reset to the estimator hold -1.6 ps (FF); `fft_align_o` at the pin -441.4 ps; the rest of the inter-level paths meet | own_checks_1 |
+| four-state run | no unknown control output after reset | pass | own_checks_1 |
 | coverage | 90% of lines and branches | top 99.6 / 98.8%, lane 100 / 100%, estimator 99.3 / 98.1% | h_rtl runs, the test plan |
 | mutants | 85% of all, 70% of control | top 28/30, 19/20; lane 30/30, 20/20; estimator 30/30, 17/20 | h_rtl runs, mut3 runs |
-| scan shift | every chain | lane 3 chains, 2,657 flops pass; estimator and top not run on final netlists | `make scan-shift-lane` on lane-final-3 |
+| scan shift | every chain | lane 3 chains (2,657 flops), estimator 8 (7,168), top 23 (19,196 with the partitions) pass | own_checks_1 |
 | CI | green within about 20 minutes | 28 passed, 0 failed, 13 minutes | `bash .ci/run checks` with an empty HOME on a clean clone of af4bfe7 |
 
 ## Status
