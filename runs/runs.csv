@@ -62,3 +62,5 @@ top-final-2,top,6_final,-16.6,-18.7,0.6,0,0,1081.4,62.7,7198,top on lane-final-3
 top_full_1,top,signoff,-16.6,not measured,-10.2,0,not run (no estimator GDS),1081.4,62.7,7198,first full sign-off run of the top: FAIL; drc lvs ir power levels not run without the estimator's GDS; setup -16.6 ps SS; hold -10.2 ps FF; slew 424.7 ps on u_lane_3/scan_in_i[1]
 estimator-route-2,estimator,5_route,not measured,not measured,not measured,one congested cell allowed,0,6993.5,54.5,46664,detailed route of estimator-grt-6 on 8 threads: clean at iteration 21 after 4 h 22 min; repair stage had nothing to do
 estimator-final-1,estimator,6_final,-246.9,-47692.0,-357.5,one congested cell allowed,0,6993.5,54.5,46664,fill and GDS of estimator-route-2; extracted parasitics; views written one corner a session
+estimator_full_1,estimator,signoff,-246.9,not measured,-357.5,0,0,6993.5,54.5,46664,first full sign-off run of the estimator: FAIL on structure slack clocks electrical record; drc lvs ir (0.87%) power pass
+own_checks_1,all,own checks,-246.8,not measured,-357.5,not measured,not measured,not measured,not measured,not measured,flat timing FAIL (estimator inside; accumulation bus into the estimator hold -250.6 ps FF; fft_align_o -441.4 ps); scan shift pass at every level; four-state pass

@@ -126,10 +126,11 @@ a memory pin is an estimate.
 ## Status
 
 The lane is signed off, again from an empty build folder (lane_full_5).
-The top is routed to GDS (top-final-2) on the lane's final views and on
-the estimator's views from its tree stage, and its first full sign-off
-run failed (top_full_1). The estimator has no routed database in this
-pass. Open items:
+Every level is routed to GDS: the estimator (estimator-final-1) and the
+top (top-final-2), the top on the estimator's views from its tree stage.
+Each level has had a full sign-off run (lane_full_5, estimator_full_1,
+top_full_1 and top_full_2), and the own checks ran on the final netlists
+(own_checks_1). Open items:
 
 * The estimator's global route takes every net between two memory
   channels around the memories: they block M1 to M4 over 84 um of the
@@ -144,15 +145,15 @@ pass. Open items:
   stage alone was run on it and gave the experiment's figures again); the
   estimator's routed figures here come from the plan before it. Keeping registers out of the
   channels, except those at a memory's pins, is the next floorplan step.
-* The estimator's detailed route (estimator-route-2, 8 threads) reached
-  3 violations at its 13th iteration and was still in its later
-  iterations when this pass had to end; the database of a route that has
-  not ended is not kept. The route now stops after 20 iterations on the
-  estimator and leaves the rest to the repair stage.
-* The top's full sign-off needs the estimator's GDS for drc, lvs, power,
-  IR and levels. Flat timing, the scan shift through the estimator's and
-  the top's chains, and the four-state run need its final netlist and
-  SPEF. None of them has run.
+* The estimator's detailed route (estimator-route-2, 8 threads) took
+  4 h 22 min and ended clean at its 21st iteration, most of it on the last
+  few violations at the memories' pins. The route now stops after 20
+  iterations on the estimator and leaves the rest to the repair stage.
+* The top was balanced on the estimator's tree-stage views. Flat timing
+  on the routed levels shows the accumulation bus into the estimator
+  missing hold by 197.7 ps at SS and 250.6 ps at FF, and the alignment
+  output 441.4 ps late at the pin (own_checks_1). The top is to be built
+  again on the estimator's final views once the estimator closes.
 * The top misses setup by 16.6 ps on two endpoints, hold by 10.2 ps at FF
   on `cr_status_i` inputs, the 320 ps slew limit on 9 pins (worst the
   lane 3 scan input, 424.7 ps), and the 60 ps clock slew limit at TT on
@@ -163,11 +164,12 @@ pass. Open items:
   top's tree needs a slew target of its own.
 * `make signoff` has not been timed from a clean checkout in one piece:
   in this pass the lane took 20 minutes to its views, the top 1 h 23 min
-  to GDS, and the estimator's route alone more than 3 h.
-* The alignment register has no early clock branch yet; the flat timing
-  run will report its latency against 320 ps at the pin.
+  to GDS, and the estimator 4 h 30 min to GDS, its route alone 4 h 22 min.
+* The alignment register has no early clock branch yet; flat timing
+  reports `fft_align_o` 441.4 ps late against 320 ps at the pin.
 * Seven surviving mutants need better tests (the test plan, Coverage and
   mutants).
-* The lane ends at 55.2% utilisation against 54%.
+* The lane ends at 55.2% utilisation against 54%, the estimator at 54.5%
+  against 52% (outside the targets check's band).
 * The die is 560.2 x 243.8 um, 2.3:1 rather than about 2.5:1, because the
   estimator needs a routing band below its memories.
