@@ -64,3 +64,4 @@ estimator-route-2,estimator,5_route,not measured,not measured,not measured,one c
 estimator-final-1,estimator,6_final,-246.9,-47692.0,-357.5,one congested cell allowed,0,6993.5,54.5,46664,fill and GDS of estimator-route-2; extracted parasitics; views written one corner a session
 estimator_full_1,estimator,signoff,-246.9,not measured,-357.5,0,0,6993.5,54.5,46664,first full sign-off run of the estimator: FAIL on structure slack clocks electrical record; drc lvs ir (0.87%) power pass
 own_checks_1,all,own checks,-246.8,not measured,-357.5,not measured,not measured,not measured,not measured,not measured,flat timing FAIL (estimator inside; accumulation bus into the estimator hold -250.6 ps FF; fft_align_o -441.4 ps); scan shift pass at every level; four-state pass
+top_full_2,top,signoff,-16.6,not measured,-157.8,0,not finished,1081.4,62.7,7198,sign-off of top-final-2 with the routed estimator's views and GDS: lvs ir macros slack electrical clocks fail; drc unfinished at the end of the pass

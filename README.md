@@ -96,12 +96,12 @@ a memory pin is an estimate.
 | target | specification | result | run |
 |---|---|---|---|
 | lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | lane_full_5 (equal to lane_full_4) |
-| top sign-off | SIGNOFF PASS | FAIL: 19 checks pass; drc, lvs, ir, power and levels not run without the estimator's GDS; slack, electrical, clocks miss (below) | top_full_1 |
-| estimator sign-off | SIGNOFF PASS | see estimator_full_1 | estimator_full_1 |
+| top sign-off | SIGNOFF PASS | FAIL: top_full_1 (19 pass; no estimator GDS yet); top_full_2 with the routed estimator: lvs, ir (feed points off the M9 straps), macros, slack, electrical, clocks fail, 20 pass, drc unfinished when the pass ended | top_full_1, top_full_2 |
+| estimator sign-off | SIGNOFF PASS | FAIL: structure (fixed since), slack, clocks, electrical, record; drc, lvs, IR and 20 more pass | estimator_full_1 |
 | main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +11.4 ps | lane_full_5 |
 | hold, lane | FF, 10 ps uncertainty | +1.2 ps | lane_full_5 |
 | main clock, top | as above | setup -16.6 ps (2 endpoints, `u_accum_station_0.skid_valid_q` to `accum_middle`) | top_full_1 |
-| hold, top | as above | -10.2 ps at FF (5 endpoints, `cr_status_i` to `east_status`) | top_full_1 |
+| hold, top | as above | -10.2 ps at FF (5 endpoints, `cr_status_i` to `east_status`); -157.8 ps at SS into the routed estimator | top_full_1, top_full_2 |
 | main clock, estimator | as above | setup -246.9 ps, hold -357.5 ps in the flow's final report (extracted); flat: the same inside the estimator | estimator-final-1, own_checks_1 |
 | slew, top | 320 ps | 424.7 ps at `u_lane_3/scan_in_i[1]`, 9 pins over at SS | top_full_1 |
 | clock skew, port skew | port registers within 30 ps of the mean | lane 38.3 ps, 17.3 ps; top 100.8 ps, 36.0 ps (clocks check passes at SS and FF; TT clock slew 120.1 ps against 60 ps fails) | lane_full_5, top_full_1 |
@@ -114,8 +114,8 @@ a memory pin is an estimate.
 | channels between partitions | at most 12 um | pass | `make targets-final-top` on top-final-2 |
 | SLVT share | at most 32% of cells | lane 22.3%, top 3.6%, estimator 12.5% | targets checks on the final databases |
 | routing layers | partitions M1 to M5, top M1 to M7 | every level routed, 0 router violations | lane_full_5, top-final-2, estimator-route-2 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.74%; top not run (no estimator GDS); estimator not run | lane_full_5, top_full_1 |
-| power | none | lane 43.3 mW | lane_full_5 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.74%, estimator 0.87%; top: error, the bump map's feed points lie on no M9 strap | lane_full_5, estimator_full_1, top_full_2 |
+| power | none | lane 43.3 mW, estimator 44.8 mW | lane_full_5, estimator_full_1 |
 | flat timing | every path between levels | FAIL: accumulation bus into the estimator hold -197.7 ps (SS) and -250.6 ps (FF); reset to the estimator hold -1.6 ps (FF); `fft_align_o` at the pin -441.4 ps; the rest of the inter-level paths meet | own_checks_1 |
 | four-state run | no unknown control output after reset | pass | own_checks_1 |
 | coverage | 90% of lines and branches | top 99.6 / 98.8%, lane 100 / 100%, estimator 99.3 / 98.1% | h_rtl runs, the test plan |
@@ -154,6 +154,11 @@ top_full_1 and top_full_2), and the own checks ran on the final netlists
   missing hold by 197.7 ps at SS and 250.6 ps at FF, and the alignment
   output 441.4 ps late at the pin (own_checks_1). The top is to be built
   again on the estimator's final views once the estimator closes.
+* The top's second sign-off run (top_full_2) fails lvs because its GDS
+  holds the partitions as empty cells that do not match their GDS, and
+  its IR check cannot start because the committed bump map's feed points
+  lie on no M9 strap; neither is traced further yet. Its drc had not
+  finished when this pass ended.
 * The top misses setup by 16.6 ps on two endpoints, hold by 10.2 ps at FF
   on `cr_status_i` inputs, the 320 ps slew limit on 9 pins (worst the
   lane 3 scan input, 424.7 ps), and the 60 ps clock slew limit at TT on
