@@ -3,6 +3,15 @@ source $::env(FLOW_DIR)/lib/session.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/5_route.odb
 
+# ROUTED ECO
+# A level with an eco.tcl of its own repairs the routed database first (flow/lib/eco.tcl).
+set eco_file $::env(FLOW_DIR)/$::env(LEVEL)/eco.tcl
+if {[file exists $eco_file]} {
+  source $::env(FLOW_DIR)/lib/violations.tcl
+  source $::env(FLOW_DIR)/lib/eco.tcl
+  source $eco_file
+}
+
 # FILL
 # Plain fillers only, since a decap cell placed after routing can break spacing to the wires. Each
 # flavour needs its own, because a gap takes the threshold implant of its neighbours.
@@ -152,10 +161,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 
 # GDS
 # KLayout reads the DEF with the kit's layer map and LEF files named here in full, so no path depends
-# on the folder of the DEF. Cells without layout are allowed only for the memories, which the kit
-# ships as abstracts, and at the top for the partitions, whose own GDS files go beside it.
+# on the folder of the DEF. At the top, each partition's own final GDS is read in first, so the top's
+# GDS draws the partitions as their libraries do (sign-off's lvs compares each cell with its library:
+# as empty cells they failed, top_full_2). Each GDS read replaces a cell of the same name: a standard
+# cell drawn in a partition's GDS and again in the kit's gets one copy of its shapes, and via cells of
+# the same name are defined alike in every level's DEF. Cells without layout are allowed only for the
+# memories, which the kit ships as abstracts.
 set lef_files [concat [list $tech_lef] $cell_lefs [lmap name $macro_masters {macro_lef $name}]]
-set gds_files [lmap vt $vt_flavours {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
+set gds_files {}
+foreach {name lef} [partition_views lef] {
+  lappend gds_files [file dirname [file dirname $lef]]/6_final.gds
+}
+lappend gds_files {*}[lmap vt $vt_flavours {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
 set stream_script {
 import re
 import sys
@@ -178,8 +195,10 @@ top = layout.cell(top_name)
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+read_options = db.LoadLayoutOptions()
+read_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
 for gds in gds_files:
-    layout.read(gds)
+    layout.read(gds, read_options)
 
 result = db.Layout()
 result.dbu = layout.dbu

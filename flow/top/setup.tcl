@@ -31,6 +31,3 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set setup_margin 0
 
-# GDS
-# The partitions stay empty cells in the top's GDS. Their own GDS files are handed over with it.
-set gds_allow_empty {(fake.*|eq_lane|eq_estimator)$}
