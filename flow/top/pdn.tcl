@@ -5,8 +5,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMP COLUMNS
-# Each bump column gets a VDD and a VSS strap on M9, 4 um either side of the pad centre, so every
-# 16 um pad lands on the strap of its own net.
+# Each bump column gets a VDD and a VSS strap on M9, their centre lines 4 um either side of the pad
+# centre, so every 16 um pad lands on the strap of its own net. pdngen's offset places a strap's
+# centre line (the M8 straps' centres lie at the core edge plus their offset). The offset once took
+# away another 0.8 um, and the bump map's feed points then lay on the straps' edges, where sign-off
+# found no wire (top_full_2).
 set columns {}
 set handle [open $::env(FLOW_DIR)/top/bumps.csv]
 while {[gets $handle line] >= 0} {
@@ -18,7 +21,7 @@ close $handle
 set columns [lsort -real [dict keys $columns]]
 set bump_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
 set core_left [lindex [ord::get_core_area] 0]
-set m9_offset [expr {[lindex $columns 0] - 4.8 - $core_left}]
+set m9_offset [expr {[lindex $columns 0] - 4.0 - $core_left}]
 
 # CORE GRID
 # Rails on M1 and M2 and M5 straps serve the top's own rows. M8 and M9 carry the supply over the
@@ -32,13 +35,17 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch $bump_pitch -
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The via stacks from M5 to M8 take a cut pitch of 0.078 um, since pdngen's default spaces its V6 and
-# V7 cuts closer than the kit's 0.046 um. M8 to M9 takes 0.114 um for V8's 0.057 um.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# V7 cuts closer than the kit's 0.046 um. M8 to M9 takes 0.114 um for V8's 0.057 um. A stack of the
+# full 1.6 um of an M8 strap left an M6 pad 1.536 um tall, where the kit allows 0.64 um (M6.W.2 at
+# every stack, top_full_2); four rows of cuts leave 0.288 um, and the kit's deck found no M6.W.2 on a
+# 180 x 100 um window of that grid.
+set stack_rows 4
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
 # The partitions bring their supply as M5 pins, which the M8 straps cross.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {eq_lane eq_estimator} -halo {1 1 1 1}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 pdngen
