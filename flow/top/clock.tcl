@@ -73,6 +73,10 @@ proc port_register_sinks {port_net side_width} {
 source $::env(FLOW_DIR)/lib/clock_gates.tcl
 split_clock_gates 20
 set port_groups {}
+# A port gate drives its registers without a tree of its own, since the builder never sees it. An
+# ICGx1 on 20 registers gave their clock pins 87 to 91 ps of slew at TT, against sign-off's 60 ps
+# (top-final-2), so these gates are ICGx4.
+# They are swapped once their clusters are built (below).
 dict for {side members} [port_register_sinks $port_net 80.0] {
   set iterms [dict values $members]
   foreach iterm $iterms {
@@ -86,11 +90,15 @@ dict for {side members} [port_register_sinks $port_net 80.0] {
 # The stations lie along the whole row, up to 320 um from the port. Clock gates with more than 20
 # registers are split by location as in the estimator, and the root buffer is a BUFx24 with repeaters
 # every 100 um. Registers then spread over 76 ps (p5 to p95) at the slow corner instead of 79 ps, and
-# the earliest sat 83 ps nearer the mean (top-cts-1).
+# the earliest sat 83 ps nearer the mean (top-cts-1). With the builder's own clusters, one leaf net
+# ran 228 um, from the reset registers at x = 287 um to the east stations, and repair later put a
+# buffer into it; its clock pins had 120 ps of slew at TT and 213 pins of the tree were over 60 ps
+# (top_full_1). Sink clusters of at most 30 um and 12 sinks keep each leaf local.
 estimate_parasitics -placement
 repair_design
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
-  -distance_between_buffers 100 -sink_clustering_enable -repair_clock_nets
+  -distance_between_buffers 100 -sink_clustering_enable -sink_clustering_max_diameter 30 \
+  -sink_clustering_size 12 -repair_clock_nets
 
 # A view's insertion delay is the midpoint of its shortest and longest clock tree path at the rising edge.
 proc view_insertion_delay {lib_file} {
@@ -239,6 +247,19 @@ dict for {side iterms} $port_groups {
   dict set branches clkbuf_port_${side}/A [dict create prefix $prefix master "" insertion 0.0 \
     registers [lmap iterm $iterms {[$iterm getInst] getName}]]
 }
+set port_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set port_gates {}
+dict for {side iterms} $port_groups {
+  foreach iterm $iterms {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_gates [$iterm getInst]
+    }
+  }
+}
+foreach gate $port_gates {
+  $gate swapMaster $port_gate_master
+}
+puts "clock: [llength $port_gates] port register gates are ICGx4"
 global_connect
 refresh_timing
 
@@ -300,9 +321,11 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # BRANCH CHAINS
-# Each branch gets the buffers that its remaining difference calls for, in two rounds.
-set stations [mean_clock_arrival core_clk $corner]
-for {set round 0} {$round < 2} {incr round} {
+# Each branch gets the buffers that its remaining difference calls for, in three rounds. The port
+# registers count into the stations' mean, so their branches move it: the mean is taken again each
+# round. Taken once, it left lane 0 32.2 ps and the estimator 22.1 ps short of the final mean at SS.
+for {set round 0} {$round < 3} {incr round} {
+  set stations [mean_clock_arrival core_clk $corner]
   dict for {pin branch} $branches {
     set short [expr {$stations - [dict get $branch insertion] - [branch_arrival $branch $corner]}]
     set count [expr {int(round($short / $step))}]
