@@ -49,7 +49,8 @@ $$(dir_$(1))/5_route.odb: $$(dir_$(1))/stamps/route_eco
 	@$$(call logged,$$(backend_$(1)) flow/lib/route_eco.tcl,$$(dir_$(1))/logs/5_route.log)
 
 # FILL, FINAL DATABASE AND GDS
-$$(dir_$(1))/stamps/final: $$(dir_$(1))/5_route.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/finish.tcl FORCE
+$$(dir_$(1))/stamps/final: $$(dir_$(1))/5_route.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/finish.tcl flow/lib/eco.tcl \
+    $$(wildcard flow/$(1)/eco.tcl) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE))
 
 $$(dir_$(1))/6_final.gds: $$(dir_$(1))/stamps/final
