@@ -172,11 +172,11 @@ $(foreach level,$(LEVELS),$(eval targets-final-$(level): ; \
   flow/$(level)/setup.tcl final))
 
 # LAYOUT PICTURES
-# Drawn from the final GDS, the top's with its partitions' GDS read in.
+# Drawn from the final GDS; the top's GDS holds its partitions' GDS.
 .PHONY: $(addprefix picture-,$(LEVELS))
 $(foreach level,lane estimator,$(eval picture-$(level): ; \
   $(PYTHON_EXE) flow/lib/gds_image.py $(BUILD)/$(level)/6_final.gds \
   $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/$(level)_final.png 1000))
 picture-top:
 	$(PYTHON_EXE) flow/lib/gds_image.py $(BUILD)/top/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	  runs/top_final.png 1200 $(BUILD)/lane/6_final.gds $(BUILD)/estimator/6_final.gds
+	  runs/top_final.png 1200 top
