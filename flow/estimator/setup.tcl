@@ -12,7 +12,11 @@ set clock_gate_min_flops 8
 set core_margin 1.08
 set core_sites 4056
 set core_rows 460
-set place_density 0.62
+# The placer held the memory channels and the band below them at its target density of 0.62 and left
+# a fifth of the core empty, south of the band and north-east. The router then began with 20,701
+# violations, most of them on M2 and M3 in the channels (estimator-route-2). At 0.45 the cells
+# spread into the empty area.
+set place_density 0.45
 set pdn_script $::env(FLOW_DIR)/lib/pdn_partition.tcl
 
 # SCAN
