@@ -21,11 +21,13 @@ def bumps():
 
 
 # Each pad feeds the M9 strap of its own net over the pad's height, so sign-off gets four feed points
-# along that strap under every pad rather than one at its centre.
+# along that strap under every pad rather than one at its centre. pdngen begins each pair of straps
+# with the ground net, so a column's VSS strap lies west of the pad centre and its VDD strap east
+# (flow/top/pdn.tcl; the points had the nets the other way round in top_full_3's first IR run).
 def write_sources(path):
     points = {"VDD": [], "VSS": []}
     for net, x, y in bumps():
-        strap_x = x - STRAP_OFFSET if net == "VDD" else x + STRAP_OFFSET
+        strap_x = x + STRAP_OFFSET if net == "VDD" else x - STRAP_OFFSET
         for step in (-6.0, -2.0, 2.0, 6.0):
             points[net].append(f'["M9", {strap_x:.3f}, {y + step:.3f}]')
     with open(path, "w") as handle:
