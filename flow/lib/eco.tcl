@@ -5,8 +5,7 @@
 # extracted parasitics. The round follows the kit's ECO practice: start an incremental global route,
 # repair, legalise only the new and resized cells (every other cell is locked meanwhile), take the
 # wires off each net whose pins changed or moved, finish the incremental route, and route those nets
-# again. Violations the router leaves are rerouted as in the route's repair stage, and the round
-# fails while any is left.
+# again. The round fails while the router leaves any violation.
 #
 # No level calls it yet. On the top's first try (top-final-3, first attempt) the repair added 52 cells
 # and took 114 nets off, but the incremental global route on the reloaded database wrote guides for
@@ -100,20 +99,6 @@ proc routed_eco {slew_margin hold_margin} {
   file delete -force $drc_report
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   set violations [count_violations $drc_report]
-  for {set round 1} {$violations && $round <= 2} {incr round} {
-    set nets [violation_nets [violation_list $drc_report]]
-    puts "eco: repair round $round takes [llength $nets] nets off for $violations violations"
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    set drc_report $report_dir/5_3_eco_drc_$round.rpt
-    file delete -force $drc_report
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-    set violations [count_violations $drc_report]
-  }
   puts "figure: eco_router_violations $violations"
   if {$violations} {
     write_db $build_dir/5_3_eco_unclean.odb
