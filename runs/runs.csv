@@ -65,3 +65,11 @@ estimator-final-1,estimator,6_final,-246.9,-47692.0,-357.5,one congested cell al
 estimator_full_1,estimator,signoff,-246.9,not measured,-357.5,0,0,6993.5,54.5,46664,first full sign-off run of the estimator: FAIL on structure slack clocks electrical record; drc lvs ir (0.87%) power pass
 own_checks_1,all,own checks,-246.8,not measured,-357.5,not measured,not measured,not measured,not measured,not measured,flat timing FAIL (estimator inside; accumulation bus into the estimator hold -250.6 ps FF; fft_align_o -441.4 ps); scan shift pass at every level; four-state pass
 top_full_2,top,signoff,-16.6,not measured,-157.8,0,not finished,1081.4,62.7,7198,sign-off of top-final-2 with the routed estimator's views and GDS: lvs ir macros slack electrical clocks fail; drc unfinished at the end of the pass
+estimator-cts-6,estimator,4_cts,-7.9,-48.0,-3.3,not routed,not routed,6964.6,54.4,45662,estimator from synthesis at 8 threads with placement density 0.45 on the channel clock plan (commit 10559aa's flow and the density of 5268f8d); 216 gate copies; 6577 hold buffers
+estimator-grt-7,estimator,5_1_grt,-123.1,-20032.9,-81.0,0,not routed,6964.6,54.4,45662,global route without repair of estimator-cts-6; no overflow (14 at density 0.62); experiment D: repair at this stage converges (hold -81.0 to -11.3 ps in one round)
+estimator-route-3,estimator,5_route,not measured,not measured,not measured,0,1 router violation (spacing to a memory obstruction) taken to the final stage,6964.6,54.4,45662,detailed route of estimator-grt-7 on 8 threads in 1 h 51 min (4 h 2 min at density 0.62); the repair stage stopped on DRT-1231 and was left out for this level
+estimator-final-2,estimator,6_final,-133.2,-17154.2,-92.2,0,1 router violation,6964.6,54.4,45662,fill and GDS of estimator-route-3; 222 threshold-voltage swaps; extracted parasitics; 287 pins over the slew limit (none repaired at global route); views one corner a session
+top-final-3,top,6_final,-26.8,-26.9,-3.1,0,0,1075.0,62.7,7113,top on lane-final-3's views and estimator-cts-6's tree-stage views; partitions' GDS read into the top's GDS; M9 straps on the bumps; four-row M5-to-M8 stacks; ICGx4 port gates; balance taken again each round (levels -4.2 to +17.2 ps at SS); floorplan to GDS in 1 h 26 min at 4 threads
+estimator_full_2,estimator,signoff,-133.2,not measured,-92.2,0,1 router violation,6964.6,54.4,45662,second full sign-off run of the estimator (estimator-final-2): FAIL on routing slack clocks electrical; drc lvs ir (0.61%) power pass; recorded
+top_full_3,top,signoff,-26.8,not measured,-6.8,0,28 M4.S.2 markers,1075.0,62.7,7113,third full sign-off run of the top (top-final-3): FAIL on ir drc slack clocks electrical levels; lvs and macros pass; IR 11.8% with the fixed feed points; recorded
+own_checks_2,all,own checks,-133.2,not measured,-92.2,not measured,not measured,not measured,not measured,not measured,flat timing FAIL (hold lane 3 to east station -8.3 ps FF; lane 3 to top station -2.9 ps FF; fft_align_o -469.3 ps; inside the estimator and the top); accumulation bus into the estimator now meets hold (+2.5 ps FF); targets estimator utilisation 54.4% fails
