@@ -11,7 +11,7 @@ closed form and writes new matrices that all lanes switch to on the same
 symbol. The design is about 118,000 cells and 26 SRAMs, built as a lane
 partition placed four times, an estimator partition and a top.
 
-![Routed top level with the four lanes drawn from their GDS; the estimator (north-east) is not routed yet: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/top_final.png)
+![Routed top level (top-final-3) with the lanes and the estimator drawn from their GDS, which the top's GDS holds; the estimator shown is estimator-final-1's layout: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/top_final.png)
 
 ## Documents
 
@@ -86,95 +86,102 @@ CI runs signoff's coverage and mutant checks on every landing.
 ## Targets and results
 
 Every figure names its run: rows of `runs/runs.csv` with a note in `runs/`,
-or signoff runs (`lane_full_5` is `signoff run signoff/eq_lane.toml
---record -j 3` on commit 9910ee6's flow, figures in `runs/signoff.csv`;
-`top_full_1` is `signoff run signoff/eq_top.toml -j 8` on top-final-2).
-Figures of the estimator are the flow's own reports, not sign-off
-figures. The memories have only a typical timing view, so every figure on
-a memory pin is an estimate.
+or signoff runs, each with a note in `runs/` (`lane_full_5` is `signoff
+run signoff/eq_lane.toml --record -j 3` on commit 9910ee6's flow;
+`estimator_full_2` and `top_full_3` are `signoff run ... --record -j 6`
+on estimator-final-2 and top-final-3; their figures are in
+`runs/signoff.csv`). The memories have only a typical timing view, so
+every figure on a memory pin is an estimate. What is open stands in
+`signoff/pending`, one row each with its figure and run.
 
 | target | specification | result | run |
 |---|---|---|---|
 | lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | lane_full_5 (equal to lane_full_4) |
-| top sign-off | SIGNOFF PASS | FAIL: top_full_1 (19 pass; no estimator GDS yet); top_full_2 with the routed estimator: lvs, ir (feed points off the M9 straps), macros, slack, electrical, clocks fail, 20 pass, drc unfinished when the pass ended | top_full_1, top_full_2 |
-| estimator sign-off | SIGNOFF PASS | FAIL: structure (fixed since), slack, clocks, electrical, record; drc, lvs, IR and 20 more pass | estimator_full_1 |
+| top sign-off | SIGNOFF PASS | FAIL: ir, drc, slack, clocks, electrical, levels; lvs, macros and 21 more pass | top_full_3 (top_full_2: lvs, macros, ir also failed) |
+| estimator sign-off | SIGNOFF PASS | FAIL: routing (one router violation), slack, clocks, electrical; drc, lvs, ir and 20 more pass | estimator_full_2 (estimator_full_1: setup -246.9 ps, hold -357.5 ps) |
 | main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +11.4 ps | lane_full_5 |
 | hold, lane | FF, 10 ps uncertainty | +1.2 ps | lane_full_5 |
-| main clock, top | as above | setup -16.6 ps (2 endpoints, `u_accum_station_0.skid_valid_q` to `accum_middle`) | top_full_1 |
-| hold, top | as above | -10.2 ps at FF (5 endpoints, `cr_status_i` to `east_status`); -157.8 ps at SS into the routed estimator | top_full_1, top_full_2 |
-| main clock, estimator | as above | setup -246.9 ps, hold -357.5 ps in the flow's final report (extracted); flat: the same inside the estimator | estimator-final-1, own_checks_1 |
-| slew, top | 320 ps | 424.7 ps at `u_lane_3/scan_in_i[1]`, 9 pins over at SS | top_full_1 |
-| clock skew, port skew | port registers within 30 ps of the mean | lane 38.3 ps, 17.3 ps; top 100.8 ps, 36.0 ps (clocks check passes at SS and FF; TT clock slew 120.1 ps against 60 ps fails) | lane_full_5, top_full_1 |
-| levels balanced at the top | one mean arrival | partitions and port sides within -32.4 to +26.0 ps at SS, on the estimator's tree-stage views | top-final-2, `4_cts_partitions.txt` |
-| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 | lane_full_5 and top_full_1 benches |
+| main clock, top | as above | setup -26.8 ps (2 endpoints, `u_accum_station_0.skid_valid_q` to `accum_middle`) | top_full_3 |
+| hold, top | as above | -6.8 ps at FF (9 endpoints, `cr_status_i` to `east_status`) | top_full_3 |
+| main clock, estimator | as above | setup -133.2 ps at SS (469 endpoints); hold -92.2 ps at FF (605 endpoints, write data into the memories) | estimator_full_2 |
+| slew | 320 ps | top: 457.9 ps at `u_lane_3/scan_in_i[0]`, 2 pins over at SS; estimator: 214 pins over, worst 845.4 ps | top_full_3, estimator_full_2 |
+| clock skew, port skew | port registers within 30 ps of the mean (sign-off's bar 50 ps) | lane 38.3 ps, 17.3 ps; top 108.4 ps, 41.4 ps; estimator 123.8 ps, 63.4 ps (fails); TT clock slew against 60 ps: lane 40.8 ps, top 126.0 ps on 53 pins, estimator 134.0 ps on 6 pins | lane_full_5, top_full_3, estimator_full_2 |
+| levels balanced at the top | one mean arrival | partitions and port sides within -4.2 to +17.2 ps at SS, on the estimator's tree-stage views | top-final-3, `4_cts_partitions.txt` |
+| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 | lane_full_5 and top_full_3 benches |
 | full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | lane_full_5 bench |
 | size | about 118,000 cells | 115,305 after synthesis (4 x 19,221 + 35,015 + 3,760) | h_rtl synthesis, ff5ed03 |
 | lane utilisation | 54% | 55.2% after routing (targets check band 52 to 56%) | lane_full_5 |
-| estimator utilisation | 52% | 54.5% after routing (9,331 hold buffers; targets band 50 to 54% fails) | estimator-final-1, `make targets-final-estimator` |
-| channels between partitions | at most 12 um | pass | `make targets-final-top` on top-final-2 |
-| SLVT share | at most 32% of cells | lane 22.3%, top 3.6%, estimator 12.5% | targets checks on the final databases |
-| routing layers | partitions M1 to M5, top M1 to M7 | every level routed, 0 router violations | lane_full_5, top-final-2, estimator-route-2 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.74%, estimator 0.87%; top: error, the bump map's feed points lie on no M9 strap | lane_full_5, estimator_full_1, top_full_2 |
-| power | none | lane 43.3 mW, estimator 44.8 mW | lane_full_5, estimator_full_1 |
-| flat timing | every path between levels | FAIL: accumulation bus into the estimator hold -197.7 ps (SS) and -250.6 ps (FF); reset to the estimator hold -1.6 ps (FF); `fft_align_o` at the pin -441.4 ps; the rest of the inter-level paths meet | own_checks_1 |
+| estimator utilisation | 52% | 54.4% after routing (6,577 hold buffers; targets band 50 to 54% fails) | estimator_full_2, `make targets-final-estimator` on estimator-final-2 |
+| channels between partitions | at most 12 um | pass | `make targets-final-top` on top-final-3 |
+| SLVT share | at most 32% of cells | lane 22.3%, top 3.7%, estimator 12.9% | targets checks on lane-final-3, top-final-3, estimator-final-2 |
+| routing layers | partitions M1 to M5, top M1 to M7 | every level routed on its layers; lane and top 0 router violations, estimator 1 (M4 spacing to a memory's obstruction) | lane_full_5, top-final-3, estimator-route-3 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.74%, estimator 0.61%; top 11.8% (VSS) and 11.6% (VDD), worst in the lanes | lane_full_5, estimator_full_2, top_full_3 (its `--only ir` rerun with the fixed feed points) |
+| power | none | lane 43.3 mW, estimator 45.0 mW, whole die 221.7 mW (TT, workload run) | lane_full_5, estimator_full_2, top_full_3 |
+| flat timing | every path between levels | FAIL: result, lane 3 to east station hold -8.3 ps (FF); accumulation, lane 3 to top station hold -2.9 ps (FF); `fft_align_o` at the pin -469.3 ps; inside the estimator and the top as their own runs; every other bus segment meets setup and hold | own_checks_2 |
 | four-state run | no unknown control output after reset | pass | own_checks_1 |
-| coverage | 90% of lines and branches | top 99.6 / 98.8%, lane 100 / 100%, estimator 99.3 / 98.1% | h_rtl runs, the test plan |
-| mutants | 85% of all, 70% of control | top 28/30, 19/20; lane 30/30, 20/20; estimator 30/30, 17/20 | h_rtl runs, mut3 runs |
+| coverage | 90% of lines and branches | top 99.6 / 98.8%, lane 100 / 100%, estimator 99.3 / 98.1% | top_full_3, lane_full_5, estimator_full_2 |
+| mutants | 85% of all, 70% of control | top 28/30, 19/20; lane 30/30, 20/20; estimator 30/30, 17/20 | top_full_3, lane_full_5, estimator_full_2 |
 | scan shift | every chain | lane 3 chains (2,657 flops), estimator 8 (7,168), top 23 (19,196 with the partitions) pass | own_checks_1 |
 | CI | green within about 20 minutes | 28 passed, 0 failed, 13 minutes | `bash .ci/run checks` with an empty HOME on a clean clone of af4bfe7 |
 
 ## Status
 
-The lane is signed off, again from an empty build folder (lane_full_5).
-Every level is routed to GDS: the estimator (estimator-final-1) and the
-top (top-final-2), the top on the estimator's views from its tree stage.
-Each level has had a full sign-off run (lane_full_5, estimator_full_1,
-top_full_1 and top_full_2), and the own checks ran on the final netlists
-(own_checks_1). Open items:
+The lane is signed off (lane_full_5). Every level is routed to GDS and
+has a recorded full sign-off run in both modes: lane_full_5 (PASS),
+estimator_full_2 and top_full_3 (both FAIL, every failure listed in
+`signoff/pending`). The own checks ran on the final netlists of the
+previous pass (own_checks_1); flat timing and the targets checks ran
+again on this pass's (own_checks_2). Open items:
 
-* The estimator's global route takes every net between two memory
-  channels around the memories: they block M1 to M4 over 84 um of the
-  core's height, and M4 is the only horizontal layer above M2 in a
-  partition. A gate copy's 57 um net ran on 227 um of route, and the
-  worst hold path's capture clock arrived at 1,099 ps (estimator-grt-6:
-  setup -344.6 ps, hold -550.2 ps at global route). Grouping each clock
-  gate's registers by channel before halving them, with sink clusters of
-  at most 12 um, gave -185.4 ps and -77.3 ps at the same stage in an
-  experiment (recorded in estimator-grt-6). That grouping is the
-  estimator's clock plan in the committed flow from this pass on (its tree
-  stage alone was run on it and gave the experiment's figures again); the
-  estimator's routed figures here come from the plan before it. Keeping registers out of the
-  channels, except those at a memory's pins, is the next floorplan step.
-* The estimator's detailed route (estimator-route-2, 8 threads) took
-  4 h 22 min and ended clean at its 21st iteration, most of it on the last
-  few violations at the memories' pins. The route now stops after 20
-  iterations on the estimator and leaves the rest to the repair stage.
-* The top was balanced on the estimator's tree-stage views. Flat timing
-  on the routed levels shows the accumulation bus into the estimator
-  missing hold by 197.7 ps at SS and 250.6 ps at FF, and the alignment
-  output 441.4 ps late at the pin (own_checks_1). The top is to be built
-  again on the estimator's final views once the estimator closes.
-* The top's second sign-off run (top_full_2) fails lvs because its GDS
-  holds the partitions as empty cells that do not match their GDS, and
-  its IR check cannot start because the committed bump map's feed points
-  lie on no M9 strap; neither is traced further yet. Its drc had not
-  finished when this pass ended.
-* The top misses setup by 16.6 ps on two endpoints, hold by 10.2 ps at FF
-  on `cr_status_i` inputs, the 320 ps slew limit on 9 pins (worst the
-  lane 3 scan input, 424.7 ps), and the 60 ps clock slew limit at TT on
-  213 clock pins (top_full_1). A scripted ECO on the routed top is the
-  next step. The clock slew limit is judged at TT (the lane has
-  40.8 ps); some of the top's leaf clock nets run behind repair buffers
-  (`wire1158` drives 8 clock pins and 25 fF) and reach 120.1 ps, so the
-  top's tree needs a slew target of its own.
+* The estimator was rebuilt on the channel clock plan with a placement
+  density of 0.45 (estimator-grt-7): the router began with 16,531
+  violations instead of 20,701 and took 1 h 51 min instead of 4 h 2 min
+  (estimator-route-3), and sign-off's setup went from -246.9 to
+  -133.2 ps and hold from -357.5 to -92.2 ps (estimator_full_2). Nothing
+  is repaired after its tree yet; an experiment on the same tree shows
+  that repair at global route now converges (hold -81.0 to -11.3 ps in
+  one round, estimator-grt-7), so the next build takes it up again.
+* The estimator's route ended with one violation, a spacing between a
+  write-data wire and a memory's obstruction on M4, and the repair
+  stage's reroute stopped on DRT-1231 (pins of other nets without an
+  access point). The final stage takes that one violation as it is
+  (`ROUTE_VIOLATIONS_ALLOWED_estimator`), and sign-off's routing check
+  lists it.
+* The scan chains are cut from one serpentine, so a chain can start and
+  end far from its ports: the estimator's `scan_out_o[7]` misses output
+  setup by 132.3 ps, and the top's scan inputs to the estimator missed
+  setup by 72 ps at global route. Chains that begin and end at the flops
+  nearest their ports are the next scan change; it touches every level.
+* The top (top-final-3) was built on the estimator's tree-stage views
+  of the new build, and its GDS holds estimator-final-1's layout, so its
+  levels check cannot pass yet. Its IR drop is 11.8% against 2.0%, worst
+  in the lanes' middle band, with the feed points fixed; the M5-to-M8
+  stacks have four rows of cuts since this pass (they broke M6.W.2 at
+  full height), and where the drop arises is not traced yet. Its drc
+  shows 28 M4 spacing markers inside lane 0's outline, not traced yet.
+* The top's clock slew at TT is 126 ps on 53 pins against 60 ps: the
+  station tree's leaves that run from the reset registers to the east
+  stations. The port gates (ICGx4 now) are within the limit.
+* `u_lane_3/scan_in_i[0]` has 457.9 ps of slew at the top. The routed
+  ECO written for such misses (`flow/lib/eco.tcl`) rerouted every net
+  on its first run and is used by no level yet.
+* The top's last timing misses are small: setup -26.8 ps on two
+  endpoints and hold -6.8 ps at FF on nine `cr_status_i` inputs
+  (top_full_3).
 * `make signoff` has not been timed from a clean checkout in one piece:
-  in this pass the lane took 20 minutes to its views, the top 1 h 23 min
-  to GDS, and the estimator 4 h 30 min to GDS, its route alone 4 h 22 min.
+  in this pass the estimator's stages took 17 minutes from synthesis to
+  global route, 1 h 51 min of detailed route and 5 minutes to its views
+  (8 threads), the top 1 h 26 min from floorplan to GDS (1 h 5 min of it
+  the detailed route, 4 threads), the lane 20 minutes (earlier pass); the
+  sign-off runs took 30 to 40 minutes each.
 * The alignment register has no early clock branch yet; flat timing
-  reports `fft_align_o` 441.4 ps late against 320 ps at the pin.
+  reports `fft_align_o` 469.3 ps late at the pin (own_checks_2).
+* Flat timing finds two small hold misses between levels at FF: lane 3
+  to the east station (-8.3 ps) and lane 3 to the top's accumulation
+  station (-2.9 ps) (own_checks_2).
 * Seven surviving mutants need better tests (the test plan, Coverage and
   mutants).
-* The lane ends at 55.2% utilisation against 54%, the estimator at 54.5%
+* The lane ends at 55.2% utilisation against 54%, the estimator at 54.4%
   against 52% (outside the targets check's band).
 * The die is 560.2 x 243.8 um, 2.3:1 rather than about 2.5:1, because the
   estimator needs a routing band below its memories.
