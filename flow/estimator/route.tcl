@@ -7,25 +7,9 @@ set route_adjustments {M2 0.20 M3 0.10 M4 0.10 M5 0.05}
 # still held one net too many on M3 and M4 (estimator-grt-3). The detailed router resolves it.
 set route_options -allow_congestion
 
-# NO REPAIR AT GLOBAL ROUTE
-# In this pass the estimator leaves global route without repair. Its tree spreads the registers so
-# far that hold repair on routed parasitics found 1,639 endpoints, the worst at -498 ps, and added
-# about ten buffers a minute (estimator-grt-4). The clock plan is the next closure item, and the final
-# stage's swaps and sign-off take the estimator as it is routed. With nothing repaired, the global
-# routes that would follow each repair are the first one again and are left out too.
-if {$::env(ROUTE_STAGE) eq "global"} {
-  proc repair_design {args} {
-    puts "route: repair_design left out at the estimator's global route"
-  }
-  proc repair_timing {args} {
-    puts "route: repair_timing left out at the estimator's global route"
-  }
-  rename global_route global_route_tool
-  proc global_route {args} {
-    if {[incr ::global_routes] > 1} {
-      puts "route: global route $::global_routes left out, since nothing was repaired"
-      return
-    }
-    global_route_tool {*}$args
-  }
-}
+# REPAIR AT GLOBAL ROUTE
+# The estimator repairs at global route like the other levels. Until estimator-grt-7 it left this stage
+# without repair, because hold repair there did not converge while the placer packed the memory
+# channels (estimator-grt-4, experiment B in estimator-grt-6). At density 0.45 on the channel clock
+# plan one round took hold from -81.0 to -11.3 ps with 1,562 buffers and setup repair took setup to
+# -87.6 ps (experiment D in estimator-grt-7).

@@ -140,7 +140,8 @@ again on this pass's (own_checks_2). Open items:
   -133.2 ps and hold from -357.5 to -92.2 ps (estimator_full_2). Nothing
   is repaired after its tree yet; an experiment on the same tree shows
   that repair at global route now converges (hold -81.0 to -11.3 ps in
-  one round, estimator-grt-7), so the next build takes it up again.
+  one round, estimator-grt-7), so the committed flow repairs there again
+  from this pass on; that build has not run yet.
 * The estimator's route ended with one violation, a spacing between a
   write-data wire and a memory's obstruction on M4, and the repair
   stage's reroute stopped on DRT-1231 (pins of other nets without an
