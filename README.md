@@ -159,7 +159,12 @@ again on this pass's (own_checks_2). Open items:
   in the lanes' middle band, with the feed points fixed; the M5-to-M8
   stacks have four rows of cuts since this pass (they broke M6.W.2 at
   full height), and where the drop arises is not traced yet. Its drc
-  shows 28 M4 spacing markers inside lane 0's outline, not traced yet.
+  shows 28 M4 spacing markers inside lane 0's outline: the kit's deck on
+  a window of the lane's own GDS finds them too, between the lane grid's
+  M4-to-M5 vias over a register file and the wires at that memory's
+  pins, 39 nm apart. The lane's own sign-off ran its deck on a sample of
+  windows without that spot, so its PASS does not cover it; the lane's
+  grid needs those vias kept off the pin edge.
 * The top's clock slew at TT is 126 ps on 53 pins against 60 ps: the
   station tree's leaves that run from the reset registers to the east
   stations. The port gates (ICGx4 now) are within the limit.
