@@ -170,7 +170,7 @@ proc scan_stitch {band_height} {
       set first [expr {$index * $total / $count}]
       set last [expr {($index + 1) * $total / $count - 1}]
       set chain [lrange $ordered $first $last]
-      set chain [avoid_tail $chain $scan_chain_last_avoid]
+      set chain [ends_at_ports $chain [lindex $chains $index] $scan_chain_last_avoid]
       connect_chain [lindex $chains $index] $chain
       puts "scan: chain [lindex $chains $index] on $clock, [llength $chain] flops"
     }
@@ -187,6 +187,62 @@ proc serpentine {flops band} {
   }
   set sorted [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
   return [lmap item $sorted {lindex $item 3}]
+}
+
+# A chain starts at its flop nearest its scan input port and ends at its flop nearest its scan output
+# port, with the rest in serpentine order between them, turned round if that brings its ends nearer
+# those two. Cut from the serpentine alone, a chain's ends could lie far from its ports: the
+# estimator's scan_out_o[7] missed output setup by 132.3 ps (estimator_full_2), and the top's scan
+# inputs into the estimator missed setup by 72 ps at global route (top-final-3). The hops to and from
+# the ends are flop-to-flop shift paths with the whole cycle. The last flop is never the first stage
+# of a synchroniser.
+proc port_location {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc flop_distance {inst location} {
+  lassign [$inst getLocation] x y
+  lassign $location px py
+  return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
+proc nearest_flop {flops location {pattern ""}} {
+  set best ""
+  foreach inst $flops {
+    if {$pattern ne "" && [regexp $pattern [$inst getName]]} continue
+    set distance [flop_distance $inst $location]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc ends_at_ports {chain index pattern} {
+  if {[llength $chain] < 3} {
+    return [avoid_tail $chain $pattern]
+  }
+  set input [port_location "scan_in_i\[$index\]"]
+  set output [port_location "scan_out_o\[$index\]"]
+  set tail [nearest_flop $chain $output $pattern]
+  if {$tail eq ""} {
+    error "scan: every flop of a chain matches '$pattern'"
+  }
+  set rest [lsearch -all -inline -not -exact $chain $tail]
+  set head [nearest_flop $rest $input]
+  set rest [lsearch -all -inline -not -exact $rest $head]
+  if {[llength $rest]} {
+    lassign [[lindex $rest 0] getLocation] x0 y0
+    lassign [[lindex $rest end] getLocation] x1 y1
+    set forward [expr {[flop_distance $head [list $x0 $y0]] + [flop_distance $tail [list $x1 $y1]]}]
+    set backward [expr {[flop_distance $head [list $x1 $y1]] + [flop_distance $tail [list $x0 $y0]]}]
+    if {$backward < $forward} {
+      set rest [lreverse $rest]
+    }
+  }
+  return [concat [list $head] $rest [list $tail]]
 }
 
 # A chain must not end on the first stage of a synchroniser.
