@@ -267,8 +267,12 @@ whose only output is QN, so each chain inverts. Until global placement
 each scan flop shifts from its own output, because a chain in netlist
 order pulls unrelated flops together in placement (run top-2).
 After global placement the chains are cut from a serpentine through 10 um
-bands and keep to one clock. No chain ends on the first stage of a
-synchroniser.
+bands and keep to one clock. Each chain then starts at its flop nearest
+its scan input port and ends at its flop nearest its scan output port,
+with the rest of its serpentine between them (from commit 766ea7a; at
+global placement the ends lie within 76 um of their ports in the lane and
+97 um in the estimator, against 154 and 233 um). No chain ends on the
+first stage of a synchroniser.
 
 .. list-table::
    :header-rows: 1

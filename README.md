@@ -148,11 +148,16 @@ again on this pass's (own_checks_2). Open items:
   access point). The final stage takes that one violation as it is
   (`ROUTE_VIOLATIONS_ALLOWED_estimator`), and sign-off's routing check
   lists it.
-* The scan chains are cut from one serpentine, so a chain can start and
-  end far from its ports: the estimator's `scan_out_o[7]` misses output
-  setup by 132.3 ps, and the top's scan inputs to the estimator missed
-  setup by 72 ps at global route. Chains that begin and end at the flops
-  nearest their ports are the next scan change; it touches every level.
+* The scan chains of this pass's builds are cut from one serpentine, so
+  a chain can start and end far from its ports: the estimator's
+  `scan_out_o[7]` misses output setup by 132.3 ps, and the top's scan
+  inputs to the estimator missed setup by 72 ps at global route. From
+  commit 766ea7a each chain starts and ends at its flops nearest its
+  ports (at global placement the ends lie within 76 um of their ports in
+  the lane, from 154 um, and 97 um in the estimator, from 233 um). No
+  level has been built past global placement with it, so every level's
+  next build, the lane's included, takes it up and needs its sign-off
+  again.
 * The top (top-final-3) was built on the estimator's tree-stage views
   of the new build, and its GDS holds estimator-final-1's layout, so its
   levels check cannot pass yet. Its IR drop is 11.8% against 2.0%, worst
