@@ -68,7 +68,11 @@ Status). Single stages are `make synth-LEVEL`, `floorplan-LEVEL`,
 picture-LEVEL` draws the final GDS. Each stage runs again only when the
 content of its inputs changes. The detailed route keeps the router's
 result (`5_2_route.odb`) and a stage of its own (`flow/lib/route_eco.tcl`)
-reroutes the nets of any violations it left, and fails while one stays.
+reroutes the nets of any violations it left, and fails while one stays,
+unless the level allows a number of them unrepaired
+(`ROUTE_VIOLATIONS_ALLOWED_LEVEL`: 1 for the estimator in this pass, 0
+elsewhere). A level with an `eco.tcl` of its own would repair its routed
+database in the final stage (`flow/lib/eco.tcl`); no level has one yet.
 Each level runs at a pinned thread count (`THREADS_lane` and
 `THREADS_top` 4, `THREADS_estimator` 8), which is part of every stage's
 stamp. `make abstract-estimator ABSTRACT_SOURCE=4_cts` writes early views
