@@ -1,5 +1,5 @@
-own_checks_2: flat timing and targets on this pass's final netlists
-====================================================================
+own_checks_2: the own checks on this pass's final netlists
+=========================================================
 
 ``make flat-timing`` on lane-final-3, estimator-final-2 and top-final-3
 (the top built on the estimator's tree-stage views of the same build),
@@ -30,5 +30,16 @@ failed, "utilisation 54.4% lies outside 50.0% to 54.0% for a final
 design (target 52%)"; SLVT 12.9%. ``make targets-final-top`` on
 top-final-3: 10 passed, 0 failed.
 
-Scan shift and the four-state run were not rerun in this pass; their
-last results are own_checks_1's.
+``make scan-shift-estimator`` on estimator-final-2: ``SCAN SHIFT PASS
+estimator``, 7,168 flops on 8 passing chains of 8 (1,152 shift cycles at
+10 ns, 77 s). ``make scan-shift-top`` on top-final-3 with both
+partitions' netlists: ``SCAN SHIFT PASS top``, 19,196 flops on 23
+passing chains of 23 (271 s). ``make four-state``: ``FOUR STATE PASS``
+(42 s), with its note "not judged: unknown bits in the last cycle,
+cr_data_o 0 of 160, ring_data_o 0 of 16".
+
+The first tries of the last two stopped on the top's ICGx4 port gates:
+the scripts' own clock-gate model (``scripts/netlist_sim.py``) was
+written for ICGx1 only ("no model or netlist for ICGx4_ASAP7_75t_L",
+and Icarus "Unknown module type"). The model now covers every drive of
+the kit's gate, whose function is the same.

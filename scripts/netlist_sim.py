@@ -8,10 +8,12 @@ LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 VT_FLAVOURS = ("L", "R", "SL")
 MEMORY_MODELS = "rtl/models"
 
-# Yosys leaves out the clock-gate cell, which has no function in Liberty.
+# Yosys leaves out the clock-gate cells, which have no function in Liberty.
 # The enable latch is open while CLK is low, so the gate passes whole pulses only.
+# Every drive of the kit's gate has the same function; the top's port gates are ICGx4.
+CLOCK_GATE_DRIVES = ("x1", "x2", "x2p67DC", "x3", "x4", "x4DC", "x5", "x5p33DC", "x6p67DC", "x8DC")
 CLOCK_GATE_MODELS = """
-module ICGx1_ASAP7_75t_{vt} (input CLK, input ENA, input SE, output GCLK);
+module ICG{drive}_ASAP7_75t_{vt} (input CLK, input ENA, input SE, output GCLK);
   reg enable_latch;
   always @(CLK or ENA or SE)
     if (!CLK)
@@ -98,7 +100,8 @@ def cell_models(flow_home, work, yosys, timeout):
 
     with open(os.path.join(work, "cells.v"), "a") as handle:
         for vt in VT_FLAVOURS:
-            handle.write(CLOCK_GATE_MODELS.format(vt=vt))
+            for drive in CLOCK_GATE_DRIVES:
+                handle.write(CLOCK_GATE_MODELS.format(vt=vt, drive=drive))
 
     directions = {}
     current = None

@@ -122,10 +122,10 @@ every figure on a memory pin is an estimate. What is open stands in
 | static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.74%, estimator 0.61%; top 11.8% (VSS) and 11.6% (VDD), worst in the lanes | lane_full_5, estimator_full_2, top_full_3 (its `--only ir` rerun with the fixed feed points) |
 | power | none | lane 43.3 mW, estimator 45.0 mW, whole die 221.7 mW (TT, workload run) | lane_full_5, estimator_full_2, top_full_3 |
 | flat timing | every path between levels | FAIL: result, lane 3 to east station hold -8.3 ps (FF); accumulation, lane 3 to top station hold -2.9 ps (FF); `fft_align_o` at the pin -469.3 ps; inside the estimator and the top as their own runs; every other bus segment meets setup and hold | own_checks_2 |
-| four-state run | no unknown control output after reset | pass | own_checks_1 |
+| four-state run | no unknown control output after reset | pass | own_checks_2 |
 | coverage | 90% of lines and branches | top 99.6 / 98.8%, lane 100 / 100%, estimator 99.3 / 98.1% | top_full_3, lane_full_5, estimator_full_2 |
 | mutants | 85% of all, 70% of control | top 28/30, 19/20; lane 30/30, 20/20; estimator 30/30, 17/20 | top_full_3, lane_full_5, estimator_full_2 |
-| scan shift | every chain | lane 3 chains (2,657 flops), estimator 8 (7,168), top 23 (19,196 with the partitions) pass | own_checks_1 |
+| scan shift | every chain | lane 3 chains (2,657 flops), estimator 8 (7,168), top 23 (19,196 with the partitions) pass | lane: own_checks_1; estimator, top: own_checks_2 |
 | CI | green within about 20 minutes | 28 passed, 0 failed, 13 minutes | `bash .ci/run checks` with an empty HOME on a clean clone of af4bfe7 |
 
 ## Status
@@ -134,8 +134,8 @@ The lane is signed off (lane_full_5). Every level is routed to GDS and
 has a recorded full sign-off run in both modes: lane_full_5 (PASS),
 estimator_full_2 and top_full_3 (both FAIL, every failure listed in
 `signoff/pending`). The own checks ran on the final netlists of the
-previous pass (own_checks_1); flat timing and the targets checks ran
-again on this pass's (own_checks_2). Open items:
+previous pass (own_checks_1) and again on this pass's
+(own_checks_2). Open items:
 
 * The estimator was rebuilt on the channel clock plan with a placement
   density of 0.45 (estimator-grt-7): the router began with 16,531
