@@ -72,4 +72,4 @@ estimator-final-2,estimator,6_final,-133.2,-17154.2,-92.2,0,1 router violation,6
 top-final-3,top,6_final,-26.8,-26.9,-3.1,0,0,1075.0,62.7,7113,top on lane-final-3's views and estimator-cts-6's tree-stage views; partitions' GDS read into the top's GDS; M9 straps on the bumps; four-row M5-to-M8 stacks; ICGx4 port gates; balance taken again each round (levels -4.2 to +17.2 ps at SS); floorplan to GDS in 1 h 26 min at 4 threads
 estimator_full_2,estimator,signoff,-133.2,not measured,-92.2,0,1 router violation,6964.6,54.4,45662,second full sign-off run of the estimator (estimator-final-2): FAIL on routing slack clocks electrical; drc lvs ir (0.61%) power pass; recorded
 top_full_3,top,signoff,-26.8,not measured,-6.8,0,28 M4.S.2 markers,1075.0,62.7,7113,third full sign-off run of the top (top-final-3): FAIL on ir drc slack clocks electrical levels; lvs and macros pass; IR 11.8% with the fixed feed points; recorded
-own_checks_2,all,own checks,-133.2,not measured,-92.2,not measured,not measured,not measured,not measured,not measured,flat timing FAIL (hold lane 3 to east station -8.3 ps FF; lane 3 to top station -2.9 ps FF; fft_align_o -469.3 ps; inside the estimator and the top); accumulation bus into the estimator now meets hold (+2.5 ps FF); targets estimator utilisation 54.4% fails; scan shift pass (estimator 8 chains, top 23 chains); four-state pass
+own_checks_2,all,own checks,-133.2,not measured,-92.2,not measured,not measured,not measured,not measured,not measured,flat timing FAIL (hold lane 3 to east station -8.3 ps FF; lane 3 to top station -2.9 ps FF; fft_align_o -469.3 ps; inside the estimator and the top); accumulation bus into the estimator now meets hold (+2.5 ps FF); targets estimator utilisation 54.4% fails; scan shift pass (estimator 8 chains and top 23 chains); four-state pass
