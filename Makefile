@@ -8,7 +8,7 @@ THREADS ?= 4
 # (estimator-route-1), so it runs on 8.
 THREADS_lane ?= $(THREADS)
 THREADS_estimator ?= 8
-THREADS_top ?= $(THREADS)
+THREADS_top ?= 8
 MODE ?= implement
 CLOCK_PERIOD_PS ?= 1000
 BUILD ?= build
@@ -150,17 +150,29 @@ include flow/flat.mk
 
 # SIGN-OFF
 # Every level to GDS, then signoff on each level and the project's own checks. This runs outside CI.
-# The partitions go first, since the top's decks take their earlier drc and lvs runs from
-# build/signoff. A run that ends FAIL is recorded and the rest still run.
-SIGNOFF_CORES ?= $(THREADS)
-.PHONY: signoff own-checks $(addprefix targets-final-,$(LEVELS))
+# Each level's run starts as soon as its level is built, so with make -j the lane's and the
+# estimator's runs go on while the top is built. The top's run waits for both, since its decks take
+# their drc and lvs runs from build/signoff. A run that ends FAIL leaves its status in the build folder
+# and the rest still run; make signoff then fails. SIGNOFF_ARGS = --record writes the figures.
+SIGNOFF_CORES_lane ?= 3
+SIGNOFF_CORES_estimator ?= 4
+SIGNOFF_CORES_top ?= 8
+SIGNOFF_ARGS ?=
+.PHONY: signoff own-checks $(addprefix signoff-,$(LEVELS)) $(addprefix targets-final-,$(LEVELS))
 
-signoff: $(addprefix final-,$(LEVELS)) $(addprefix views-,$(PARTITION_LEVELS))
+signoff-lane: final-lane views-lane
+signoff-estimator: final-estimator views-estimator
+signoff-top: final-top signoff-lane signoff-estimator
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	@rm -f $(BUILD)/signoff_$*.status
+	@signoff run signoff/eq_$*.toml --out build/signoff/eq_$* -j $(SIGNOFF_CORES_$*) $(SIGNOFF_ARGS) \
+	  > $(BUILD)/signoff_$*.log 2>&1; echo $$? > $(BUILD)/signoff_$*.status
+	@echo "eq_$*: $$(tail -n 1 $(BUILD)/signoff_$*.log)"
+
+signoff: $(addprefix signoff-,$(LEVELS))
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/eq_$$level.toml --out build/signoff/eq_$$level -j $(SIGNOFF_CORES) \
-	    > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
-	  echo "eq_$$level: $$(tail -n 1 $(BUILD)/signoff_$$level.log)"; \
+	  [ "$$(cat $(BUILD)/signoff_$$level.status)" = 0 ] || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status

@@ -19,3 +19,54 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_master
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+
+# VIAS AT THE MEMORY PINS
+# The memories' layouts are empty, so sign-off sees only the vias' M4 landings on their supply bars. A
+# strap that crosses a memory's pin edge lands vias 0.05 um inside it, 39 nm from the router's wires
+# at the pins, where the kit's deck wants 40 (M4.S.2, seen in the top's GDS over lane 0). Supply vias
+# within 0.1 um of a memory's pin column are removed; the bars keep their vias on the other straps.
+proc remove_pin_edge_vias {reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  set zones {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set xs {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+    }
+    if {$xs eq {}} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set outline [$inst getBBox]
+    lappend zones [list [expr {[lindex $xs 0] - $reach}] [$outline yMin] \
+      [expr {[lindex $xs end] + $reach}] [$outline yMax]]
+  }
+  set removed 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        foreach zone $zones {
+          lassign $zone x0 y0 x1 y1
+          if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            odb::dbSBox_destroy $box
+            incr removed
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "remove_pin_edge_vias: $removed supply vias removed within $reach_um um of [llength $zones] memories' pin columns"
+}
+remove_pin_edge_vias 0.1

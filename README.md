@@ -58,8 +58,9 @@ last line is a count of passed and failed checks.
 
 builds every level from synthesis to GDS and the partitions' hand-off
 views (LEF, Liberty at slow, typical and fast, netlist, SPEF), runs
-`signoff run` on the lane, the estimator and the top, in that order, and
-then the project's own checks (targets on the final databases, scan shift
+`signoff run` on each level as soon as it is built (the top's run after
+the partitions' runs, whose drc and lvs it reads), and then the project's
+own checks (targets on the final databases, scan shift
 through every chain, the four-state run, flat timing). It runs outside
 CI and has not yet been timed from a clean checkout in one piece (see
 Status). Single stages are `make synth-LEVEL`, `floorplan-LEVEL`,
@@ -73,9 +74,10 @@ unless the level allows a number of them unrepaired
 (`ROUTE_VIOLATIONS_ALLOWED_LEVEL`: 1 for the estimator in this pass, 0
 elsewhere). A level with an `eco.tcl` of its own would repair its routed
 database in the final stage (`flow/lib/eco.tcl`); no level has one yet.
-Each level runs at a pinned thread count (`THREADS_lane` and
-`THREADS_top` 4, `THREADS_estimator` 8), which is part of every stage's
-stamp. `make abstract-estimator ABSTRACT_SOURCE=4_cts` writes early views
+Each level runs at a pinned thread count (`THREADS_lane` 4,
+`THREADS_estimator` and `THREADS_top` 8), which is part of every stage's
+stamp; `make -j4 signoff` builds the lane and the estimator side by side.
+`SIGNOFF_ARGS=--record` makes the sign-off runs write their figures. `make abstract-estimator ABSTRACT_SOURCE=4_cts` writes early views
 from the estimator's tree stage, on which `make final-top ABSTRACTS_top=`
 builds the top before the estimator is routed.
 `python3 model/make_cases.py` regenerates the testbench cases and
