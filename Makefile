@@ -36,7 +36,7 @@ SDC_top ?= constraints/eq_top.sdc
 
 # Only the scripts of these stages count for their stamps, so later stages' scripts can change freely.
 FLOW_LIB := $(addprefix flow/lib/,session.tcl platform.tcl checks.tcl scan.tcl pins.tcl outline.tcl \
-  floorplan.tcl pdn_partition.tcl global_place.tcl resize.tcl report.tcl)
+  floorplan.tcl pdn_partition.tcl supply_plan.tcl global_place.tcl resize.tcl report.tcl)
 FLOORPLAN_EXTRA_TCL ?=
 
 # A stage runs again when the content of its inputs or settings changes, not their dates. The stamp

@@ -18,6 +18,9 @@ set core_rows 460
 # spread into the empty area.
 set place_density 0.45
 set pdn_script $::env(FLOW_DIR)/lib/pdn_partition.tcl
+# The first VSS M8 strap of the top above this partition's origin (Supply plan): the estimator's origin lies 112.752 um above the top's core edge, and the
+# top's floorplan checks that its straps cover the pins.
+set supply_pin_phase 8.228
 
 # SCAN
 set scan_chains {clk_i {0 1 2 3 4 5 6 7}}

@@ -17,6 +17,9 @@ set place_density 0.62
 set scan_chains {clk_i {0 1 2}}
 set scan_chain_last_avoid {first_q}
 set pdn_script $::env(FLOW_DIR)/lib/pdn_partition.tcl
+# The first VSS M8 strap of the top above this partition's origin (Supply plan): the lanes stand on the top's core edge, and the
+# top's floorplan checks that its straps cover the pins.
+set supply_pin_phase 0.98
 
 # ROUTING AND REPAIR
 set signal_layers M2-M5

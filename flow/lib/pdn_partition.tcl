@@ -70,3 +70,45 @@ proc remove_pin_edge_vias {reach_um} {
   puts "remove_pin_edge_vias: $removed supply vias removed within $reach_um um of [llength $zones] memories' pin columns"
 }
 remove_pin_edge_vias 0.1
+
+# SUPPLY PINS
+# Each supply pin becomes boxes of the M8 strap's width where the top's straps of its net cross the
+# partition's M5 straps (Supply plan in flow/lib/supply_plan.tcl). The M5 straps stay whole; only the
+# pins shrink. The top's floorplan checks that its straps cover every box.
+source $::env(FLOW_DIR)/lib/supply_plan.tcl
+proc cut_supply_pins {phase} {
+  global m8_width
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set half [expr {round($m8_width / 2.0 * $dbu)}]
+  set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+  foreach net_name {VSS VDD} {
+    set net [$block findNet $net_name]
+    set port [lindex [$net getBTerms] 0]
+    set straps {}
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $port]
+    set count 0
+    foreach strap $straps {
+      lassign $strap layer x0 y0 x1 y1
+      foreach centre [supply_pin_centres $net_name $phase $height] {
+        set centre [expr {round($centre * $dbu)}]
+        if {$centre - $half >= $y0 && $centre + $half <= $y1} {
+          odb::dbBox_create $pin $layer $x0 [expr {$centre - $half}] $x1 [expr {$centre + $half}]
+          incr count
+        }
+      }
+    }
+    $pin setPlacementStatus FIRM
+    if {$count == 0} {
+      error "cut_supply_pins: no pin box left on $net_name"
+    }
+    puts "cut_supply_pins: $net_name has $count pin boxes on [llength $straps] straps"
+  }
+}
+cut_supply_pins $supply_pin_phase
