@@ -2,8 +2,8 @@ grid-1: the top's drop and the partitions' supply pins
 =====================================================
 
 An own drop experiment in OpenROAD's ``analyze_power_grid``
-(``tests/probes/grid_drop.tcl``, no sign-off figure), on branch work that
-followed top_full_3's IR miss (11.8% on VSS, 11.6% on VDD against 2.0%).
+(``tests/probes/grid_drop.tcl``, no sign-off figure), after top_full_3's
+IR miss (11.8% on VSS, 11.6% on VDD against 2.0%).
 Power: each lane 43 mW, the estimator 45 mW, set on the partition
 instances; the top's own cells carried none. Feed points: the generated
 power table (``signoff/eq_top.power.toml``). Sheet resistances: the

@@ -67,6 +67,10 @@ repair_design
 # One tree from clk_i serves the flops and the clock gates of the multiplier bank and the averager.
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_enable \
   -sink_clustering_max_diameter 12 -repair_clock_nets
+# The builder hung lambda[4] and five more registers on a net of the tree's second level, 72 um wide,
+# whose clock pins had 134 ps of slew at TT against sign-off's 60 ps (estimator_full_2). Register
+# clock nets wider than 40 um are split by location.
+split_long_leaves 40.0
 
 # The six memories stand in pairs on the north core edge with their clock pins at the top of each
 # channel. Each memory's buffer hangs two levels above its nearest leaf. Hung on the root, as in the

@@ -10,19 +10,24 @@ proc sink_location {iterm} {
   return [list $x $y $iterm]
 }
 
-proc bisect_sinks {sinks max_sinks} {
-  if {[llength $sinks] <= $max_sinks} {
+# Groups are halved until each has at most max_sinks sinks and spans at most max_span (database
+# units) in each direction.
+proc bisect_sinks {sinks max_sinks {max_span inf}} {
+  if {[llength $sinks] < 2} {
     return [list $sinks]
   }
   set xs [lmap sink $sinks {lindex $sink 0}]
   set ys [lmap sink $sinks {lindex $sink 1}]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $max_sinks && max($span_x, $span_y) <= $max_span} {
+    return [list $sinks]
+  }
   set axis [expr {$span_x >= $span_y ? 0 : 1}]
   set sorted [lsort -integer -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
-    [bisect_sinks [lrange $sorted $half end] $max_sinks]]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
+    [bisect_sinks [lrange $sorted $half end] $max_sinks $max_span]]
 }
 
 proc group_centre {group} {
@@ -33,6 +38,37 @@ proc group_centre {group} {
     set y [expr {$y + [lindex $sink 1]}]
   }
   return [list [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}]]
+}
+
+# The driver keeps the first group, at its centre, and each other group gets a copy of it at its own
+# centre, on the same inputs, driving a net of its own.
+proc place_copies {driver groups inputs output suffix} {
+  set block [ord::get_db_block]
+  set net [[$driver findITerm $output] getNet]
+  set index 0
+  foreach group $groups {
+    lassign [group_centre $group] x y
+    if {$index == 0} {
+      set copy $driver
+    } else {
+      set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_${suffix}_$index]
+      set copy_net [odb::dbNet_create $block [$net getName]_${suffix}_$index]
+      $copy_net setSigType [$net getSigType]
+      foreach pin $inputs {
+        [$copy findITerm $pin] connect [[$driver findITerm $pin] getNet]
+      }
+      [$copy findITerm $output] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  return [expr {$index - 1}]
 }
 
 proc split_clock_gates {max_sinks} {
@@ -57,34 +93,48 @@ proc split_clock_gates {max_sinks} {
     # A level may group sinks before halving them (bisect_sinks), so a small gate can split too.
     set groups [bisect_sinks $sinks $max_sinks]
     if {[llength $groups] == 1} continue
-    set index 0
-    foreach group $groups {
-      lassign [group_centre $group] x y
-      if {$index == 0} {
-        set copy $gate
-        set copy_net $net
-      } else {
-        set name [$gate getName]_split_$index
-        set copy [odb::dbInst_create $block [$gate getMaster] $name]
-        set copy_net [odb::dbNet_create $block [$net getName]_split_$index]
-        foreach pin {CLK ENA SE} {
-          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        [$copy findITerm GCLK] connect $copy_net
-        foreach sink $group {
-          set iterm [lindex $sink 2]
-          $iterm disconnect
-          $iterm connect $copy_net
-        }
-        incr copies
-      }
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
-      incr index
-    }
+    incr copies [place_copies $gate $groups {CLK ENA SE} GCLK split]
     puts [format "clock gates: %s drove %d registers, now %d gates" [$gate getName] [llength $sinks] [llength $groups]]
   }
   global_connect
   puts "clock gates: $copies copies added"
   return $copies
+}
+
+# LONG LEAVES
+# A buffer that drives register clock pins spread wider than max_span is copied by location like a
+# clock gate: its sinks are halved along the longer side until each group spans at most max_span, and
+# each group gets a copy of the buffer at its centre on the same input net, so every sink keeps its
+# number of stages. The original buffer moves to the first group's centre.
+proc split_long_leaves {max_span_um} {
+  set block [ord::get_db_block]
+  set limit [expr {round($max_span_um * [$block getDbUnitsPerMicron])}]
+  set leaf_nets {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set leaf_nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  set copies 0
+  set split 0
+  dict for {name net} $leaf_nets {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend sinks [sink_location $iterm]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set groups [bisect_sinks $sinks inf $limit]
+    if {[llength $groups] == 1} continue
+    set buffer [$driver getInst]
+    incr copies [place_copies $buffer $groups A Y leaf]
+    incr split
+  }
+  global_connect
+  puts "clock: $split leaf buffers wider than $max_span_um um split into $copies more copies"
 }

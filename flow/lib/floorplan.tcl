@@ -27,6 +27,11 @@ remove_buffers
 # TAPS
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 2 -halo_width_y 2
 
+# A level may place fixed cells of its own once the taps stand (level_fixed_cells in its floorplan.tcl).
+if {[llength [info procs level_fixed_cells]]} {
+  level_fixed_cells
+}
+
 # POWER GRID
 source $pdn_script
 

@@ -99,6 +99,11 @@ repair_design
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
   -distance_between_buffers 100 -sink_clustering_enable -sink_clustering_max_diameter 30 \
   -sink_clustering_size 12 -repair_clock_nets
+# The builder still left one leaf 110 um long in the channel under the estimator: the tree's repair
+# put a BUFx12f at its west end for eight east-station registers up to x = 516 um, whose clock pins
+# then had 126 ps of slew at TT against sign-off's 60 ps (top_full_3). Leaves wider than 40 um are
+# split by location.
+split_long_leaves 40.0
 
 # A view's insertion delay is the midpoint of its shortest and longest clock tree path at the rising edge.
 proc view_insertion_delay {lib_file} {

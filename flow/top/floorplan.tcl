@@ -66,3 +66,83 @@ foreach {range names} $north_groups {
     place_top_pin $name north $x M5
   }
 }
+
+# CHANNEL REPEATERS
+# Lane 3's north pins lie under the estimator, 8 um below its south edge. The net from the north edge
+# to u_lane_3/scan_in_i[0] crossed the estimator on M6 and M7, 244 um with no row for a repeater, and
+# had 458 ps of slew at SS against 320 ps (top_full_3). Each scan input of a lane under the estimator
+# gets two fixed BUFx4 repeaters in the channel: one above its pin and one at the channel's west end
+# beside the estimator, so that its net runs down the estimator's west side and along the channel.
+# They are fixed in place; repair may resize them. As dont_touch cells they stopped buffer_ports, which
+# buffers the scan input port that drives the west one.
+proc free_site {x y width} {
+  # The first place at or east of x in the row at y that no placed cell covers.
+  set block [ord::get_db_block]
+  set step [[[lindex [$block getRows] 0] getSite] getWidth]
+  while 1 {
+    set clear 1
+    foreach inst [$block getInsts] {
+      if {![$inst isPlaced]} continue
+      set box [$inst getBBox]
+      if {[$box yMin] <= $y && [$box yMax] > $y && [$box xMin] < $x + $width && [$box xMax] > $x} {
+        set clear 0
+        set x [expr {[$box xMax]}]
+        break
+      }
+    }
+    if {$clear} {
+      return $x
+    }
+  }
+}
+
+proc fixed_repeater {net_name load_pin name x_um y_um} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set site [[lindex [$block getRows] 0] getSite]
+  set core_left [lindex [ord::get_core_area] 0]
+  set core_bottom [lindex [ord::get_core_area] 1]
+  set row_height [expr {[$site getHeight] / double($unit)}]
+  set site_width [expr {[$site getWidth] / double($unit)}]
+  set y [expr {round((round(($y_um - $core_bottom) / $row_height) * $row_height + $core_bottom) * $unit)}]
+  set x [expr {round((round(($x_um - $core_left) / $site_width) * $site_width + $core_left) * $unit)}]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set x [free_site $x $y [$master getWidth]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] -load_pins [get_pins $load_pin] \
+    -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] -buffer_name $name -net_name ${name}_net
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $load_pin]] -filter "direction == output"]]]
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      $inst setOrient [$row getOrient]
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+
+proc level_fixed_cells {} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set estimator [[lindex [instances_of eq_estimator] 0] getBBox]
+  set count 0
+  foreach lane [instances_of eq_lane] {
+    set box [$lane getBBox]
+    if {[$box xMax] <= [$estimator xMin] || [$box xMin] >= [$estimator xMax]} continue
+    set channel_y [expr {([$box yMax] + [$estimator yMin]) / 2.0 / $unit}]
+    set west_x [expr {[$estimator xMin] / double($unit) - 4.0}]
+    foreach iterm [$lane getITerms] {
+      if {![string match scan_in_i* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {$pin_x < [$estimator xMin] || $pin_x > [$estimator xMax]} continue
+      set pin [$lane getName]/[[$iterm getMTerm] getName]
+      set tag [string map {[ _ ] {} . _} [$lane getName]_[[$iterm getMTerm] getName]]
+      set near [fixed_repeater [[$iterm getNet] getName] $pin channel_rep_${tag}_pin \
+        [expr {$pin_x / double($unit)}] $channel_y]
+      set west [fixed_repeater [[[$near findITerm A] getNet] getName] [$near getName]/A channel_rep_${tag}_west \
+        $west_x $channel_y]
+      incr count
+    }
+  }
+  puts "floorplan: $count scan inputs under the estimator get two channel repeaters each"
+}
