@@ -50,10 +50,10 @@ proc sinks_by_region {sinks} {
 
 set ::memory_columns [memory_columns]
 rename bisect_sinks bisect_sinks_in_region
-proc bisect_sinks {sinks max_sinks} {
+proc bisect_sinks {sinks max_sinks {max_span inf}} {
   set groups {}
   foreach {region members} [sinks_by_region $sinks] {
-    lappend groups {*}[bisect_sinks_in_region $members $max_sinks]
+    lappend groups {*}[bisect_sinks_in_region $members $max_sinks $max_span]
   }
   return $groups
 }

@@ -1,7 +1,8 @@
 set design eq_estimator
 set partitions {}
 set blackbox_modules {}
-set register_copies {}
+# Each entry of the averager keeps its own copy of the shift (equal registers would be merged).
+set register_copies {*difference_shift_q}
 set keep_modules {eq_est_mult_slice*}
 set clock_gate_min_flops 8
 

@@ -194,7 +194,9 @@ module eq_est_average
 
   logic [DIFFERENCE_BITS-1:0] difference_d;
   logic [DIFFERENCE_BITS-1:0] difference_q;
-  logic [2:0]                 difference_shift_q;
+  // Each entry's shifter has its own copy of the shift. One register drove all 26 shifters through
+  // ten buffers and missed setup by 133.2 ps (the estimator's second full sign-off run).
+  logic [R_ENTRIES+C_ENTRIES-1:0][2:0] difference_shift_q;
   logic [AVERAGE_BITS-1:0]    step_d;
   logic [AVERAGE_BITS-1:0]    step_q;
   logic [AVERAGE_BITS-1:0]    result_d;
@@ -212,7 +214,7 @@ module eq_est_average
     assign difference = difference_q[R_DIFF_WIDTH*e +: R_DIFF_WIDTH];
 
     // The new average lies between A and X6. Only the low 24 bits of the step are kept.
-    assign step_d[R_AVG_WIDTH*e +: R_AVG_WIDTH]   = R_AVG_WIDTH'(difference >>> difference_shift_q);
+    assign step_d[R_AVG_WIDTH*e +: R_AVG_WIDTH]   = R_AVG_WIDTH'(difference >>> difference_shift_q[e]);
     assign result_d[R_AVG_WIDTH*e +: R_AVG_WIDTH] = average + step_q[R_AVG_WIDTH*e +: R_AVG_WIDTH];
   end
 
@@ -228,13 +230,13 @@ module eq_est_average
                                                                       - C_DIFF_WIDTH'(average);
     assign difference = difference_q[R_DIFF_BITS + C_DIFF_WIDTH*e +: C_DIFF_WIDTH];
 
-    assign step_d[R_BITS + C_AVG_WIDTH*e +: C_AVG_WIDTH]   = C_AVG_WIDTH'(difference >>> difference_shift_q);
+    assign step_d[R_BITS + C_AVG_WIDTH*e +: C_AVG_WIDTH]   = C_AVG_WIDTH'(difference >>> difference_shift_q[R_ENTRIES+e]);
     assign result_d[R_BITS + C_AVG_WIDTH*e +: C_AVG_WIDTH] = average + step_q[R_BITS + C_AVG_WIDTH*e +: C_AVG_WIDTH];
   end
 
   always_ff @(posedge difference_clk) begin
     difference_q       <= difference_d;
-    difference_shift_q <= sample_shift_q;
+    difference_shift_q <= {(R_ENTRIES+C_ENTRIES){sample_shift_q}};
     difference_addr_q  <= sample_addr_i;
   end
 
