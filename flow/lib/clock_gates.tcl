@@ -105,7 +105,8 @@ proc split_clock_gates {max_sinks} {
 # A buffer that drives register clock pins spread wider than max_span is copied by location like a
 # clock gate: its sinks are halved along the longer side until each group spans at most max_span, and
 # each group gets a copy of the buffer at its centre on the same input net, so every sink keeps its
-# number of stages. The original buffer moves to the first group's centre.
+# number of stages. The original buffer moves to the first group's centre. A buffer more than
+# max_span / 2 from the centre of sinks that need no split moves there.
 proc split_long_leaves {max_span_um} {
   set block [ord::get_db_block]
   set limit [expr {round($max_span_um * [$block getDbUnitsPerMicron])}]
@@ -118,6 +119,7 @@ proc split_long_leaves {max_span_um} {
   }
   set copies 0
   set split 0
+  set moved 0
   dict for {name net} $leaf_nets {
     set driver ""
     set sinks {}
@@ -130,11 +132,22 @@ proc split_long_leaves {max_span_um} {
     }
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set groups [bisect_sinks $sinks inf $limit]
-    if {[llength $groups] == 1} continue
     set buffer [$driver getInst]
+    if {[llength $groups] == 1} {
+      # A leaf buffer far from its sinks moves to their centre, which leaves the long wire to the
+      # stronger buffer above it.
+      lassign [group_centre [lindex $groups 0]] x y
+      lassign [$buffer getLocation] buffer_x buffer_y
+      if {abs($x - $buffer_x) + abs($y - $buffer_y) > $limit / 2} {
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr moved
+      }
+      continue
+    }
     incr copies [place_copies $buffer $groups A Y leaf]
     incr split
   }
   global_connect
-  puts "clock: $split leaf buffers wider than $max_span_um um split into $copies more copies"
+  puts "clock: $split leaf buffers wider than $max_span_um um split into $copies more copies, $moved moved to their sinks"
 }
