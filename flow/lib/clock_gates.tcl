@@ -105,15 +105,20 @@ proc split_clock_gates {max_sinks} {
 # A buffer that drives register clock pins spread wider than max_span is copied by location like a
 # clock gate: its sinks are halved along the longer side until each group spans at most max_span, and
 # each group gets a copy of the buffer at its centre on the same input net, so every sink keeps its
-# number of stages. The original buffer moves to the first group's centre. A buffer more than
-# max_span / 2 from the centre of sinks that need no split moves there.
+# number of stages. The original buffer moves to the first group's centre. A buffer that drives only
+# registers, more than max_span / 2 from the centre of sinks that need no split, moves there, if the
+# tree builder placed it (clkbuf_*): moved repair buffers on a long clock wire left the wire to a
+# loaded buffer above them, and the top's accumulation station was clocked 221 ps after its capture
+# register.
 proc split_long_leaves {max_span_um} {
   set block [ord::get_db_block]
   set limit [expr {round($max_span_um * [$block getDbUnitsPerMicron])}]
   set leaf_nets {}
+  set register_pins {}
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict incr register_pins [[$iterm getNet] getName]
       dict set leaf_nets [[$iterm getNet] getName] [$iterm getNet]
     }
   }
@@ -134,6 +139,9 @@ proc split_long_leaves {max_span_um} {
     set groups [bisect_sinks $sinks inf $limit]
     set buffer [$driver getInst]
     if {[llength $groups] == 1} {
+      # Only the tree builder's leaf buffers move: a repair buffer on a long clock wire belongs where
+      # it stands.
+      if {![string match clkbuf_* [$buffer getName]] || [dict get $register_pins $name] < [llength $sinks]} continue
       # A leaf buffer far from its sinks moves to their centre, which leaves the long wire to the
       # stronger buffer above it.
       lassign [group_centre [lindex $groups 0]] x y
