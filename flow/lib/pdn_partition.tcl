@@ -81,6 +81,8 @@ proc cut_supply_pins {phase} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set half [expr {round($m8_width / 2.0 * $dbu)}]
+  # A clipped box shorter than a quarter of the M8 width is left out.
+  set min_overlap [expr {round(0.4 * $dbu)}]
   set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
   foreach net_name {VSS VDD} {
     set net [$block findNet $net_name]
@@ -98,8 +100,12 @@ proc cut_supply_pins {phase} {
       lassign $strap layer x0 y0 x1 y1
       foreach centre [supply_pin_centres $net_name $phase $height] {
         set centre [expr {round($centre * $dbu)}]
-        if {$centre - $half >= $y0 && $centre + $half <= $y1} {
-          odb::dbBox_create $pin $layer $x0 [expr {$centre - $half}] $x1 [expr {$centre + $half}]
+        # A strap that ends under an M8 strap keeps the part that lies under it, if that is at least
+        # min_overlap long (the lane's top VDD straps end 0.09 um short of the M8 strap's centre).
+        set low [expr {max($centre - $half, $y0)}]
+        set high [expr {min($centre + $half, $y1)}]
+        if {$high - $low >= $min_overlap} {
+          odb::dbBox_create $pin $layer $x0 $low $x1 $high
           incr count
         }
       }
