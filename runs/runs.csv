@@ -73,3 +73,14 @@ top-final-3,top,6_final,-26.8,-26.9,-3.1,0,0,1075.0,62.7,7113,top on lane-final-
 estimator_full_2,estimator,signoff,-133.2,not measured,-92.2,0,1 router violation,6964.6,54.4,45662,second full sign-off run of the estimator (estimator-final-2): FAIL on routing slack clocks electrical; drc lvs ir (0.61%) power pass; recorded
 top_full_3,top,signoff,-26.8,not measured,-6.8,0,28 M4.S.2 markers,1075.0,62.7,7113,third full sign-off run of the top (top-final-3): FAIL on ir drc slack clocks electrical levels; lvs and macros pass; IR 11.8% with the fixed feed points; recorded
 own_checks_2,all,own checks,-133.2,not measured,-92.2,not measured,not measured,not measured,not measured,not measured,flat timing FAIL (hold lane 3 to east station -8.3 ps FF; lane 3 to top station -2.9 ps FF; fft_align_o -469.3 ps; inside the estimator and the top); accumulation bus into the estimator now meets hold (+2.5 ps FF); targets estimator utilisation 54.4% fails; scan shift pass (estimator 8 chains and top 23 chains); four-state pass
+lane-final-4,lane,6_final,15.3,0.0,3.1,0,0,3176.9,55.2,23573,make_signoff_1 on commit 10abee4 from an empty build folder; chains end at their ports; no supply vias at the memories' pin columns; 48 minutes at 4 threads
+lane_full_6,lane,signoff,13.7,not measured,3.3,0,0,3176.9,55.2,23573,SIGNOFF FAIL eq_lane on clocks only: one clock pin at 67.9 ps TT against 60 (a 50 um leaf); IR 0.78%
+estimator-cts-7,estimator,4_cts,0.3,0.0,-9.9,not routed,not routed,6880.7,54.1,44537,make_signoff_1 on commit 10abee4 from an empty build folder at 8 threads; chains end at their ports
+estimator-grt-8,estimator,5_1_grt,-97.4,-11585.4,-23.6,0,not routed,7225.0,55.3,48421,repair at global route again: setup repair to -45.6 ps then three hold rounds (-45.7 -16.1 -23.6 ps) that took setup back to -97.4 ps
+estimator-route-4,estimator,5_route,not measured,not measured,not measured,0,0,7225.0,55.3,48421,detailed route clean in 1 h 38 min at 8 threads
+estimator-final-3,estimator,6_final,-80.4,-5135.5,-11.2,0,0,7225.0,55.3,48421,fill GDS and views; synthesis to views 3 h 13 min
+estimator_full_3,estimator,signoff,-80.4,not measured,-16.7,0,0,7225.0,55.3,48421,SIGNOFF FAIL eq_estimator: slack clocks electrical; routing only on its stale pending row; drc lvs ir (0.85%) power pass
+top-final-4,top,6_final,8.8,0.0,2.4,0,0,1061.8,62.7,6915,make_signoff_1 on the partitions' final views of the same run at 8 threads; floorplan to GDS 42 minutes
+top_full_4,top,signoff,21.1,not measured,-13.8,0,0,1061.8,62.7,6915,SIGNOFF FAIL eq_top: ir 11.8% slack (hold) clocks (94.4 ps TT on 40 pins) electrical (scan_in 467.6 ps) levels; drc passes (only its stale pending row fails)
+own_checks_3,all,own checks,-80.4,not measured,-31.9,not measured,not measured,not measured,not measured,not measured,flat timing FAIL (estimator inside; lane 3 to east station hold -9.6 ps FF; whole design hold -31.9 ps FF; fft_align_o -486.5 ps); targets estimator utilisation 55.3% fails; scan shift pass at every level; four-state pass
+make_signoff_1,all,make signoff,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,make -k -j4 signoff from an empty build folder on commit 10abee4: 4 h 30 min wall clock; no level signs off

@@ -1,51 +1,51 @@
 name,figure,value
-eq_lane,bench_latency_cycles,10
-eq_lane,bench_latency_spread_cycles,0
-eq_lane,bench_multipliers,2
-eq_lane,bench_refresh_cycles,18570
-eq_lane,cell_area_um2,3178.89
-eq_lane,core_area_um2,13031
-eq_lane,die_area_um2,13531.6
-eq_lane,excepted_endpoints,0
-eq_lane,exceptions,1
-eq_lane,hold_slack_ns,0.001186
-eq_lane,period_ns,1
-eq_lane,power_mw,43.3353
-eq_lane,setup_slack_ns,0.011443
-eq_lane,synth_cells,19216
-eq_lane,timed_endpoints,12788
-eq_lane,wire_length_um,177800
-eq_top,bench_latency_cycles,10
-eq_top,bench_latency_spread_cycles,0
-eq_top,bench_multipliers,2
-eq_top,bench_refresh_cycles,18570
-eq_top,cell_area_um2,1075.04
-eq_top,core_area_um2,133127
-eq_top,die_area_um2,136581
-eq_top,excepted_endpoints,226
-eq_top,exceptions,7
-eq_top,hold_slack_ns,-0.006794
-eq_top,max_delays_ns,1
-eq_top,period_ns,1
-eq_top,power_mw,221.739
-eq_top,refresh_work,37140
-eq_top,setup_slack_ns,-0.026778
-eq_top,synth_cells,3755
-eq_top,timed_endpoints,9784
-eq_top,wire_length_um,134104
 eq_estimator,bench_latency_cycles,10
 eq_estimator,bench_latency_spread_cycles,0
 eq_estimator,bench_multipliers,2
 eq_estimator,bench_refresh_cycles,18570
-eq_estimator,cell_area_um2,6964.65
+eq_estimator,cell_area_um2,7225.02
 eq_estimator,core_area_um2,27202.8
 eq_estimator,die_area_um2,27948.8
 eq_estimator,excepted_endpoints,0
 eq_estimator,exceptions,1
-eq_estimator,hold_slack_ns,-0.092215
+eq_estimator,hold_slack_ns,-0.016678
 eq_estimator,period_ns,1
-eq_estimator,power_mw,45.0172
-eq_estimator,setup_slack_ns,-0.133244
+eq_estimator,power_mw,45.0012
+eq_estimator,setup_slack_ns,-0.080446
 eq_estimator,synth_cells,35009
-eq_estimator,timed_endpoints,30922
-eq_estimator,wire_length_um,382042
+eq_estimator,timed_endpoints,30918
+eq_estimator,wire_length_um,384891
+eq_lane,bench_latency_cycles,10
+eq_lane,bench_latency_spread_cycles,0
+eq_lane,bench_multipliers,2
+eq_lane,bench_refresh_cycles,18570
+eq_lane,cell_area_um2,3176.87
+eq_lane,core_area_um2,13031
+eq_lane,die_area_um2,13531.6
+eq_lane,excepted_endpoints,0
+eq_lane,exceptions,1
+eq_lane,hold_slack_ns,0.003338
+eq_lane,period_ns,1
+eq_lane,power_mw,43.3172
+eq_lane,setup_slack_ns,0.013654
+eq_lane,synth_cells,19216
+eq_lane,timed_endpoints,12788
+eq_lane,wire_length_um,177409
+eq_top,bench_latency_cycles,10
+eq_top,bench_latency_spread_cycles,0
+eq_top,bench_multipliers,2
+eq_top,bench_refresh_cycles,18570
+eq_top,cell_area_um2,1061.83
+eq_top,core_area_um2,133127
+eq_top,die_area_um2,136581
+eq_top,excepted_endpoints,226
+eq_top,exceptions,7
+eq_top,hold_slack_ns,-0.013845
+eq_top,max_delays_ns,1
+eq_top,period_ns,1
+eq_top,power_mw,221.837
+eq_top,refresh_work,37140
+eq_top,setup_slack_ns,0.021118
+eq_top,synth_cells,3755
+eq_top,timed_endpoints,9784
+eq_top,wire_length_um,133662

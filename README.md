@@ -102,14 +102,14 @@ every figure on a memory pin is an estimate. What is open stands in
 
 | target | specification | result | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | lane_full_5 (equal to lane_full_4) |
-| top sign-off | SIGNOFF PASS | FAIL: ir, drc, slack, clocks, electrical, levels; lvs, macros and 21 more pass | top_full_3 (top_full_2: lvs, macros, ir also failed) |
-| estimator sign-off | SIGNOFF PASS | FAIL: routing (one router violation), slack, clocks, electrical; drc, lvs, ir and 20 more pass | estimator_full_2 (estimator_full_1: setup -246.9 ps, hold -357.5 ps) |
+| lane sign-off | SIGNOFF PASS | FAIL on clocks only: one clock pin at 67.9 ps TT against 60 ps (lane_full_5 passed on the previous build) | lane_full_6 |
+| top sign-off | SIGNOFF PASS | FAIL: ir, slack (hold), clocks, electrical, levels; drc, lvs, macros and 20 more pass | top_full_4 |
+| estimator sign-off | SIGNOFF PASS | FAIL: slack, clocks, electrical; routing clean (fails only on its stale pending row), drc, lvs, ir and 19 more pass | estimator_full_3 |
 | main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +11.4 ps | lane_full_5 |
 | hold, lane | FF, 10 ps uncertainty | +1.2 ps | lane_full_5 |
-| main clock, top | as above | setup -26.8 ps (2 endpoints, `u_accum_station_0.skid_valid_q` to `accum_middle`) | top_full_3 |
-| hold, top | as above | -6.8 ps at FF (9 endpoints, `cr_status_i` to `east_status`) | top_full_3 |
-| main clock, estimator | as above | setup -133.2 ps at SS (469 endpoints); hold -92.2 ps at FF (605 endpoints, write data into the memories) | estimator_full_2 |
+| main clock, top | as above | setup +21.1 ps | top_full_4 |
+| hold, top | as above | -13.8 ps at FF (8 endpoints, `cr_status_i` to `east_status`) | top_full_4 |
+| main clock, estimator | as above | setup -80.4 ps at SS (235 endpoints); hold -16.7 ps at FF (16 endpoints) | estimator_full_3 |
 | slew | 320 ps | top: 457.9 ps at `u_lane_3/scan_in_i[0]`, 2 pins over at SS; estimator: 214 pins over, worst 845.4 ps | top_full_3, estimator_full_2 |
 | clock skew, port skew | port registers within 30 ps of the mean (sign-off's bar 50 ps) | lane 38.3 ps, 17.3 ps; top 108.4 ps, 41.4 ps; estimator 123.8 ps, 63.4 ps (fails); TT clock slew against 60 ps: lane 40.8 ps, top 126.0 ps on 53 pins, estimator 134.0 ps on 6 pins | lane_full_5, top_full_3, estimator_full_2 |
 | levels balanced at the top | one mean arrival | partitions and port sides within -4.2 to +17.2 ps at SS, on the estimator's tree-stage views | top-final-3, `4_cts_partitions.txt` |
@@ -121,9 +121,9 @@ every figure on a memory pin is an estimate. What is open stands in
 | channels between partitions | at most 12 um | pass | `make targets-final-top` on top-final-3 |
 | SLVT share | at most 32% of cells | lane 22.3%, top 3.7%, estimator 12.9% | targets checks on lane-final-3, top-final-3, estimator-final-2 |
 | routing layers | partitions M1 to M5, top M1 to M7 | every level routed on its layers; lane and top 0 router violations, estimator 1 (M4 spacing to a memory's obstruction) | lane_full_5, top-final-3, estimator-route-3 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.74%, estimator 0.61%; top 11.8% (VSS) and 11.6% (VDD), worst in the lanes | lane_full_5, estimator_full_2, top_full_3 (its `--only ir` rerun with the fixed feed points) |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.78%, estimator 0.85%; top 11.8% (VSS) and 11.6% (VDD), at the lanes' centres (cause in grid-1) | lane_full_6, estimator_full_3, top_full_4 |
 | power | none | lane 43.3 mW, estimator 45.0 mW, whole die 221.7 mW (TT, workload run) | lane_full_5, estimator_full_2, top_full_3 |
-| flat timing | every path between levels | FAIL: result, lane 3 to east station hold -8.3 ps (FF); accumulation, lane 3 to top station hold -2.9 ps (FF); `fft_align_o` at the pin -469.3 ps; inside the estimator and the top as their own runs; every other bus segment meets setup and hold | own_checks_2 |
+| flat timing | every path between levels | FAIL: lane 3 to east station hold -9.6 ps (FF); whole design hold -31.9 ps (FF); `fft_align_o` at the pin -486.5 ps; inside the estimator setup -80.4 ps | own_checks_3 |
 | four-state run | no unknown control output after reset | pass | own_checks_2 |
 | coverage | 90% of lines and branches | top 99.6 / 98.8%, lane 100 / 100%, estimator 99.3 / 98.1% | top_full_3, lane_full_5, estimator_full_2 |
 | mutants | 85% of all, 70% of control | top 28/30, 19/20; lane 30/30, 20/20; estimator 30/30, 17/20 | top_full_3, lane_full_5, estimator_full_2 |
@@ -131,6 +131,26 @@ every figure on a memory pin is an estimate. What is open stands in
 | CI | green within about 20 minutes | 28 passed, 0 failed, 17 minutes | `bash .ci/run` with an empty HOME on a clean clone of d4bc646 |
 
 ## Status
+
+`make signoff` was timed from an empty build folder on commit 10abee4
+(make_signoff_1): 4 h 30 min on this machine, with each level's sign-off
+run starting as soon as its level was built. No level signs off in it:
+the lane fails on one clock pin (lane_full_6), the estimator on slack,
+clocks and electrical (estimator_full_3), the top on IR, hold, clocks,
+electrical and levels (top_full_4); every miss is in `signoff/pending`.
+The records below the next paragraph describe the previous pass.
+
+Read and not yet landed: the top's IR miss comes from the partitions'
+full-length strap pins, at whose middles the top's analysis takes each
+partition's current; an own drop experiment (grid-1) reads 1.3% with pins
+cut to boxes under M8 straps every 10 um. That change, a split of clock
+leaves wider than 40 um, fixed repeaters for lane 3's scan inputs and one
+copy of the averager's shift register per shifter are built and tested
+outside main; with them the lane passes clocks but reads 1.08% IR on VDD
+against 1.0% (no VDD pin box near its north edge), so they are not on
+main yet.
+
+### Previous pass
 
 The lane is signed off (lane_full_5). Every level is routed to GDS and
 has a recorded full sign-off run in both modes: lane_full_5 (PASS),
