@@ -49,7 +49,7 @@ this run.
      - 221.7 mW
 
 The IR, clock slew and scan input misses have causes read and fixes built
-in the next pass (grid-1, top-grt-3): the partitions' current is taken at
+and tested outside main, not landed yet (grid-1): the partitions' current is taken at
 their strap pins' middles, leaves of the station tree stretch along the
 channel, and the scan input crosses the estimator with no row for a
 repeater.
