@@ -57,13 +57,13 @@ their early views) the experiment read:
   routed grid with the boxes cut in by the experiment, 0.10% with
   full-length pins).
 
-The check: ``tests/probes/top_supply_pins_moved.tcl`` on that top
+The change's check (its probe script goes with the change) on that top
 floorplan passes it and rejects it with lane 2 moved up by 2 um:
 ``u_lane_2 VDD pin box at (285.768, 97.14) lies under no M8 strap of its
 net``.
 
-Not run: signoff on this grid at any level; the routed top's M6 and M7
-use with twice the stacks.
+Not run: signoff on this grid at the estimator or the top; the routed
+top's M6 and M7 use with twice the stacks.
 
 With the change, the lane rebuilt from synthesis and signed off reads
 1.08% on VDD against its 1.0% share (0.88% on VSS): its top row of VDD
