@@ -128,7 +128,7 @@ every figure on a memory pin is an estimate. What is open stands in
 | coverage | 90% of lines and branches | top 99.6 / 98.8%, lane 100 / 100%, estimator 99.3 / 98.1% | top_full_3, lane_full_5, estimator_full_2 |
 | mutants | 85% of all, 70% of control | top 28/30, 19/20; lane 30/30, 20/20; estimator 30/30, 17/20 | top_full_3, lane_full_5, estimator_full_2 |
 | scan shift | every chain | lane 3 chains (2,657 flops), estimator 8 (7,168), top 23 (19,196 with the partitions) pass | lane: own_checks_1; estimator, top: own_checks_2 |
-| CI | green within about 20 minutes | 28 passed, 0 failed, 17 minutes | `bash .ci/run` with an empty HOME on a clean clone of d4bc646 |
+| CI | green within about 20 minutes | 28 passed, 0 failed, 11 minutes | `bash .ci/run` with an empty HOME on a clean clone of 7c8293e |
 
 ## Status
 
