@@ -63,5 +63,12 @@ floorplan passes it and rejects it with lane 2 moved up by 2 um:
 ``u_lane_2 VDD pin box at (285.768, 97.14) lies under no M8 strap of its
 net``.
 
-Not run: signoff on this grid at any level; the routed top's M6 and M7
-use with twice the stacks.
+Not run: signoff on this grid at the estimator or the top; the routed
+top's M6 and M7 use with twice the stacks.
+
+With the change, the lane rebuilt from synthesis and signed off
+(lane_full_7) read 1.08% on VDD against its 1.0% share (0.88% on VSS):
+its top row of VDD boxes fell outside the straps, which end 0.09 um short
+of the M8 strap's centre, so no VDD box lay near the memories at its north
+edge. The next commit keeps the part of such a box that lies under the
+strap.
