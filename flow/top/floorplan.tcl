@@ -131,18 +131,25 @@ proc level_fixed_cells {} {
     if {[$box xMax] <= [$estimator xMin] || [$box xMin] >= [$estimator xMax]} continue
     set channel_y [expr {([$box yMax] + [$estimator yMin]) / 2.0 / $unit}]
     set west_x [expr {[$estimator xMin] / double($unit) - 4.0}]
+    # One BUFx4 drove the 138 um from the channel's west end to lane 3's pins in 150 ps at SS
+    # (top-grt-1), so repeaters stand at most 46 um apart along the channel.
+    set spacing 46.0
     foreach iterm [$lane getITerms] {
       if {![string match scan_in_i* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
       lassign [$iterm getAvgXY] found pin_x pin_y
       if {$pin_x < [$estimator xMin] || $pin_x > [$estimator xMax]} continue
       set pin [$lane getName]/[[$iterm getMTerm] getName]
       set tag [string map {[ _ ] {} . _} [$lane getName]_[[$iterm getMTerm] getName]]
-      set near [fixed_repeater [[$iterm getNet] getName] $pin channel_rep_${tag}_pin \
-        [expr {$pin_x / double($unit)}] $channel_y]
-      set west [fixed_repeater [[[$near findITerm A] getNet] getName] [$near getName]/A channel_rep_${tag}_west \
-        $west_x $channel_y]
+      set pin_x [expr {$pin_x / double($unit)}]
+      set near [fixed_repeater [[$iterm getNet] getName] $pin channel_rep_${tag}_pin $pin_x $channel_y]
+      set steps [expr {int(ceil(($pin_x - $west_x) / $spacing))}]
+      for {set step 1} {$step <= $steps} {incr step} {
+        set name [expr {$step == $steps ? "channel_rep_${tag}_west" : "channel_rep_${tag}_$step"}]
+        set x [expr {$pin_x - ($pin_x - $west_x) * $step / $steps}]
+        set near [fixed_repeater [[[$near findITerm A] getNet] getName] [$near getName]/A $name $x $channel_y]
+      }
       incr count
     }
   }
-  puts "floorplan: $count scan inputs under the estimator get two channel repeaters each"
+  puts "floorplan: $count scan inputs under the estimator get channel repeaters"
 }
