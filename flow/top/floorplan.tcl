@@ -46,8 +46,12 @@ foreach name $east_pins y $positions {
 
 # NORTH PINS
 # The ring, frame sync, resets and test pins enter over the top's own region in the north-west.
-# The clock enters between that region and the estimator.
-place_top_pin clk_i north [lindex [slot_positions 1 322 323 M5 x] 0] M5
+# The clock enters between that region and the estimator. Slots near the estimator count from its west
+# edge, since no north pin may lie over it.
+proc west_of_estimator {distance} {
+  return [expr {round(($::estimator_x - $distance) * 1000) / 1000.0}]
+}
+place_top_pin clk_i north [lindex [slot_positions 1 [west_of_estimator 7.328] [west_of_estimator 6.328] M5 x] 0] M5
 
 # Each partition's chains enter and leave the north edge near its own scan pins. Lane 3's pins lie
 # under the estimator, so its chains take the slots next to the clock, the nearest that has rows below.
@@ -57,9 +61,9 @@ set north_groups [list \
   {20 36} [concat [bus_bits scan_in_i 3 0] [bus_bits scan_out_o 3 0]] \
   {40 175} $north_pins \
   {180 200} [concat [bus_bits scan_in_i 3 3] [bus_bits scan_out_o 3 3]] \
-  {215 260} [concat [bus_bits scan_in_i 8 12] [bus_bits scan_out_o 8 12]] \
-  {265 290} [concat [bus_bits scan_in_i 3 6] [bus_bits scan_out_o 3 6]] \
-  {295 318} [concat [bus_bits scan_in_i 3 9] [bus_bits scan_out_o 3 9]]]
+  [list 215 [west_of_estimator 69.328]] [concat [bus_bits scan_in_i 8 12] [bus_bits scan_out_o 8 12]] \
+  [list [west_of_estimator 64.328] [west_of_estimator 39.328]] [concat [bus_bits scan_in_i 3 6] [bus_bits scan_out_o 3 6]] \
+  [list [west_of_estimator 34.328] [west_of_estimator 11.328]] [concat [bus_bits scan_in_i 3 9] [bus_bits scan_out_o 3 9]]]
 foreach {range names} $north_groups {
   lassign $range low high
   foreach name $names x [slot_positions [llength $names] $low $high M5 x] {
