@@ -84,4 +84,6 @@ top-final-4,top,6_final,8.8,0.0,2.4,0,0,1061.8,62.7,6915,make_signoff_1 on the p
 top_full_4,top,signoff,21.1,not measured,-13.8,0,0,1061.8,62.7,6915,SIGNOFF FAIL eq_top: ir 11.8% slack (hold) clocks (94.4 ps TT on 40 pins) electrical (scan_in 467.6 ps) levels; drc passes (only its stale pending row fails)
 own_checks_3,all,own checks,-80.4,not measured,-31.9,not measured,not measured,not measured,not measured,not measured,flat timing FAIL (estimator inside; lane 3 to east station hold -9.6 ps FF; whole design hold -31.9 ps FF; fft_align_o -486.5 ps); targets estimator utilisation 55.3% fails; scan shift pass at every level; four-state pass
 make_signoff_1,all,make signoff,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,make -k -j4 signoff from an empty build folder on commit 10abee4: 4 h 30 min wall clock; no level signs off
+estimator-cts-8,estimator,4_cts,0.6,0.0,2.5,not measured,not measured,6991.5,54.5,45636,supply-pin branch: one difference_shift_q copy per averager shifter; tree stage at 8 threads (estimator-cts-7: setup +0.3 ps, hold -9.9 ps)
+lane_full_7,lane,signoff,12.0,not measured,3.8,0,0,not measured,not measured,not measured,SIGNOFF FAIL eq_lane on ir only: VDD 1.08% against 1.0% (no VDD pin box near the memories at the north edge); clocks pass with the 40 um leaf split
 top-grt-1,top,5_1_grt,-37.5,-193.1,-0.6,0,not measured,1102.2,62.7,7337,supply-pin branch at af04f66 on lane-final-5 and estimator-cts-8 views; scan_in to lane 3 -37.5 ps through one 138 um channel segment; skid_valid clocked 221 ps late through a moved repair buffer (fixed in 3c6e0e6)
