@@ -244,9 +244,9 @@ Figures
 -------
 
 The workload run prints these lines, which the bench check records. The
-values are from run ``mut3_top`` (``signoff run signoff/eq_top.toml
---only design,bench,coverage,mutants -j 4``) on the frozen RTL with
-Verilator 5.046.
+values are from run ``base_top`` (``signoff run signoff/eq_top.toml --only
+lock,design,bench,coverage,mutants -j 2``) on the frozen RTL with
+Verilator 5.046, and equal those of the earlier run ``mut3_top``.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +270,7 @@ Verilator 5.046.
      - ``eq_pkg::MULTIPLIERS``
 
 The refresh takes 37,140 multiplier-cycles against the bound of 42,000.
-The eight runs took 7.0 s of simulation together in that run,
+The eight runs took 6.9 s of simulation together in that run,
 against the limit of 40 s.
 
 Coverage and mutants
@@ -290,29 +290,26 @@ Coverage and mutants
      - 98.8 % (484 of 490)
      - 28 of 30
      - 19 of 20
-     - ``mut3_top``
+     - ``base_top``
    * - lane
      - 100 % (210 of 210)
      - 100 % (106 of 106)
      - 30 of 30
      - 20 of 20
-     - ``mut3_lane``
+     - ``base_lane``
    * - estimator
      - 99.3 % (682 of 687)
      - 98.1 % (258 of 263)
      - 30 of 30
      - 17 of 20
-     - ``mut3_estimator``
+     - ``base_estimator``
 
 The bars are 90 % of lines and branches, 85 % of all mutants and 70 % of
-those in control logic. Run ``mut3_NAME`` is ``signoff run
-signoff/eq_NAME.toml --only design,bench,coverage,mutants -j 4`` on the
-frozen RTL with the cases of this revision. Runs ``mut3_top_before``,
-``mut3_estimator_before`` and ``mut3_lane_before`` are the same commands
-with the cases before the strong-loading refresh. They gave the same
-coverage, the same top and lane mutant figures, and 29 of 30 and 17 of 20
-for the estimator. CI runs the same checks, with the lock, on every
-landing.
+those in control logic. Run ``base_NAME`` is ``signoff run
+signoff/eq_NAME.toml --only lock,design,bench,coverage,mutants -j 2`` on
+the bench and cases of this revision, which are those of the earlier
+runs ``mut3_NAME``. The three runs gave the same figures as those. CI
+runs the same checks on every landing.
 
 One coverage exclusion stands, in the lane and top configurations: the
 branch of the pilot buffer that drops a partial capture at the bin 0 of a
@@ -331,86 +328,153 @@ Lines and branches that are reachable but not reached, without exclusion:
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The first draw left eight survivors over the top and estimator runs
-(``mut3_top_before`` and ``mut3_estimator_before``, with the cases as
-they stood). We worked each one out from the RTL and from its netlist
-in the mutant check. To see which of them any input can reach, we also ran
-the eight cases on a scratch build with monitors bound into the RTL,
-counting schedule freezes, held beats in each lane's accumulation station
-and cycles in which the receiver waits for the last beat of a readout.
-One survivor is now caught. The other seven stay, for the reasons below.
+Six mutants survive: 96, 101 and 102 of the estimator's control draw
+(``base_estimator``), and 12 and 20 of the top's full draw and 107 of its
+control draw (``base_top``). The lane has none. We worked each one out from
+the interface, the RTL and the mutated netlist of the check, and found no
+port-level test that can catch any of them.
+
+* 101, 102 and 12 are equivalent for every input at two multipliers. The
+  check's proof leaves them undecided.
+* 20 changes logic that no input reaches.
+* 96 and 107 change only when something happens, by a few cycles, where
+  the interface gives no cycle. A check of that cycle would have to take
+  it from the RTL.
+
+An earlier draw (run ``mut3_estimator_before``) also left bit 0 of the S18
+case label of slice 1's start value inverted. No input catches it at two
+multipliers, since slice 1 never issues format 4 (``uses_format(1)`` is
+0x29). The current draw does not hold it.
+
+To measure how far the runs reach the changed logic, we bound monitors
+into the RTL of a scratch build (``tests/probes/mutant_reach.sh``, an own
+probe and no part of the bench). Run ``reach_1`` is that probe on the
+eight cases of this revision. The table gives its figures summed over
+the eight runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - monitor
+     - count in ``reach_1``
+     - survivor
+   * - cycles in which lane 0's accumulation station holds a beat
+     - 0 (lanes 1 to 3: 120, 280 and 400)
+     - 20
+   * - freeze cycles of the compute core
+     - 0, over 81 starts
+     - 12
+   * - cycles in which the receiver waits for the last beat of a readout
+     - 0
+     - 107
+   * - cycles with ``flight_q`` at 1 outside the flight state
+     - 0
+     - 101
+   * - idle cycles in which bit 0 of the subcarrier index could be cleared,
+       and of those, cycles in which the core is busy
+     - 11,141 and 0
+     - 102
+   * - least cycles from lane 3's last coefficient word to its swap
+     - 14
+     - 96
+   * - refreshes whose commit symbol a done 11 cycles earlier would move
+     - 0 of 20
+     - 96
+
+The monitors were seen to count on a scratch copy of the RTL with a
+one-cycle freeze in every period of the schedule, the averager's sample
+register released one cycle late and ``flight_q`` reset to 1. In
+``first_refresh`` they gave 792 freeze cycles, 420 held cycles at lane 0,
+28 cycles of waiting at a last beat and 30,099 cycles of ``flight_q`` at 1
+outside the flight state, and the run still passed (run ``reach_bad_1``).
+The index monitor of 102 and the commit-symbol monitor of 96 were not seen
+to count, since no copy drove them.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant (run, number)
      - outcome
-   * - reciprocal exponent constant bit 0 inverted for d whose top bit is
-       45 (``mut3_estimator_before`` 2)
-     - Caught in ``mut3_estimator`` by the strong-loading refresh of
-       ``keep_floor``. The mutant takes e as 44, so u leaves the signed
-       24-bit operand range, and the W and inverse entries of these bin pairs
-       change.
-   * - S18 case label of the multiplier slice's start value, bit 0
-       inverted, in slice 1 (``mut3_estimator_before`` 7)
-     - Not caught, and no input can catch it. The label becomes 5
-       (``FORMAT_W``), which the netlist decodes after the real W label,
-       so only format 4 changes. At two multipliers slice 1 issues formats
-       0, 3 and 5 alone (``uses_format(1)`` is 0x29), so it never sees
-       format 4.
-   * - refresh done at the first flight cycle instead of the last
-       (``mut3_estimator_before`` 96)
-     - Not caught. Refresh done comes 11 cycles early. The last
-       coefficient of a refresh goes to lane 3, next to the estimator, and
-       is written before the swap reaches that lane, so every commit still
-       carries the exact W. The only change is the cycle of refresh done,
-       which the interface does not give. The commit symbol moves only when
-       a symbol boundary falls in those 11 cycles, and a check of that would
-       need the exact cycle of the design rather than a rule of the
-       interface.
+   * - ``flight_q == 1`` inverted in the round sequencer
+       (``base_estimator`` 96)
+     - Not caught, and no check from the interface can catch it. The
+       comparison feeds the state, refresh done, commit pending and full
+       done alike, so the round leaves the flight state in its first cycle,
+       and refresh done, ``REFRESH_COUNT``, ``STATUS`` and the commit all
+       come 11 cycles earlier. The last coefficient word of a refresh is bin
+       63 of subcarrier 3 and goes to lane 3. It is written in lane 3 two
+       cycles after lane 3's station takes it, and in ``reach_1`` the swap
+       reached lane 3 at least 14 cycles after that, so with the mutant it
+       still comes at least 3 cycles after it. The coefficient bus never
+       stalls, so no input shortens that. The words for lanes 0 to 2 leave
+       during the earlier subcarriers. Every commit therefore carries the
+       exact W, and the mutant meets the interface. Only the cycle of refresh
+       done changes, which the interface does not give (it bounds the
+       refresh from above only). The commit symbol moves only when a symbol
+       ends in the 11 cycles before the real refresh done and a valid bin
+       pair follows before the next symbol end. Both choices of commit
+       symbol obey the interface.
    * - commit pending set whenever ``flight_q`` is 1, in any state
-       (``mut3_estimator_before`` 101)
-     - Not caught, and no input can catch it. ``flight_q`` is loaded
-       only on entry to the flight state and counts down only there, so it
-       is 1 only in the last flight cycle, where the design sets commit
-       pending anyway.
+       (``base_estimator`` 101)
+     - Equivalent. ``flight_q`` is cleared by reset, loaded with 12 on entry
+       to the flight state, counts down only in that state and leaves it
+       at 0. It is 1 only in the last flight cycle, where commit pending is
+       set anyway.
    * - subcarrier index bit 0 cleared in the idle state while refresh is
-       enabled and the pilots are ready (``mut3_estimator_before`` 102)
-     - Not caught, and no input can catch it. The index is reloaded with
-       0 at the start of every refresh round. Outside a refresh round the
-       compute core is idle and the writer has no result, so nothing reads
-       the index.
+       enabled and the pilots are ready (``base_estimator`` 102)
+     - Equivalent. The change acts only in the idle state, where the round
+       waits for the commit of the last refresh. The index is set to 0 when
+       a refresh round starts. Only the compute core and the coefficient
+       writer read it, both only while the core is busy, and the core is
+       busy only inside a refresh round.
    * - test enable of slice 1's clock gate stuck at 1
-       (``mut3_top_before`` 12)
-     - Not caught. The slice clock then also runs while the schedule is
-       frozen or the core is idle. While idle, the slice's pipeline holds
-       only products of bin pairs whose valid bits are already clear. A
-       freeze at two multipliers needs 59 cycles without an inverse-store
-       grant, 4 cycles more delay at the writer, or averages not read
-       within 64 cycles, and none of these can happen. The monitors counted
-       no freeze in any of the eight runs.
+       (``base_top`` 12)
+     - Equivalent at two multipliers. Slice 1's clock then also runs while
+       the schedule is frozen or the core is idle. A freeze at two
+       multipliers needs an inverse-store grant to be missing for 58 cycles
+       (a readback copy takes one cycle, and copies come at most once per
+       ring frame, 72 cycles apart), the writer to take a result 4 cycles
+       late (the one read command per subcarrier delays it by one cycle), or
+       the averages of a bin pair to be unread after 64 cycles (the averager
+       writes at most every fourth cycle). None of these can happen. While
+       the core is idle the slice computes on the operands of the held slot.
+       After a start, the first 64 cycles serve only bin pairs whose valid
+       bits are clear, and each sum starts from its first product, so
+       nothing of the idle cycles reaches a result, an inverse or a
+       register. The check sets aside a mutant that shows only when a test
+       pin rises, but on the top its analysis of this one does not finish.
    * - ``skid_valid_d`` of lane 0's accumulation station stuck at 0
-       (``mut3_top_before`` 20)
-     - Not caught. Lane 0 is read first in every round, so the compute
-       core is always idle while it is read. The averager then takes a bin
-       pair every four cycles without delay, and the receiver never holds
-       the bus. The monitors counted no held beat at lane 0 in any run
-       (12 to 100 per run at lanes 1 to 3).
+       (``base_top`` 20)
+     - Not caught, and no input reaches it. The mutant drops a beat that
+       lane 0's station accepts while its main entry is held. Lane 0 is
+       read first in every round. A refresh round computes subcarrier k only
+       after the readout of lane k has been averaged, and a round starts
+       only after the last result of the round before it, so the compute
+       core never reads averages during lane 0's readout. The averager then
+       takes a sample every four cycles, the receiver is ready for every
+       beat and no station on the bus holds one. The same mutant in lanes 1
+       to 3 would be caught, since their stations hold beats in every
+       refresh round.
    * - ``accept`` stuck at 1 in the overrun update of the receiver
-       (``mut3_top_before`` 107)
-     - Not caught. The overrun register is then also written in the
-       cycles in which the receiver waits for the last beat of a readout.
-       When that wait comes from back-pressure, the bus already carries the
-       last beat, so the register takes the right count a few cycles early.
-       No ring read can tell that from the correct timing. The monitors
-       counted no such wait in any run.
+       (``base_top`` 107)
+     - Not caught, and no check from the interface can catch it. The overrun
+       register is then also written in the cycles in which the receiver
+       waits for the last beat of a readout. The receiver waits only while
+       the sample register is not free, and then the bus already holds the
+       last beat (all 28 waits of ``reach_bad_1``), so the register takes the
+       right count a few cycles early. The receiver waits at a last beat only
+       when the core's average reads delay the last sample, a few cycles at
+       most, and it did so at no last beat of ``reach_1``. The interface does not say in which cycle a readout ends,
+       so no ring read can be placed in those cycles.
 
 Results and misses
 ------------------
 
-On the frozen RTL all eight runs pass with no mutant (run ``mut3_top``, 12
-of 12 bench items, and the bench items of ``mut3_estimator`` and
-``mut3_lane``). The 3-word and 7-word frames of ``registers``, which
+On the frozen RTL all eight runs pass with no mutant (run ``base_top``, 12
+of 12 bench items, and the bench items of ``base_estimator`` and
+``base_lane``). This revision adds no run and no check, because no check
+taken from the interface can catch the six surviving mutants (see
+Surviving mutants). The 3-word and 7-word frames of ``registers``, which
 failed on an earlier landing, now pass under the interface's rule that an
 access started by word 1 is still done.
 
