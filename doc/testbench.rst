@@ -244,7 +244,7 @@ Figures
 -------
 
 The workload run prints these lines, which the bench check records. The
-values are from run ``base_top`` (``signoff run signoff/eq_top.toml --only
+values are from run ``tb_top`` (``signoff run signoff/eq_top.toml --only
 lock,design,bench,coverage,mutants -j 2``) on the frozen RTL with
 Verilator 5.046, and equal those of the earlier run ``mut3_top``.
 
@@ -270,7 +270,7 @@ Verilator 5.046, and equal those of the earlier run ``mut3_top``.
      - ``eq_pkg::MULTIPLIERS``
 
 The refresh takes 37,140 multiplier-cycles against the bound of 42,000.
-The eight runs took 6.9 s of simulation together in that run,
+The eight runs took 6.6 s of simulation together in that run,
 against the limit of 40 s.
 
 Coverage and mutants
@@ -290,26 +290,26 @@ Coverage and mutants
      - 98.8 % (484 of 490)
      - 28 of 30
      - 19 of 20
-     - ``base_top``
+     - ``tb_top``
    * - lane
      - 100 % (210 of 210)
      - 100 % (106 of 106)
      - 30 of 30
      - 20 of 20
-     - ``base_lane``
+     - ``tb_lane``
    * - estimator
      - 99.3 % (682 of 687)
      - 98.1 % (258 of 263)
      - 30 of 30
      - 17 of 20
-     - ``base_estimator``
+     - ``tb_estimator``
 
 The bars are 90 % of lines and branches, 85 % of all mutants and 70 % of
-those in control logic. Run ``base_NAME`` is ``signoff run
-signoff/eq_NAME.toml --only lock,design,bench,coverage,mutants -j 2`` on
-the bench and cases of this revision, which are those of the earlier
-runs ``mut3_NAME``. The three runs gave the same figures as those. CI
-runs the same checks on every landing.
+those in control logic. Runs ``base_NAME`` and ``tb_NAME`` are ``signoff
+run signoff/eq_NAME.toml --only lock,design,bench,coverage,mutants -j 2``
+at the start and at the end of this revision. Bench, cases and RTL are
+those of the earlier runs ``mut3_NAME``, and all gave the same figures.
+CI runs the same checks on every landing.
 
 One coverage exclusion stands, in the lane and top configurations: the
 branch of the pilot buffer that drops a partial capture at the bin 0 of a
@@ -329,8 +329,8 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 Six mutants survive: 96, 101 and 102 of the estimator's control draw
-(``base_estimator``), and 12 and 20 of the top's full draw and 107 of its
-control draw (``base_top``). The lane has none. We worked each one out from
+(``tb_estimator``), and 12 and 20 of the top's full draw and 107 of its
+control draw (``tb_top``). The lane has none. We worked each one out from
 the interface, the RTL and the mutated netlist of the check, and found no
 port-level test that can catch any of them.
 
@@ -396,16 +396,17 @@ to count, since no copy drove them.
    * - mutant (run, number)
      - outcome
    * - ``flight_q == 1`` inverted in the round sequencer
-       (``base_estimator`` 96)
+       (``tb_estimator`` 96)
      - Not caught, and no check from the interface can catch it. The
        comparison feeds the state, refresh done, commit pending and full
        done alike, so the round leaves the flight state in its first cycle,
        and refresh done, ``REFRESH_COUNT``, ``STATUS`` and the commit all
        come 11 cycles earlier. The last coefficient word of a refresh is bin
-       63 of subcarrier 3 and goes to lane 3. It is written in lane 3 two
-       cycles after lane 3's station takes it, and in ``reach_1`` the swap
-       reached lane 3 at least 14 cycles after that, so with the mutant it
-       still comes at least 3 cycles after it. The coefficient bus never
+       63 of subcarrier 3 and goes to lane 3. Lane 3 chooses the bank when its
+       station hands the word over and writes it on the next edge. In
+       ``reach_1`` the swap reached lane 3 at least 14 cycles after that
+       hand-over, so with the mutant it still comes 3 cycles after it,
+       after the write. The coefficient bus never
        stalls, so no input shortens that. The words for lanes 0 to 2 leave
        during the earlier subcarriers. Every commit therefore carries the
        exact W, and the mutant meets the interface. Only the cycle of refresh
@@ -415,20 +416,20 @@ to count, since no copy drove them.
        pair follows before the next symbol end. Both choices of commit
        symbol obey the interface.
    * - commit pending set whenever ``flight_q`` is 1, in any state
-       (``base_estimator`` 101)
+       (``tb_estimator`` 101)
      - Equivalent. ``flight_q`` is cleared by reset, loaded with 12 on entry
        to the flight state, counts down only in that state and leaves it
        at 0. It is 1 only in the last flight cycle, where commit pending is
        set anyway.
    * - subcarrier index bit 0 cleared in the idle state while refresh is
-       enabled and the pilots are ready (``base_estimator`` 102)
+       enabled and the pilots are ready (``tb_estimator`` 102)
      - Equivalent. The change acts only in the idle state, where the round
        waits for the commit of the last refresh. The index is set to 0 when
        a refresh round starts. Only the compute core and the coefficient
        writer read it, both only while the core is busy, and the core is
        busy only inside a refresh round.
    * - test enable of slice 1's clock gate stuck at 1
-       (``base_top`` 12)
+       (``tb_top`` 12)
      - Equivalent at two multipliers. Slice 1's clock then also runs while
        the schedule is frozen or the core is idle. A freeze at two
        multipliers needs an inverse-store grant to be missing for 58 cycles
@@ -444,7 +445,7 @@ to count, since no copy drove them.
        register. The check sets aside a mutant that shows only when a test
        pin rises, but on the top its analysis of this one does not finish.
    * - ``skid_valid_d`` of lane 0's accumulation station stuck at 0
-       (``base_top`` 20)
+       (``tb_top`` 20)
      - Not caught, and no input reaches it. The mutant drops a beat that
        lane 0's station accepts while its main entry is held. Lane 0 is
        read first in every round. A refresh round computes subcarrier k only
@@ -456,7 +457,7 @@ to count, since no copy drove them.
        to 3 would be caught, since their stations hold beats in every
        refresh round.
    * - ``accept`` stuck at 1 in the overrun update of the receiver
-       (``base_top`` 107)
+       (``tb_top`` 107)
      - Not caught, and no check from the interface can catch it. The overrun
        register is then also written in the cycles in which the receiver
        waits for the last beat of a readout. The receiver waits only while
@@ -470,9 +471,9 @@ to count, since no copy drove them.
 Results and misses
 ------------------
 
-On the frozen RTL all eight runs pass with no mutant (run ``base_top``, 12
-of 12 bench items, and the bench items of ``base_estimator`` and
-``base_lane``). This revision adds no run and no check, because no check
+On the frozen RTL all eight runs pass with no mutant (run ``tb_top``, 12
+of 12 bench items, and the bench items of ``tb_estimator`` and
+``tb_lane``). This revision adds no run and no check, because no check
 taken from the interface can catch the six surviving mutants (see
 Surviving mutants). The 3-word and 7-word frames of ``registers``, which
 failed on an earlier landing, now pass under the interface's rule that an

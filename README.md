@@ -216,7 +216,7 @@ previous pass (own_checks_1) and again on this pass's
 * Flat timing finds two small hold misses between levels at FF: lane 3
   to the east station (-8.3 ps) and lane 3 to the top's accumulation
   station (-2.9 ps) (own_checks_2).
-* Six mutants survive the bench (runs base_estimator and base_top). Three are
+* Six mutants survive the bench (runs tb_estimator and tb_top). Three are
   equivalent at two multipliers, one changes logic that no input reaches,
   and two move only cycles that the interface does not give, so no check
   taken from the interface catches them (the test plan, Coverage and
