@@ -89,3 +89,4 @@ lane_full_7,lane,signoff,12.0,not measured,3.8,0,0,not measured,not measured,not
 top-grt-1,top,5_1_grt,-37.5,-193.1,-0.6,0,not measured,1102.2,62.7,7337,supply-pin branch at af04f66 on lane-final-5 and estimator-cts-8 views; scan_in to lane 3 -37.5 ps through one 138 um channel segment; skid_valid clocked 221 ps late through a moved repair buffer (fixed in 3c6e0e6)
 lane-final-6,lane,6_final,11.9,0.0,5.3,0,0,3191.7,55.3,23746,supply-pin branch: straps ending under an M8 strap keep a clipped pin box (264 boxes a net); 4 threads
 lane_full_8,lane,signoff,12.0,not measured,3.8,0,0,3191.7,55.3,23746,SIGNOFF PASS eq_lane: IR 0.81% VDD and 0.88% VSS; clock slew 23.1 ps TT; port skew 19.6 ps
+estimator-wide-1,estimator,5_1_grt,-66.6,-9008.8,-90.7,not measured,not routed,6928.4,51.5,44805,core 4272 sites (11.7 um wider); tree stage utilisation 51.5% setup -15.5 hold +4.2; stopped after the first hold round at global route
