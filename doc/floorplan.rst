@@ -289,6 +289,13 @@ on a macro tree of their own.
   clusters ran 228 um and reached 120 ps (top_full_1). The stations' mean
   is taken again in each of three balancing rounds, since the port
   registers' branches move it (top-final-3).
+* Every level: a register clock net wider than 40 um is split by location
+  after the tree is built, and a leaf buffer of the builder's that drives
+  only registers moves to their centre when it stands more than 20 um from
+  it. Repair buffers stay where they are: moved, one left a long wire to a
+  loaded buffer and clocked the top's accumulation station 221 ps late
+  (top-grt-1). With the split the lane's worst clock pin has 23.1 ps of
+  slew at TT (lane_full_8; 67.9 ps in lane_full_6).
 
 Scan
 ----
