@@ -66,21 +66,27 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
+# The flow holds every corner in one session, so its reference register is the one nearest the mean
+# at all of them, and at FF it stood 19.3 ps later than sign-off's, which reads one corner at a time
+# (cr_status_i[7]: hold +5.5 ps in the flow, -13.8 ps in top_full_4). Implement mode lets core-clock
+# inputs arrive 20 ps early for hold, so that repair covers the difference on those paths only.
+set core_input_hold [expr {$mode eq "implement" ? -20 : 0}]
+
 # WEST, FFT
 set_input_delay {*}$core -max $west_budget [get_ports {fft_bins_i* fft_valid_i}]
-set_input_delay {*}$core -min 0 [get_ports {fft_bins_i* fft_valid_i}]
+set_input_delay {*}$core -min $core_input_hold [get_ports {fft_bins_i* fft_valid_i}]
 set_output_delay {*}$core -max $west_budget [get_ports fft_align_o*]
 set_output_delay {*}$core -min 0 [get_ports fft_align_o*]
 
 # EAST, CARRIER RECOVERY
 set_input_delay {*}$core -max $east_budget [get_ports cr_status_i*]
-set_input_delay {*}$core -min 0 [get_ports cr_status_i*]
+set_input_delay {*}$core -min $core_input_hold [get_ports cr_status_i*]
 set_output_delay {*}$core -max $east_budget [get_ports {cr_data_o* cr_valid_o}]
 set_output_delay {*}$core -min 0 [get_ports {cr_data_o* cr_valid_o}]
 
 # NORTH, FRAME SYNC
 set_input_delay {*}$core -max $core_half [get_ports frame_sync_i]
-set_input_delay {*}$core -min 0 [get_ports frame_sync_i]
+set_input_delay {*}$core -min $core_input_hold [get_ports frame_sync_i]
 
 # NORTH, REGISTER RING
 set ring_inputs [get_ports {ring_data_i* ring_valid_i}]
@@ -112,7 +118,7 @@ if {$mode eq "implement"} {
   set_multicycle_path -hold 9 -from [get_ports {scan_en_i test_mode_i}]
 }
 set_input_delay {*}$core -max $core_half [get_ports $core_scan_in]
-set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$core -min $core_input_hold [get_ports $core_scan_in]
 set_output_delay {*}$core -max $core_half [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 

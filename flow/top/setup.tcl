@@ -30,11 +30,3 @@ set scan_chain_last_avoid {first_q}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set setup_margin 0
-
-
-# HOLD MARGIN
-# The flow's session holds every corner, so an input delay counts from the register nearest the mean
-# clock arrival at all of them. At FF that register was 19.3 ps later than sign-off's, which reads one
-# corner (cr_status_i[7]: +5.5 ps in the flow, -13.8 ps in top_full_4). The top repairs hold with 30 ps
-# of margin in place of the Makefile's 10.
-set ::env(HOLD_MARGIN_PS) 30
