@@ -145,12 +145,15 @@ proc level_fixed_cells {} {
       set pin [$lane getName]/[[$iterm getMTerm] getName]
       set tag [string map {[ _ ] {} . _} [$lane getName]_[[$iterm getMTerm] getName]]
       set pin_x [expr {$pin_x / double($unit)}]
-      set near [fixed_repeater [[$iterm getNet] getName] $pin channel_rep_${tag}_pin $pin_x $channel_y]
+      # Each input's repeaters take a row of their own, since repair resizes them and fixed cells
+      # that grow into each other can't be legalised (DPL-0033 in top-grt-2).
+      set row_y [expr {$channel_y + ($count - 1) * 1.08}]
+      set near [fixed_repeater [[$iterm getNet] getName] $pin channel_rep_${tag}_pin $pin_x $row_y]
       set steps [expr {int(ceil(($pin_x - $west_x) / $spacing))}]
       for {set step 1} {$step <= $steps} {incr step} {
         set name [expr {$step == $steps ? "channel_rep_${tag}_west" : "channel_rep_${tag}_$step"}]
         set x [expr {$pin_x - ($pin_x - $west_x) * $step / $steps}]
-        set near [fixed_repeater [[[$near findITerm A] getNet] getName] [$near getName]/A $name $x $channel_y]
+        set near [fixed_repeater [[[$near findITerm A] getNet] getName] [$near getName]/A $name $x $row_y]
       }
       incr count
     }

@@ -30,3 +30,4 @@ set scan_chain_last_avoid {first_q}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set setup_margin 0
+
