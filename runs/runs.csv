@@ -90,3 +90,6 @@ top-grt-1,top,5_1_grt,-37.5,-193.1,-0.6,0,not measured,1102.2,62.7,7337,supply-p
 lane-final-6,lane,6_final,11.9,0.0,5.3,0,0,3191.7,55.3,23746,supply-pin branch: straps ending under an M8 strap keep a clipped pin box (264 boxes a net); 4 threads
 lane_full_8,lane,signoff,12.0,not measured,3.8,0,0,3191.7,55.3,23746,SIGNOFF PASS eq_lane: IR 0.81% VDD and 0.88% VSS; clock slew 23.1 ps TT; port skew 19.6 ps
 estimator-wide-1,estimator,5_1_grt,-66.6,-9008.8,-90.7,not measured,not routed,6928.4,51.5,44805,core 4272 sites (11.7 um wider); tree stage utilisation 51.5% setup -15.5 hold +4.2; stopped after the first hold round at global route
+estimator-grt-9,estimator,5_1_grt,-87.5,-19660.7,-26.6,0,not routed,7376.5,55.9,50192,supply-pin branch on 8 threads; slot_q to g_store -87.5 ps (register tree 127 ps after the slot gates); rst_ni to u_inverse.entry_valid_q -86.9 ps
+estimator-final-4,estimator,6_final,-63.7,-9566.4,-10.1,0,0,7376.5,55.9,50192,detailed route ended with 0 violations; VT ECO 2 hold and 32 slew swaps
+estimator_full_4,estimator,signoff,-63.7,not measured,-9.6,0,0,7376.5,55.9,50192,SIGNOFF OPEN eq_estimator: slack (setup slot_q to g_store; hold scan_in 5 endpoints) clocks (port skew 57.0 ps) electrical (14 pins 401 ps); clock slew 34.1 ps; IR 0.54%
