@@ -93,3 +93,4 @@ estimator-wide-1,estimator,5_1_grt,-66.6,-9008.8,-90.7,not measured,not routed,6
 estimator-grt-9,estimator,5_1_grt,-87.5,-19660.7,-26.6,0,not routed,7376.5,55.9,50192,supply-pin branch on 8 threads; slot_q to g_store -87.5 ps (register tree 127 ps after the slot gates); rst_ni to u_inverse.entry_valid_q -86.9 ps
 estimator-final-4,estimator,6_final,-63.7,-9566.4,-10.1,0,0,7376.5,55.9,50192,detailed route ended with 0 violations; VT ECO 2 hold and 32 slew swaps
 estimator_full_4,estimator,signoff,-63.7,not measured,-9.6,0,0,7376.5,55.9,50192,SIGNOFF OPEN eq_estimator: slack (setup slot_q to g_store; hold scan_in 5 endpoints) clocks (port skew 57.0 ps) electrical (14 pins 401 ps); clock slew 34.1 ps; IR 0.54%
+own_checks_4,all,own checks,-63.6,not measured,-3.9,not measured,not measured,not measured,not measured,not measured,flat timing FAIL (estimator inside setup -63.6 ps; lane 3 to east station hold -3.9 ps FF; fft_align_o -500.5 ps); targets estimator utilisation 55.9% fails; scan shift pass at every level; four-state pass
