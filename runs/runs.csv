@@ -94,3 +94,6 @@ estimator-grt-9,estimator,5_1_grt,-87.5,-19660.7,-26.6,0,not routed,7376.5,55.9,
 estimator-final-4,estimator,6_final,-63.7,-9566.4,-10.1,0,0,7376.5,55.9,50192,detailed route ended with 0 violations; VT ECO 2 hold and 32 slew swaps
 estimator_full_4,estimator,signoff,-63.7,not measured,-9.6,0,0,7376.5,55.9,50192,SIGNOFF OPEN eq_estimator: slack (setup slot_q to g_store; hold scan_in 5 endpoints) clocks (port skew 57.0 ps) electrical (14 pins 401 ps); clock slew 34.1 ps; IR 0.54%
 own_checks_4,all,own checks,-63.6,not measured,-3.9,not measured,not measured,not measured,not measured,not measured,flat timing FAIL (estimator inside setup -63.6 ps; lane 3 to east station hold -3.9 ps FF; fft_align_o -500.5 ps); targets estimator utilisation 55.9% fails; scan shift pass at every level; four-state pass
+top-grt-2,top,4_cts,not measured,not measured,not measured,not measured,not routed,not measured,62.7,not measured,trial top on estimator tree-stage views: a 30 ps hold margin stopped the tree stage's hold repair (RSZ-0060 after 2883 buffers); with a 20 ps early input hold in implement mode two resized fixed channel repeaters overlapped (DPL-0033); third try reached global route at -70.8 ps
+top-final-5,top,6_final,-10.5,-43.2,-1.9,0,0,1103.4,62.7,7389,floorplan to GDS on 8 threads on lane-final-6 and estimator-final-4 views; channel repeaters 46 um apart; implement-mode input hold 20 ps early
+top_full_5,top,signoff,-15.8,not measured,3.8,0,0,1103.4,62.7,7389,SIGNOFF FAIL eq_top on stale pending rows only (ir 1.65%/1.78% and electrical now pass); open: slack (fft_bins setup -15.8 ps) clocks (port skew 59.6 ps cr_data_o) levels (estimator open)
