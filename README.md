@@ -129,7 +129,7 @@ run.
 | coverage | 90% of lines and branches | top 99.6 / 98.8%, lane 100 / 100%, estimator 99.3 / 98.1% | top_full_5, lane_full_8, estimator_full_4 |
 | mutants | 85% of all, 70% of control | top 28/30, 18/20; lane 30/30, 20/20; estimator 30/30, 17/20 | top_full_5, lane_full_8, estimator_full_4 |
 | scan shift | every chain | lane 3 chains, estimator 8 (7,243 flops), top 23 pass | own_checks_4 |
-| CI | green within about 20 minutes | see the commit after this one | `bash .ci/run` with an empty HOME on a clean clone |
+| CI | green within about 20 minutes | 28 passed, 0 failed, 16 minutes | `bash .ci/run` with an empty HOME on a clean clone of 9817896 |
 
 ## Status
 
