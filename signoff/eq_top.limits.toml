@@ -103,3 +103,17 @@ max = 0
 figure = "refresh_work"                  # a full refresh takes at most 42,000 / MULTIPLIERS cycles
 value = "bench_refresh_cycles * bench_multipliers"
 max = 42000
+
+# OUTLINE, FROM RTL FREEZE
+# Lanes at 54%, channels of at most 12 um and an estimator at 52% with the routing band below its 84 um
+# memories that its routed runs needed give a die about 244 um tall; the strip's 2.4:1 then needs about
+# 585 um of width, so about 143,000 um2, with room for row and site rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 145000
+
+[[goal]]
+figure = "die_aspect"                    # width over height, west to east over south to north
+value = "die_width_um / die_height_um"
+min = 2.4
+max = 2.6

@@ -9,7 +9,7 @@ set clock_gate_min_flops 8
 # Core rows are a multiple of 8 plus 4, so the core top lies on the M4 track pitch and macros flush
 # with it have their pins on tracks.
 set core_margin 1.08
-set core_sites 2352
+set core_sites 2416
 set core_rows 380
 set place_density 0.62
 

@@ -2,8 +2,9 @@ set design eq_top
 set partitions {eq_lane lane eq_estimator estimator}
 set blackbox_modules {eq_lane eq_estimator}
 set keep_modules {}
-# One reset register for each partition and one for the top, so each can be placed near its loads.
-set register_copies {*lane_q *estimator_q *core_q}
+# One reset register for each lane and one for the top, so each can be placed near its loads. The
+# estimator registers its reset itself.
+set register_copies {*lane_q *core_q}
 set clock_gate_min_flops 8
 
 # OUTLINE

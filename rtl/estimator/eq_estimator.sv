@@ -46,9 +46,37 @@ module eq_estimator
   logic [191:0] snapshot;
   logic         snapshot_valid;
 
+  // RESET DISTRIBUTION
+  // The synchronised core reset reaches the estimator through one register
+  // stage, as it reaches each lane. That stage stands here, one copy per
+  // unit, so that placement puts each copy among its unit's registers and
+  // each unit's reset net starts a full cycle from its register. The top
+  // hands the reset over unregistered, so every unit leaves reset in the
+  // same cycle as before and as the lanes.
+  localparam int RESET_COPIES = 7;
+  localparam int RESET_REGS     = 0;
+  localparam int RESET_ROUND    = 1;
+  localparam int RESET_RECEIVER = 2;
+  localparam int RESET_AVERAGE  = 3;
+  localparam int RESET_INVERSE  = 4;
+  localparam int RESET_CORE     = 5;
+  localparam int RESET_WRITER   = 6;
+
+  logic [RESET_COPIES-1:0] unit_rst_n;
+
+  for (genvar c = 0; c < RESET_COPIES; c++) begin : g_reset
+    logic rst_copy_q;
+
+    always_ff @(posedge clk_i) begin
+      rst_copy_q <= rst_ni;
+    end
+
+    assign unit_rst_n[c] = rst_copy_q;
+  end
+
   eq_est_regs u_regs (
     .clk_i            (clk_i),
-    .rst_ni           (rst_ni),
+    .rst_ni           (unit_rst_n[RESET_REGS]),
     .cfg_valid_i      (cfg_valid_i),
     .cfg_write_i      (cfg_write_i),
     .cfg_addr_i       (cfg_addr_i),
@@ -93,7 +121,7 @@ module eq_estimator
 
   eq_est_round u_round (
     .clk_i             (clk_i),
-    .rst_ni            (rst_ni),
+    .rst_ni            (unit_rst_n[RESET_ROUND]),
     .refresh_enable_i  (refresh_enable),
     .cross_only_i      (cross_only),
     .lambda_i          (lambda),
@@ -132,7 +160,7 @@ module eq_estimator
 
   eq_est_receiver u_receiver (
     .clk_i              (clk_i),
-    .rst_ni             (rst_ni),
+    .rst_ni             (unit_rst_n[RESET_RECEIVER]),
     .scan_en_i          (scan_en_i),
     .read_request_i     (read_request),
     .read_lane_i        (read_lane),
@@ -158,7 +186,7 @@ module eq_estimator
 
   eq_est_average u_average (
     .clk_i              (clk_i),
-    .rst_ni             (rst_ni),
+    .rst_ni             (unit_rst_n[RESET_AVERAGE]),
     .scan_en_i          (scan_en_i),
     .sample_valid_i     (sample_valid),
     .sample_addr_i      (sample_addr),
@@ -187,7 +215,7 @@ module eq_estimator
 
   eq_est_inverse u_inverse (
     .clk_i            (clk_i),
-    .rst_ni           (rst_ni),
+    .rst_ni           (unit_rst_n[RESET_INVERSE]),
     .scan_en_i        (scan_en_i),
     .core_read_i      (inv_read),
     .core_write_i     (inv_write),
@@ -209,7 +237,7 @@ module eq_estimator
 
   eq_est_core u_core (
     .clk_i          (clk_i),
-    .rst_ni         (rst_ni),
+    .rst_ni         (unit_rst_n[RESET_CORE]),
     .scan_en_i      (scan_en_i),
     .start_i        (core_start),
     .subcarrier_i   (core_subcarrier),
@@ -239,7 +267,7 @@ module eq_estimator
   // COEFFICIENT WRITER
   eq_est_writer u_writer (
     .clk_i          (clk_i),
-    .rst_ni         (rst_ni),
+    .rst_ni         (unit_rst_n[RESET_WRITER]),
     .read_request_i (read_request),
     .command_lane_i (overrun_lane),
     .subcarrier_i   (core_subcarrier),

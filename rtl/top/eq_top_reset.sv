@@ -31,19 +31,19 @@ module eq_top_reset import eq_pkg::*; (
   // CORE DISTRIBUTION
   // Every partition and the top's own logic get the same single register
   // stage, so all leave reset in the same cycle. One copy per destination
-  // lets each be placed near its partition.
+  // lets each be placed near its partition. The estimator's stage stands
+  // inside the estimator, one copy per unit, so its reset leaves the top
+  // unregistered.
   logic [SUBCARRIERS-1:0] lane_q;
-  logic                   estimator_q;
   logic                   core_q;
 
   always_ff @(posedge clk_i) begin
-    lane_q      <= {SUBCARRIERS{core_sync_n}};
-    estimator_q <= core_sync_n;
-    core_q      <= core_sync_n;
+    lane_q <= {SUBCARRIERS{core_sync_n}};
+    core_q <= core_sync_n;
   end
 
   assign lane_rst_no      = lane_q;
-  assign estimator_rst_no = estimator_q;
+  assign estimator_rst_no = core_sync_n;
   assign core_rst_no      = core_q;
 
 endmodule
