@@ -8,16 +8,16 @@ set register_copies {*lane_q *core_q}
 set clock_gate_min_flops 8
 
 # OUTLINE
-# The die is 560 x 244 um. Partition origins are multiples of 0.144 um, so their M4 and M5 pins fall
+# The die is 586.2 x 243.8 um (2.40:1). Partition origins are multiples of 0.144 um, so their M4 and M5 pins fall
 # on the top's tracks.
 set core_margin 2.16
-set core_sites 10294
+set core_sites 10776
 set core_rows 887
 set place_density 0.55
 set pdn_script $::env(FLOW_DIR)/top/pdn.tcl
 
 set west_column 10.08
-set lane_channel 7.92
+set lane_channel 11.952
 set lane_bottom 2.16
 set estimator_channel 7.992
 
