@@ -66,27 +66,49 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
-# The flow holds every corner in one session, so its reference register is the one nearest the mean
-# at all of them, and at FF it stood 19.3 ps later than sign-off's, which reads one corner at a time
-# (cr_status_i[7]: hold +5.5 ps in the flow, -13.8 ps in top_full_4). Implement mode lets core-clock
-# inputs arrive 20 ps early for hold, so that repair covers the difference on those paths only.
-set core_input_hold [expr {$mode eq "implement" ? -20 : 0}]
+# The flow holds both corners in one session, so at_mean_arrival names the register nearest the mean
+# at both, and at FF it stood 19.3 ps after the mean that sign-off's one-corner run counts from
+# (cr_status_i[7]: hold +5.5 ps in the flow, -13.8 ps in top_full_4). Implement mode moves every
+# core-clock budget by that register's distance from the mean at the corner that decides the check,
+# SS for setup and FF for hold, so the flow times each port as sign-off does.
+set setup_shift 0.0
+set hold_shift 0.0
+if {$mode eq "implement" && [llength $core] > 2} {
+  set reference [lindex $core end]
+  set means [lindex [::clock_arrival::measure core_clk] 2]
+  set arrivals [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1] core_clk]
+  foreach {corner name} {slow setup_shift fast hold_shift} {
+    if {![dict exists $means $corner] || ![dict exists $arrivals $corner]} {
+      error "no clock arrival of core_clk at corner $corner"
+    }
+    set $name [sta::time_sta_ui [expr {[dict get $arrivals $corner] - [dict get $means $corner]}]]
+  }
+  puts "core_clk reference [sta::get_full_name $reference]: [format %.1f $setup_shift] ps from the mean at SS, [format %.1f $hold_shift] ps at FF"
+}
+proc core_input {side budget ports} {
+  set shift [expr {$side eq "max" ? $::setup_shift : $::hold_shift}]
+  set_input_delay {*}$::core -$side [expr {$budget - $shift}] $ports
+}
+proc core_output {side budget ports} {
+  set shift [expr {$side eq "max" ? $::setup_shift : $::hold_shift}]
+  set_output_delay {*}$::core -$side [expr {$budget + $shift}] $ports
+}
 
 # WEST, FFT
-set_input_delay {*}$core -max $west_budget [get_ports {fft_bins_i* fft_valid_i}]
-set_input_delay {*}$core -min $core_input_hold [get_ports {fft_bins_i* fft_valid_i}]
-set_output_delay {*}$core -max $west_budget [get_ports fft_align_o*]
-set_output_delay {*}$core -min 0 [get_ports fft_align_o*]
+core_input max $west_budget [get_ports {fft_bins_i* fft_valid_i}]
+core_input min 0 [get_ports {fft_bins_i* fft_valid_i}]
+core_output max $west_budget [get_ports fft_align_o*]
+core_output min 0 [get_ports fft_align_o*]
 
 # EAST, CARRIER RECOVERY
-set_input_delay {*}$core -max $east_budget [get_ports cr_status_i*]
-set_input_delay {*}$core -min $core_input_hold [get_ports cr_status_i*]
-set_output_delay {*}$core -max $east_budget [get_ports {cr_data_o* cr_valid_o}]
-set_output_delay {*}$core -min 0 [get_ports {cr_data_o* cr_valid_o}]
+core_input max $east_budget [get_ports cr_status_i*]
+core_input min 0 [get_ports cr_status_i*]
+core_output max $east_budget [get_ports {cr_data_o* cr_valid_o}]
+core_output min 0 [get_ports {cr_data_o* cr_valid_o}]
 
 # NORTH, FRAME SYNC
-set_input_delay {*}$core -max $core_half [get_ports frame_sync_i]
-set_input_delay {*}$core -min $core_input_hold [get_ports frame_sync_i]
+core_input max $core_half [get_ports frame_sync_i]
+core_input min 0 [get_ports frame_sync_i]
 
 # NORTH, REGISTER RING
 set ring_inputs [get_ports {ring_data_i* ring_valid_i}]
@@ -117,10 +139,10 @@ if {$mode eq "implement"} {
   # The hold check moves back by the same nine cycles, to the edge that launches the change.
   set_multicycle_path -hold 9 -from [get_ports {scan_en_i test_mode_i}]
 }
-set_input_delay {*}$core -max $core_half [get_ports $core_scan_in]
-set_input_delay {*}$core -min $core_input_hold [get_ports $core_scan_in]
-set_output_delay {*}$core -max $core_half [get_ports $core_scan_out]
-set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+core_input max $core_half [get_ports $core_scan_in]
+core_input min 0 [get_ports $core_scan_in]
+core_output max $core_half [get_ports $core_scan_out]
+core_output min 0 [get_ports $core_scan_out]
 
 set_input_delay {*}$ring -max $ring_half [get_ports "scan_in_i\[$ring_chain\]"]
 set_input_delay {*}$ring -min 0 [get_ports "scan_in_i\[$ring_chain\]"]
