@@ -53,18 +53,9 @@ module eq_estimator
   // each unit's reset net starts a full cycle from its register. The top
   // hands the reset over unregistered, so every unit leaves reset in the
   // same cycle as before and as the lanes.
-  localparam int RESET_COPIES = 7;
-  localparam int RESET_REGS     = 0;
-  localparam int RESET_ROUND    = 1;
-  localparam int RESET_RECEIVER = 2;
-  localparam int RESET_AVERAGE  = 3;
-  localparam int RESET_INVERSE  = 4;
-  localparam int RESET_CORE     = 5;
-  localparam int RESET_WRITER   = 6;
+  logic [6:0] unit_rst_n;  // regs, round, receiver, average, inverse, core, writer
 
-  logic [RESET_COPIES-1:0] unit_rst_n;
-
-  for (genvar c = 0; c < RESET_COPIES; c++) begin : g_reset
+  for (genvar c = 0; c < 7; c++) begin : g_reset
     logic rst_copy_q;
 
     always_ff @(posedge clk_i) begin
@@ -76,7 +67,7 @@ module eq_estimator
 
   eq_est_regs u_regs (
     .clk_i            (clk_i),
-    .rst_ni           (unit_rst_n[RESET_REGS]),
+    .rst_ni           (unit_rst_n[0]),
     .cfg_valid_i      (cfg_valid_i),
     .cfg_write_i      (cfg_write_i),
     .cfg_addr_i       (cfg_addr_i),
@@ -121,7 +112,7 @@ module eq_estimator
 
   eq_est_round u_round (
     .clk_i             (clk_i),
-    .rst_ni            (unit_rst_n[RESET_ROUND]),
+    .rst_ni            (unit_rst_n[1]),
     .refresh_enable_i  (refresh_enable),
     .cross_only_i      (cross_only),
     .lambda_i          (lambda),
@@ -160,7 +151,7 @@ module eq_estimator
 
   eq_est_receiver u_receiver (
     .clk_i              (clk_i),
-    .rst_ni             (unit_rst_n[RESET_RECEIVER]),
+    .rst_ni             (unit_rst_n[2]),
     .scan_en_i          (scan_en_i),
     .read_request_i     (read_request),
     .read_lane_i        (read_lane),
@@ -186,7 +177,7 @@ module eq_estimator
 
   eq_est_average u_average (
     .clk_i              (clk_i),
-    .rst_ni             (unit_rst_n[RESET_AVERAGE]),
+    .rst_ni             (unit_rst_n[3]),
     .scan_en_i          (scan_en_i),
     .sample_valid_i     (sample_valid),
     .sample_addr_i      (sample_addr),
@@ -215,7 +206,7 @@ module eq_estimator
 
   eq_est_inverse u_inverse (
     .clk_i            (clk_i),
-    .rst_ni           (unit_rst_n[RESET_INVERSE]),
+    .rst_ni           (unit_rst_n[4]),
     .scan_en_i        (scan_en_i),
     .core_read_i      (inv_read),
     .core_write_i     (inv_write),
@@ -237,7 +228,7 @@ module eq_estimator
 
   eq_est_core u_core (
     .clk_i          (clk_i),
-    .rst_ni         (unit_rst_n[RESET_CORE]),
+    .rst_ni         (unit_rst_n[5]),
     .scan_en_i      (scan_en_i),
     .start_i        (core_start),
     .subcarrier_i   (core_subcarrier),
@@ -267,7 +258,7 @@ module eq_estimator
   // COEFFICIENT WRITER
   eq_est_writer u_writer (
     .clk_i          (clk_i),
-    .rst_ni         (unit_rst_n[RESET_WRITER]),
+    .rst_ni         (unit_rst_n[6]),
     .read_request_i (read_request),
     .command_lane_i (overrun_lane),
     .subcarrier_i   (core_subcarrier),
