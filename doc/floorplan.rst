@@ -1,13 +1,13 @@
 Castlegate-EQ floorplan
 =======================
 
-The die is a strip of 560.2 x 243.8 um between the FFT on the west and
+The die is a strip of 586.2 x 243.8 um between the FFT on the west and
 carrier recovery on the east. The four lanes stand in a row along the south
-edge, subcarrier 0 at the west, each lane 129.2 x 104.8 um. The estimator,
-221.2 x 126.4 um, sits above lane 3 and part of lane 2, with its south-east
+edge, subcarrier 0 at the west, each lane 132.6 x 104.8 um. The estimator,
+237.6 x 126.4 um, sits above lane 3 and part of lane 2, with its south-east
 corner over lane 3's east edge, where the accumulation and coefficient
 buses end. The top's own logic takes the north-west region above lanes 0
-to 2, a 10 um column west of lane 0 (the west station) and a 9.7 um column
+to 2, a 7.9 um column west of lane 0 (the west station) and a 7.6 um column
 east of lane 3 (the east station and the stations between lane 3 and the
 estimator).
 
@@ -77,20 +77,78 @@ memories flush with it have every pin on a track. The estimator's site
 count is a multiple of eight, so its die width, and with it its origin at
 the top, is a multiple of 0.144 um.
 
-The lane's height follows from the die and its width from the area. If
-the tree and hold repair add the 8% assumed here, the lane ends at 55.0%,
-one point over its share. We leave that open until the clock tree has been
-built, rather than move every lane origin at the top now.
-
-The estimator's height is set by its 84 um memories and by the band below
+The lane's height follows from the die and its width from the area. The
+estimator's height is set by its 84 um memories and by the band below
 them. The memories block both horizontal layers of a partition, so every
 route between their channels and the rest of the estimator runs below
 them. A 94 um core left a 10 um band and its global route overflowed on
 42,244 gcell edges (estimator-2). A 124 um core leaves 40 um and
-overflowed on 4,020 (estimator-3). The width then carries the area. With
-``MULTIPLIERS`` at 2 the estimator has 35,337 cells, so the core narrowed
-from 246.7 to 219.0 um (estimator-7). The die is 244 um tall, not the
-plan's 224 um, which makes it 2.3:1.
+overflowed on 4,020 (estimator-3). The width then carries the area.
+
+Outline of the strip
+--------------------
+
+The specification's outline is 2.4 to 2.6:1, width over height, and at
+most 145,000 um2. The height is fixed by the partitions stacked at the
+lanes' end of the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - height (um)
+   * - top core margin, south and north
+     - 2 x 2.16
+   * - lane die (380 rows and its margins)
+     - 104.76
+   * - channel below the estimator
+     - 7.99
+   * - estimator die (460 rows and its margins)
+     - 126.36
+   * - spare rows of the top
+     - 0.38
+   * - die (887 rows and the margins)
+     - 243.81
+
+At that height 2.4:1 needs 585.1 um of width, which the row of lanes
+sets. We size each partition on its final cell area at its target, so the
+extra width comes from the targets themselves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - estimator
+   * - final utilisation on the earlier core
+     - 55.3% of 13,031 um2 (lane_full_8)
+     - 55.9% of 27,203 um2 (estimator-final-4)
+   * - cell area with taps and macros
+     - 7,206 um2
+     - 15,206 um2
+   * - core at the target
+     - 13,345 um2 at 54%, 130.07 um wide
+     - 29,243 um2 at 52%, 235.45 um wide
+   * - sites chosen (a multiple of 8)
+     - 2,416 (130.46 um)
+     - 4,360 (235.44 um)
+   * - die width
+     - 132.62 um
+     - 237.60 um
+
+The site counts are multiples of eight, so every die width is a multiple
+of 0.144 um and every origin at the top stays on the M4 and M5 tracks. The
+top's width is then the west column (10.08 um less the margin), four lanes,
+three channels of 11.95 um (83 tracks of 0.144 um, under the
+specification's 12 um) and an east column of 7.6 um:
+
+  2.16 + 7.92 + 4 x 132.62 + 3 x 11.95 + 7.63 + 2.16 = 586.22 um
+
+The die is 586.22 x 243.81 um = 142,928 um2 at 2.404:1. The estimator
+stands with its east edge on lane 3's, at x = 338.83 um. We did not try a
+shorter estimator. Its band carries every net between the memory channels
+and the rest of the estimator, and a count of its tracks against those
+nets was not made.
 
 Lane
 ----
@@ -178,12 +236,12 @@ Top
    * - instance
      - origin (um)
    * - ``u_lane_0`` to ``u_lane_3``
-     - x = 10.080 + 137.088 k, y = 2.160
+     - x = 10.080 + 144.576 k, y = 2.160
    * - ``u_estimator``
-     - (329.328, 114.912)
+     - (338.832, 114.912)
 
 Every origin is a multiple of 0.144 um, so the partitions' M4 and M5 pins
-lie on the top's tracks. The lane channels are 7.92 um and the channel
+lie on the top's tracks. The lane channels are 11.95 um and the channel
 below the estimator 7.99 um. The lane channels carry a soft placement
 blockage, so the placer leaves them to the crossing wires while repair may
 still use them. The FFT pins stand on M4 along the west edge beside

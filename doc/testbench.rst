@@ -330,12 +330,14 @@ Surviving mutants
 
 Six mutants survive: 96, 101 and 102 of the estimator's control draw
 (``tb_estimator``), and 12 and 20 of the top's full draw and 107 of its
-control draw (``tb_top``). The lane has none. We worked each one out from
+control draw (``tb_top``). The top's draw in run ``top_full_5`` also left
+control mutant 93, which the check proved equivalent in ``top_full_3``.
+The lane has none. We worked each one out from
 the interface, the RTL and the mutated netlist of the check, and found no
 port-level test that can catch any of them.
 
-* 101, 102 and 12 are equivalent for every input at two multipliers. The
-  check's proof leaves them undecided.
+* 101, 102, 12 and 93 are equivalent for every input at two multipliers.
+  The check's proof leaves the first three undecided.
 * 20 changes logic that no input reaches.
 * 96 and 107 change only when something happens, by a few cycles, where
   the interface gives no cycle. A check of that cycle would have to take
@@ -428,6 +430,16 @@ to count, since no copy drove them.
        a refresh round starts. Only the compute core and the coefficient
        writer read it, both only while the core is busy, and the core is
        busy only inside a refresh round.
+   * - ``!in_flight_q[0]`` stuck at 1 in the smoother's sums-complete
+       flag (``tb_top`` 93, run ``top_full_5``)
+     - Equivalent at two multipliers. The flag is read only where the
+       schedule enters slot 0, to freeze it until the sums of the bin pair
+       are complete. ``in_flight_q[0]`` is 1 only in the cycle after a
+       granted average read. The three reads of a bin pair are set up in
+       slot 5 (``READ_SLOT`` at an initiation interval of 69) and are
+       granted within five cycles, because the averager's write takes the
+       port at most every fourth cycle. Slot 0 comes 64 slots after slot 5, so
+       the bit is always 0 there and the mutant changes no freeze.
    * - test enable of slice 1's clock gate stuck at 1
        (``tb_top`` 12)
      - Equivalent at two multipliers. Slice 1's clock then also runs while
