@@ -334,6 +334,14 @@ stations take them at the die edge. The 650 ps at the west leaves 320 ps
 for the pin, a buffer and the edge register, and the 450 ps at the east
 leaves 520 ps.
 
+Like every other budget, these count from the mean clock arrival at the
+port registers, and ``fft_align_o`` is no exception. Common-path credit
+ends at ``clk_i``, because the chip's FFT and carrier recovery registers
+are clocked by the chip's own tree. With 5% derates on an unshared
+latency L, each port path pays about 0.1 L, about 59 ps at SS for the
+593 ps mean arrival at the port registers in top_full_5. The flat timing run times each side's inputs and
+outputs with and without that credit, and both must be positive.
+
 Constraint modes
 ----------------
 
@@ -345,6 +353,14 @@ functional mode with the scan enable left free, so that placement and
 repair also fix hold on the shift paths. After the clock tree is built,
 the flow sets ``clock_tree_built`` to 1 and reads the file again, and the
 budgets then count from the register nearest the mean clock arrival.
+The flow holds the slow and fast corners in one session, so that register
+is the one nearest the mean at both, while sign-off reads one corner at a
+time. At the top it stood 19.3 ps after the fast corner's mean
+(top_full_4). In implement mode the top therefore moves each core-clock
+budget by the register's distance from the mean at SS for setup and at FF
+for hold, and the flow's port paths match sign-off's at the corner that
+decides each check. A blanket 20 ps of early input hold did this job
+before and put hold buffers on inputs with no setup room (top_full_5).
 ``SDC_TIMING_VIEW`` set to 1 leaves the driving cell off ``clk_i`` for
 writing a partition's timing views, because the model would otherwise
 count that cell into every arc.

@@ -37,8 +37,9 @@ each has been seen to fail on a damaged input, listed under its faults.
        read with ``-path`` for each instance (the top's first), the top's
        constraints in functional mode; setup at SS and hold at SS and FF
        for every bus segment of the bus plan, for the whole design, inside
-       each partition, and the alignment register's clock latency and
-       output slack against 320 ps at the pin
+       each partition, and the port paths of each side (west and east,
+       inputs and outputs) with and without common-path credit below
+       ``clk_i``
 
 The targets check runs in CI on the placed lane. The others read final
 netlists and parasitics, so they run in ``make signoff``, after the

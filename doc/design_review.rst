@@ -190,10 +190,21 @@ Second review
        register misses after clock tree synthesis, and a port latency
        setting alone would hide it.
      - serious
-     - The alignment register gets an early branch of the tree near the
-       west edge, with a latency limit of its own.
-     - not built yet: the clock tree is part of the first full pass, where
-       the flat timing run reports this latency
+     - Wrong as stated. Timed from the ``clk_i`` pin while the bins are
+       captured against the mean arrival, the output describes an FFT
+       whose launch and capture flops sit on different clocks: clocked at
+       the pin's edge, a bin launched from its unregistered butterfly
+       would miss hold at our capture register by about the insertion
+       delay (about 360 ps at FF). Every port budget counts from the mean
+       arrival at the port registers, and ``fft_align_o`` is timed like
+       every other port. What chip integration needs is to balance the
+       FFT's and carrier recovery's registers to ours at little cost, so
+       the flat timing run times each side's port paths with no
+       common-path credit below ``clk_i`` and the integration notes give
+       the latency from ``clk_i`` to each side's port registers. The early
+       branch and its latency limit are withdrawn.
+     - flat timing run, port paths by side (the bus plan, Budget of a
+       segment)
 
 Own findings
 ------------

@@ -73,11 +73,12 @@ in the design review table.
   core reset and set only when an accepted inverse is stored. A rejected
   inverse is never stored. A cross-term-only refresh sends a keep command
   for a bin pair whose valid bit is clear.
-* The alignment output leaves 320 ps after the clock edge at ``clk_i`` at
-  the FFT (1,000 ps less its 650 ps budget and 30 ps of uncertainty), and
-  the FFT samples it in the same cycle. Its register therefore gets an
-  early branch of the clock tree near the west edge, and its clock latency
-  from ``clk_i`` has a limit of its own that the flat timing run reports.
+* Every port budget counts from the clock at the port registers, as the
+  sign-off times it (the mean arrival of ``core_clk`` there), and
+  ``fft_align_o`` is timed like every other output. The chip shares no
+  clock path with the block below ``clk_i``, so the flat timing run also
+  times each side's port paths with no common-path credit below
+  ``clk_i``, and both figures must be positive.
 
 Levels, units and memories
 --------------------------

@@ -418,70 +418,38 @@ foreach {delay figure} $checks {
 }
 puts "flat timing: design and partitions timed, [elapsed] s"
 
-# ALIGNMENT REGISTER
-# The FFT samples fft_align_o in the cycle that launched it. Its budget of 650 ps and 30 ps of
-# uncertainty leave 320 ps of the 1,000 ps cycle after the edge at clk_i.
-set pin_budget_ps 320.0
-if {$corner eq "slow" && [catch {
-  # The mean arrival runs a search of its own, which frees the paths of any earlier search.
-  set mean_latency [format %.1f [mean_clock_arrival core_clk]]
-
-  set ports [get_ports fft_align_o*]
-  set ends [find_timing_paths -to $ports -path_delay max -group_path_count $path_limit -endpoint_path_count 1]
-  if {![llength $ends]} {
-    error "no timed path to fft_align_o"
-  }
-  set outputs {}
-  foreach end $ends {
-    lappend outputs [list [get_full_name [get_property $end endpoint]] [get_property $end startpoint] \
-      [ps [$end slack]] [format %.1f [expr {$pin_budget_ps - [sta::time_sta_ui [$end data_arrival_time]]}]]]
-  }
-
-  # Latency and slack by output bit
-  set report [open $out_dir/alignment.rpt w]
-  puts $report "Mean clock arrival of core_clk at its registers: $mean_latency ps"
-  puts $report ""
-  puts $report [format "%-16s %-44s %8s %8s %9s %9s" output "register clock pin" late early "SDC slack" "pin slack"]
-  set late_values {}
-  set early_values {}
-  set sdc_values {}
-  set pin_values {}
-  foreach output $outputs {
-    lassign $output port start sdc_slack pin_slack
-    set clock_pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock == 1"]
-    if {[llength $clock_pin] != 1} {
-      error "$port starts at [get_full_name $start], not at a register"
-    }
-    set late [format %.1f [get_property $clock_pin arrival_max_rise]]
-    set early [format %.1f [get_property $clock_pin arrival_min_rise]]
-    puts $report [format "%-16s %-44s %8s %8s %9s %9s" $port [get_full_name $clock_pin] $late $early $sdc_slack \
-      $pin_slack]
-    lappend late_values $late
-    lappend early_values $early
-    lappend sdc_values $sdc_slack
-    lappend pin_values $pin_slack
-  }
-  close $report
-  report_checks -to $ports -path_delay max -format full_clock_expanded -fields {cap slew} -digits 1 \
-    >> $out_dir/alignment.rpt
-
-  # Alignment figures
-  set count [llength $outputs]
-  add_row alignment "clock latency at clk_i, late" latency [tcl::mathfunc::max {*}$late_values] $count ok
-  add_row alignment "clock latency at clk_i, early" latency [tcl::mathfunc::min {*}$early_values] $count ok
-  add_row alignment "mean latency of core_clk" latency $mean_latency {} ok
-  foreach {item values} [list "fft_align_o against the SDC" $sdc_values "fft_align_o at the pin" $pin_values] {
-    set value [tcl::mathfunc::min {*}$values]
-    set status ok
-    if {$value < 0} {
-      set status fail
-      fail "alignment, $item: worst slack $value ps"
-    }
-    add_row alignment $item setup $value $count $status
-  }
-} message]} {
-  fail "alignment register: $message"
-  add_row alignment "fft_align_o" setup {} 0 error
+# PORT PATHS
+# Every port budget counts from the mean clock arrival at the port registers, as sign-off times it,
+# and fft_align_o is timed like every other output. The chip shares no clock path with the block
+# below clk_i, so each side's port paths are timed again with no common-path credit, where the 5%
+# derates apply to the whole latency from clk_i. Both figures must be positive.
+set port_sides {
+  west inputs  -from {fft_bins_i* fft_valid_i}
+  west outputs -to   {fft_align_o*}
+  east inputs  -from {cr_status_i*}
+  east outputs -to   {cr_data_o* cr_valid_o}
 }
+foreach {delay figure} $checks {
+  set report_file $out_dir/ports_$figure.rpt
+  close [open $report_file w]
+  foreach credit {1 0} {
+    set ::sta_crpr_enabled $credit
+    set label [expr {$credit ? "with common-path credit" : "no credit below clk_i"}]
+    foreach {side direction option patterns} $port_sides {
+      if {[catch {
+        set ports [get_ports -quiet $patterns]
+        if {![llength $ports]} {
+          error "no port matches $patterns"
+        }
+        time_group ports "$side $direction, $label" $figure $delay [list $option $ports] $report_file
+      } message]} {
+        fail "ports, $side $direction, $label, $figure: $message"
+        add_row ports "$side $direction, $label" $figure {} 0 error
+      }
+    }
+  }
+  set ::sta_crpr_enabled 1
+}
+puts "flat timing: port paths timed, [elapsed] s"
 
 finish
