@@ -5,9 +5,9 @@ SHELL := bash
 THREADS ?= 4
 # Each level runs at a fixed thread count, which is in every stamp from the floorplan on, since a run
 # repeats exactly only at the same count. The estimator's detailed route took 4 h 21 min on 4 threads
-# (estimator-route-1), so it runs on 8.
+# (estimator-route-1), so it runs on 10.
 THREADS_lane ?= $(THREADS)
-THREADS_estimator ?= 8
+THREADS_estimator ?= 10
 THREADS_top ?= 8
 MODE ?= implement
 CLOCK_PERIOD_PS ?= 1000

@@ -3,7 +3,7 @@ set partitions {}
 set blackbox_modules {}
 # Each entry of the averager keeps its own copy of the shift, and each unit its own reset register
 # (equal registers would be merged).
-set register_copies {*difference_shift_q *rst_copy_q}
+set register_copies {*difference_shift_q *unit_rst_q}
 set keep_modules {eq_est_mult_slice*}
 set clock_gate_min_flops 8
 

@@ -53,21 +53,15 @@ module eq_estimator
   // each unit's reset net starts a full cycle from its register. The top
   // hands the reset over unregistered, so every unit leaves reset in the
   // same cycle as before and as the lanes.
-  logic [6:0] unit_rst_n;  // regs, round, receiver, average, inverse, core, writer
+  logic [6:0] unit_rst_q;  // regs, round, receiver, average, inverse, core, writer
 
-  for (genvar c = 0; c < 7; c++) begin : g_reset
-    logic rst_copy_q;
-
-    always_ff @(posedge clk_i) begin
-      rst_copy_q <= rst_ni;
-    end
-
-    assign unit_rst_n[c] = rst_copy_q;
+  always_ff @(posedge clk_i) begin
+    unit_rst_q <= {7{rst_ni}};
   end
 
   eq_est_regs u_regs (
     .clk_i            (clk_i),
-    .rst_ni           (unit_rst_n[0]),
+    .rst_ni           (unit_rst_q[0]),
     .cfg_valid_i      (cfg_valid_i),
     .cfg_write_i      (cfg_write_i),
     .cfg_addr_i       (cfg_addr_i),
@@ -112,7 +106,7 @@ module eq_estimator
 
   eq_est_round u_round (
     .clk_i             (clk_i),
-    .rst_ni            (unit_rst_n[1]),
+    .rst_ni            (unit_rst_q[1]),
     .refresh_enable_i  (refresh_enable),
     .cross_only_i      (cross_only),
     .lambda_i          (lambda),
@@ -151,7 +145,7 @@ module eq_estimator
 
   eq_est_receiver u_receiver (
     .clk_i              (clk_i),
-    .rst_ni             (unit_rst_n[2]),
+    .rst_ni             (unit_rst_q[2]),
     .scan_en_i          (scan_en_i),
     .read_request_i     (read_request),
     .read_lane_i        (read_lane),
@@ -177,7 +171,7 @@ module eq_estimator
 
   eq_est_average u_average (
     .clk_i              (clk_i),
-    .rst_ni             (unit_rst_n[3]),
+    .rst_ni             (unit_rst_q[3]),
     .scan_en_i          (scan_en_i),
     .sample_valid_i     (sample_valid),
     .sample_addr_i      (sample_addr),
@@ -206,7 +200,7 @@ module eq_estimator
 
   eq_est_inverse u_inverse (
     .clk_i            (clk_i),
-    .rst_ni           (unit_rst_n[4]),
+    .rst_ni           (unit_rst_q[4]),
     .scan_en_i        (scan_en_i),
     .core_read_i      (inv_read),
     .core_write_i     (inv_write),
@@ -228,7 +222,7 @@ module eq_estimator
 
   eq_est_core u_core (
     .clk_i          (clk_i),
-    .rst_ni         (unit_rst_n[5]),
+    .rst_ni         (unit_rst_q[5]),
     .scan_en_i      (scan_en_i),
     .start_i        (core_start),
     .subcarrier_i   (core_subcarrier),
@@ -258,7 +252,7 @@ module eq_estimator
   // COEFFICIENT WRITER
   eq_est_writer u_writer (
     .clk_i          (clk_i),
-    .rst_ni         (unit_rst_n[6]),
+    .rst_ni         (unit_rst_q[6]),
     .read_request_i (read_request),
     .command_lane_i (overrun_lane),
     .subcarrier_i   (core_subcarrier),
