@@ -147,6 +147,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include flow/backend.mk
 include flow/own_checks.mk
 include flow/flat.mk
+include flow/bus_layout.mk
 
 # SIGN-OFF
 # Every level to GDS, then signoff on each level and the project's own checks. This runs outside CI.

@@ -73,14 +73,13 @@ pass east.
 Layers and pins
 ---------------
 
-A lane is about 127 um wide and 103 um high. Its feedthrough pins lie on
-M4 on the west and east edges, bottom to top in the order result, stream,
-status, coefficient and accumulation. A bit that continues in the next
-lane has its east pin at the same y as the matching west pin, so abutting
-lanes join with straight M4 wires across the channel. The edge holds 540
-pin slots on about 2,100 M4 tracks, close to four tracks a pin. Inside the
-lane the crossing runs on M4 with M5 for the vertical jogs, and M5 is the
-partition's top layer.
+A lane's feedthrough pins lie on M4 on the west and east edges, bottom to
+top in the order result, stream, status, coefficient and accumulation. A
+bit that continues in the next lane has its east pin at the same y as the
+matching west pin, so abutting lanes join with straight M4 wires across
+the channel. The 540 pin slots stand below the memories, one on every
+second M4 track. Inside the lane the crossing runs on M4 with M5 for the
+vertical jogs, and M5 is the partition's top layer.
 
 The top joins partition pins across the channels on M4 and runs its own
 long buses on M6 and M7. These are the accumulation and coefficient hops
@@ -88,6 +87,31 @@ between lane 3 and the estimator, the configuration bus and the core reset
 distribution. The estimator has its accumulation, coefficient, refresh
 done and commit pins on its south edge near its south-east corner, and its
 configuration, clock, reset and scan pins on its west edge.
+
+The tables below are generated from the final databases by
+``scripts/bus_layout.py`` (``make bus-layout RUN=<run>``), and each one
+names the run that made it. We read the layer and position of every block
+pin, and its edge from the pin box against the die box. A bit is the
+port's net together with every net that buffers and inverters join to it,
+and the nets behind any gates that it alone feeds, up to the first
+register. Its routed wire is summed per layer. At the top only the top's
+own wire counts, in the channels and between its stations, since a
+partition's wiring is in that partition's table. A scan chain that ends on
+a port register shares that register's wire with the port's bus, and both
+rows count it. The last table sets each planned figure beside the measured
+one.
+
+.. include:: bus_layout.rst
+
+In lane-final-7 the lane differs from the plan in two ways. Each crossing ends at a cell
+pin on M1, so the router runs the ends on M2 and the vertical jogs on M3,
+and M5 carries almost none of the bus wire. The flow also holds no station
+register at its edge, and a register between two pins on one line costs
+the same wire anywhere along it, so the placer may put it at either end.
+The stream and result registers stand at the east edge and the status
+register at the west edge. These three buses therefore cross the lane
+before their register, in the receiver's part of the segment, and the
+accumulation skid buffer stands near the middle.
 
 Budget of a segment
 -------------------
