@@ -148,6 +148,7 @@ include flow/backend.mk
 include flow/own_checks.mk
 include flow/flat.mk
 include flow/bus_layout.mk
+include flow/handoff.mk
 
 # SIGN-OFF
 # Every level to GDS, then signoff on each level and the project's own checks. This runs outside CI.
