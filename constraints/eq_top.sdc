@@ -41,7 +41,11 @@ if {$mode ne "implement"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_i ring_clk_i rst_ni ring_rst_ni}]
+# A timing view of the block leaves the clocks undriven, so that no arc carries the driver's delay.
+if {![info exists ::env(SDC_TIMING_VIEW)] || !$::env(SDC_TIMING_VIEW)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_i ring_clk_i}]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {rst_ni ring_rst_ni}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {
   frame_sync_i fft_bins_i* fft_valid_i cr_status_i* ring_data_i* ring_valid_i scan_en_i test_mode_i scan_in_i*
 }]
