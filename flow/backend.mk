@@ -2,6 +2,12 @@
 # Clock tree, routing, fill and GDS of every level, and the hand-off views of the partitions, each
 # stage from the one before.
 HOLD_MARGIN_PS ?= 10
+# The lane's stream and result stations capture straight from their input pins. After routing, the
+# leaf of stream_east_o[4] slowed and its hold at FF went from the repair's 10 ps margin to -4.8 ps in
+# sign-off (lane_full_9), beyond what the threshold swaps can mend, so the lane repairs to 20 ps.
+HOLD_MARGIN_PS_lane ?= 20
+HOLD_MARGIN_PS_estimator ?= $(HOLD_MARGIN_PS)
+HOLD_MARGIN_PS_top ?= $(HOLD_MARGIN_PS)
 # Router violations that a level may take into its final stage unrepaired (flow/lib/route_eco.tcl). The
 # estimator's route ended with one, a spacing between a write-data wire and a memory's M4 obstruction
 # at its pins (estimator-route-3), which this pass takes to GDS as an open item.
@@ -16,7 +22,7 @@ BACKEND_LIB := flow/lib/session.tcl flow/lib/platform.tcl flow/lib/checks.tcl fl
 .PHONY: $(foreach stage,cts route final,$(addprefix $(stage)-,$(BACKEND_LEVELS))) $(addprefix views-,$(PARTITION_LEVELS))
 
 define backend_rules
-backend_$(1) = $$(env_$(1)) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) -no_init -no_splash \
+backend_$(1) = $$(env_$(1)) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS_$(1)) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) -no_init -no_splash \
   -threads $(THREADS_$(1)) -exit
 
 cts-$(1): $$(dir_$(1))/4_cts.odb
@@ -26,7 +32,7 @@ final-$(1): $$(dir_$(1))/6_final.gds
 # CLOCK TREE
 $$(dir_$(1))/stamps/cts: $$(dir_$(1))/3_place.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/cts.tcl flow/$(1)/setup.tcl \
     flow/$(1)/clock.tcl flow/lib/clock_gates.tcl FORCE
-	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE) $(HOLD_MARGIN_PS))
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE) $(HOLD_MARGIN_PS_$(1)))
 
 $$(dir_$(1))/4_cts.odb: $$(dir_$(1))/stamps/cts
 	@$$(call logged,$$(backend_$(1)) flow/lib/cts.tcl,$$(dir_$(1))/logs/4_cts.log)
@@ -35,7 +41,7 @@ $$(dir_$(1))/4_cts.odb: $$(dir_$(1))/stamps/cts
 # ROUTING
 $$(dir_$(1))/stamps/grt: $$(dir_$(1))/4_cts.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl \
     $$(wildcard flow/$(1)/route.tcl) FORCE
-	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE) $(HOLD_MARGIN_PS))
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE) $(HOLD_MARGIN_PS_$(1)))
 
 $$(dir_$(1))/5_1_grt.odb: $$(dir_$(1))/stamps/grt
 	@$$(call logged,ROUTE_STAGE=global $$(backend_$(1)) flow/lib/route.tcl,$$(dir_$(1))/logs/5_1_grt.log)
