@@ -97,3 +97,5 @@ own_checks_4,all,own checks,-63.6,not measured,-3.9,not measured,not measured,no
 top-grt-2,top,4_cts,not measured,not measured,not measured,not measured,not routed,not measured,62.7,not measured,trial top on estimator tree-stage views: a 30 ps hold margin stopped the tree stage's hold repair (RSZ-0060 after 2883 buffers); with a 20 ps early input hold in implement mode two resized fixed channel repeaters overlapped (DPL-0033); third try reached global route at -70.8 ps
 top-final-5,top,6_final,-10.5,-43.2,-1.9,0,0,1103.4,62.7,7389,floorplan to GDS on 8 threads on lane-final-6 and estimator-final-4 views; channel repeaters 46 um apart; implement-mode input hold 20 ps early
 top_full_5,top,signoff,-15.8,not measured,3.8,0,0,1103.4,62.7,7389,SIGNOFF FAIL eq_top on stale pending rows only (ir 1.65%/1.78% and electrical now pass); open: slack (fft_bins setup -15.8 ps) clocks (port skew 59.6 ps cr_data_o) levels (estimator open)
+lane-final-7,lane,6_final,20.1,0.0,4.7,0,0,3119.3,53.3,22887,core 2416 sites (130.46 um) for the 2.4:1 outline; floorplan to GDS 45 minutes at 4 threads
+lane_full_9,lane,signoff,16.5,not measured,-4.8,0,0,3119.3,53.3,22887,SIGNOFF FAIL eq_lane on slack only: hold -4.8 ps at FF on 7 stream station inputs (-0.5 ps at TT); IR 0.86%/0.88%; port skew 16.7 ps; clock slew 24.0 ps
