@@ -133,7 +133,7 @@ proc level_fixed_cells {} {
   foreach lane [instances_of eq_lane] {
     set box [$lane getBBox]
     if {[$box xMax] <= [$estimator xMin] || [$box xMin] >= [$estimator xMax]} continue
-    set channel_y [expr {[$box yMax] / double($unit) + 0.54}]
+    set channel_y [expr {([$box yMax] + [$estimator yMin]) / 2.0 / $unit}]
     set west_x [expr {[$estimator xMin] / double($unit) - 4.0}]
     # One BUFx4 drove the 138 um from the channel's west end to lane 3's pins in 150 ps at SS
     # (top-grt-1), so repeaters stand at most 46 um apart along the channel.
@@ -145,10 +145,13 @@ proc level_fixed_cells {} {
       set pin [$lane getName]/[[$iterm getMTerm] getName]
       set tag [string map {[ _ ] {} . _} [$lane getName]_[[$iterm getMTerm] getName]]
       set pin_x [expr {$pin_x / double($unit)}]
+      # A pin within one repeater spacing of the estimator's west edge (lane 2's, since the estimator
+      # widened) is left to repair. Six rows of repeaters did not fit the channel: those 0.8 and 1.9 um
+      # above the lanes and 6.2 um above them had no supply connection (PSM-0069).
+      if {$pin_x - $west_x < $spacing} continue
       # Each input's repeaters take a row of their own, since repair resizes them and fixed cells
-      # that grow into each other can't be legalised (DPL-0033 in top-grt-2). The rows start at the
-      # channel's south side, so that six inputs (lanes 2 and 3 under the wider estimator) fit in it.
-      set row_y [expr {$channel_y + $count * 1.08}]
+      # that grow into each other can't be legalised (DPL-0033 in top-grt-2).
+      set row_y [expr {$channel_y + ($count - 1) * 1.08}]
       set near [fixed_repeater [[$iterm getNet] getName] $pin channel_rep_${tag}_pin $pin_x $row_y]
       set steps [expr {int(ceil(($pin_x - $west_x) / $spacing))}]
       for {set step 1} {$step <= $steps} {incr step} {
