@@ -395,8 +395,10 @@ edge. The argument that no real path is hidden: both pins are held
 constant in operation (func, by case analysis), and in test they change
 only between the shift and capture windows, which both run on the 10 ns
 scan clock, so a change always has a whole 10 ns period before the next
-active edge. Shift mode times exactly that. Implement mode is read only by
-the flow and never by sign-off.
+active edge. Shift mode times exactly that. The top-level testbench
+asserts in every run that a change of either pin lies in a clock period of
+at least 10 ns (Top-level testbench, section Checks made in each cycle).
+Implement mode is read only by the flow and never by sign-off.
 
 The only exceptions of the sign-off modes are at the top. The asynchronous resets and the paths
 between the ring clock and the core clock each have a maximum delay of one

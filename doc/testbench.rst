@@ -80,6 +80,26 @@ symbol, and frame syncs keep their spacing. Such a failure reads "bench
 case out of step". A case whose files are missing or were made for another
 multiplier count fails before the design is started.
 
+The bench also asserts the premise of the multicycle that implement mode
+puts on ``scan_en_i`` and ``test_mode_i`` (Castlegate-EQ bus plan, section
+Constraint modes). Once ``clk_i`` has risen, a change of either pin must be
+followed by a rising edge of ``clk_i`` at least 10 ns after the rising edge
+before the change, which means that the change lies in a clock period of at
+least 10 ns. Sign-off never reads implement mode, and this assertion is
+what stands behind its ten-cycle paths. The eight runs hold both pins
+at 0, so the assertion never fires in them. It guards the bench's own
+stimulus and says nothing about a tester.
+
+It was seen to fail on a scratch copy of the bench in which ``scan_en_i``
+rises once, at the falling clock edge of cycle 2000. At 1 GHz every run of
+that copy failed with "scan_en_i or test_mode_i changed in a clock period
+of 1.000 ns, under the 10 ns of its multicycle" (run ``testpin_fault_1``).
+The same copy at a 10 ns clock and an 80 ns ring clock printed no such line
+in the ``registers`` case (run ``testpin_slow_1``). Both stopped later on the
+averager's assertion in the estimator, with the scan enable still high. The
+unchanged bench passed all eight runs (run ``testpin_pass_1``). The copy was
+never committed.
+
 Keeping coefficients exact
 --------------------------
 

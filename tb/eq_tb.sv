@@ -628,6 +628,37 @@ module eq_tb;
     end
   end
 
+  // TEST PINS
+  // The implement mode gives paths from scan_en_i and test_mode_i ten core cycles, so a change of
+  // either pin must fall in a clock period of at least 10 ns. Functional runs hold both pins.
+  real test_pin_edge_ns;       // last rising edge of clk_i
+  real test_pin_launch_ns;     // rising edge before the latest change
+  bit  test_pin_clocked;
+  bit  test_pin_changed;
+
+  initial begin
+    test_pin_clocked = 1'b0;
+    test_pin_changed = 1'b0;
+  end
+
+  always @(scan_en_i or test_mode_i) begin
+    if (test_pin_clocked) begin
+      test_pin_changed = 1'b1;
+      test_pin_launch_ns = test_pin_edge_ns;
+    end
+  end
+
+  always @(posedge clk_i) begin
+    // Half a picosecond absorbs the rounding of real times.
+    if (test_pin_changed && $realtime - test_pin_launch_ns < 9.9995) begin
+      fail($sformatf("scan_en_i or test_mode_i changed in a clock period of %0.3f ns, under the 10 ns of its multicycle",
+                     $realtime - test_pin_launch_ns));
+    end
+    test_pin_changed = 1'b0;
+    test_pin_clocked = 1'b1;
+    test_pin_edge_ns = $realtime;
+  end
+
   // RING DRIVER AND MONITOR
   frame_t ring_queue [$];
   frame_t ring_frame;
