@@ -75,19 +75,30 @@ set ring [at_mean_arrival ring_clk]
 # (cr_status_i[7]: hold +5.5 ps in the flow, -13.8 ps in top_full_4). Implement mode moves every
 # core-clock budget by that register's distance from the mean at the corner that decides the check,
 # SS for setup and FF for hold, so the flow times each port as sign-off does.
-set setup_shift 0.0
-set hold_shift 0.0
-if {$mode eq "implement" && [llength $core] > 2} {
+# The shifts are found inside a proc, since the SDC is read at global scope and the flow's own
+# scripts keep variables there (a loop variable named corner once ended the top's clock balancing
+# on the fast corner).
+proc reference_shifts {core} {
+  if {[llength $core] <= 2} {
+    return {0.0 0.0}
+  }
   set reference [lindex $core end]
   set means [lindex [::clock_arrival::measure core_clk] 2]
   set arrivals [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1] core_clk]
-  foreach {corner name} {slow setup_shift fast hold_shift} {
+  set shifts {}
+  foreach corner {slow fast} {
     if {![dict exists $means $corner] || ![dict exists $arrivals $corner]} {
       error "no clock arrival of core_clk at corner $corner"
     }
-    set $name [sta::time_sta_ui [expr {[dict get $arrivals $corner] - [dict get $means $corner]}]]
+    lappend shifts [sta::time_sta_ui [expr {[dict get $arrivals $corner] - [dict get $means $corner]}]]
   }
-  puts "core_clk reference [sta::get_full_name $reference]: [format %.1f $setup_shift] ps from the mean at SS, [format %.1f $hold_shift] ps at FF"
+  puts [format "core_clk reference %s: %.1f ps from the mean at SS, %.1f ps at FF" \
+    [sta::get_full_name $reference] {*}$shifts]
+  return $shifts
+}
+lassign {0.0 0.0} setup_shift hold_shift
+if {$mode eq "implement"} {
+  lassign [reference_shifts $core] setup_shift hold_shift
 }
 proc core_input {side budget ports} {
   set shift [expr {$side eq "max" ? $::setup_shift : $::hold_shift}]
