@@ -12,7 +12,7 @@ set clock_gate_min_flops 8
 # with it have their pins on tracks. The die width is a multiple of 0.144 um, so the estimator's
 # origin at the top is one too.
 set core_margin 1.08
-set core_sites 4360
+set core_sites 4056
 set core_rows 460
 # The placer held the memory channels and the band below them at its target density of 0.62 and left
 # a fifth of the core empty, south of the band and north-east. The router then began with 20,701
