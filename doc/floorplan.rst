@@ -4,7 +4,7 @@ Castlegate-EQ floorplan
 The die is a strip of 586.2 x 243.8 um between the FFT on the west and
 carrier recovery on the east. The four lanes stand in a row along the south
 edge, subcarrier 0 at the west, each lane 132.6 x 104.8 um. The estimator,
-237.6 x 126.4 um, sits above lane 3 and part of lane 2, with its south-east
+221.2 x 126.4 um, sits above lane 3 and part of lane 2, with its south-east
 corner over lane 3's east edge, where the accumulation and coefficient
 buses end. The top's own logic takes the north-west region above lanes 0
 to 2, a 7.9 um column west of lane 0 (the west station) and a 7.6 um column
@@ -129,7 +129,7 @@ extra width comes from the targets themselves:
    * - core at the target
      - 13,345 um2 at 54%, 130.07 um wide
      - 29,243 um2 at 52%, 235.45 um wide
-   * - sites chosen (a multiple of 8)
+   * - sites tried (a multiple of 8)
      - 2,416 (130.46 um)
      - 4,360 (235.44 um)
    * - die width
@@ -145,10 +145,20 @@ specification's 12 um) and an east column of 7.6 um:
   2.16 + 7.92 + 4 x 132.62 + 3 x 11.95 + 7.63 + 2.16 = 586.22 um
 
 The die is 586.22 x 243.81 um = 142,928 um2 at 2.404:1. The estimator
-stands with its east edge on lane 3's, at x = 338.83 um. We did not try a
-shorter estimator. Its band carries every net between the memory channels
-and the rest of the estimator, and a count of its tracks against those
-nets was not made.
+stands with its east edge on lane 3's. We did not try a shorter
+estimator. Its band carries every net between the memory channels and the
+rest of the estimator, and a count of its tracks against those nets was
+not made.
+
+The estimator at its target did not route. Each wider core spread its
+register tree further, and the skew that global routing adds to the
+tree's estimate grew with it. The worst hold at global route was -26.6 ps
+at 4,056 sites (estimator-grt-9), -90.7 ps after the first hold round at
+4,272 (estimator-wide-1), and -145.9 ps at 4,360, where the hold repair
+stalled at -129.7 ps on the averager's scan inputs (estimator-grt-10). The
+estimator therefore stays at 4,056 sites (221.18 um die, origin x =
+355.25 um) until its tree is built to hold its balance through routing,
+and its utilisation target stays open.
 
 Lane
 ----
@@ -238,7 +248,7 @@ Top
    * - ``u_lane_0`` to ``u_lane_3``
      - x = 10.080 + 144.576 k, y = 2.160
    * - ``u_estimator``
-     - (338.832, 114.912)
+     - (355.248, 114.912)
 
 Every origin is a multiple of 0.144 um, so the partitions' M4 and M5 pins
 lie on the top's tracks. The lane channels are 11.95 um and the channel

@@ -99,3 +99,5 @@ top-final-5,top,6_final,-10.5,-43.2,-1.9,0,0,1103.4,62.7,7389,floorplan to GDS o
 top_full_5,top,signoff,-15.8,not measured,3.8,0,0,1103.4,62.7,7389,SIGNOFF FAIL eq_top on stale pending rows only (ir 1.65%/1.78% and electrical now pass); open: slack (fft_bins setup -15.8 ps) clocks (port skew 59.6 ps cr_data_o) levels (estimator open)
 lane-final-7,lane,6_final,20.1,0.0,4.7,0,0,3119.3,53.3,22887,core 2416 sites (130.46 um) for the 2.4:1 outline; floorplan to GDS 45 minutes at 4 threads
 lane_full_9,lane,signoff,16.5,not measured,-4.8,0,0,3119.3,53.3,22887,SIGNOFF FAIL eq_lane on slack only: hold -4.8 ps at FF on 7 stream station inputs (-0.5 ps at TT); IR 0.86%/0.88%; port skew 16.7 ps; clock slew 24.0 ps
+estimator-cts-9,estimator,4_cts,-29.7,-201.8,-2.0,not measured,not routed,6976.7,50.6,45761,core 4360 sites (52% target) and the reset registered per unit; 10 threads; register clock 300 to 420 ps at SS
+estimator-grt-10,estimator,5_1_grt,-92.8,-9157.4,-145.9,0,not routed,not measured,not measured,not measured,setup -199.5 ps before repair; hold repair stalled at -129.7 ps on the averager's scan inputs after 40 minutes and was stopped
