@@ -342,6 +342,21 @@ on a macro tree of their own.
   the routed register latencies spread over 145 ps (p5 to p95) and the
   memory buffers loaded the root with wire around the memories; with this
   plan they spread over 82 ps (estimator-cts-2).
+
+  The plan does not hold its balance through routing. The upper nets of
+  the register tree cross between memory channels, and a partition can
+  cross under a memory only in the band, so their routes run far longer
+  than their estimate. The slot counter, on the ungated tree, and the
+  store entries behind the slot gates were 33 ps apart at the tree stage
+  and 127 ps apart at global route (estimator-grt-9), and on a wider core
+  the register clock spread over 300 to 420 ps already at the tree stage
+  (estimator-cts-9). The estimator needs a tree of its own, built region
+  by region: one subtree for each memory channel and one for the band,
+  each rooted at the band's edge below its channel, with the roots joined
+  by a trunk along the band, so that no tree net crosses a memory. Gates
+  and the registers that exchange data every cycle with their outputs
+  (the slot counter with the store entries) would then sit at the same
+  level of the same subtree. This is not built yet.
 * Top: the partitions' clock pins and the registers at the FFT and
   carrier-recovery ports stay off the builder's tree. Each partition pin
   and each port side gets a branch of BUFx12 repeaters from ``clk_i``, the
