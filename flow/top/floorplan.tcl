@@ -163,4 +163,34 @@ proc level_fixed_cells {} {
     }
   }
   puts "floorplan: $count scan inputs under the estimator get channel repeaters"
+
+  # STATION START POSITIONS
+  # The placer starts every free cell at the core's centre, above the lanes. With the top's cells
+  # covering 2% of the core, the lanes' density held the stations there, in the north-west region,
+  # far from the pins they serve (top-cts-4). Each station starts at its own column instead.
+  set lane_box [[lindex [instances_of eq_lane] 0] getBBox]
+  set core_box [[ord::get_db_block] getCoreArea]
+  set channel_y [expr {([$lane_box yMax] + [$estimator yMin]) / 2.0 / $unit}]
+  station_start west {u_west_station.* fft_align_o*} \
+    [expr {([$core_box xMin] + [$lane_box xMin]) / 2.0 / $unit}] [expr {[$lane_box yMax] / 2.0 / $unit}]
+  station_start east {u_accum_station_* accum_middle* accum_north* coef_middle* east_coef* u_coef_station*} \
+    [expr {[$estimator xMax] / double($unit) - 6.0}] $channel_y
+}
+
+proc station_start {name patterns x y} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
+        $inst setPlacementStatus PLACED
+        incr count
+        break
+      }
+    }
+  }
+  puts "floorplan: $count cells of the $name stations start at ([format %.1f $x], [format %.1f $y]) um"
 }
