@@ -372,6 +372,22 @@ on a macro tree of their own.
   clusters ran 228 um and reached 120 ps (top_full_1). The stations' mean
   is taken again in each of three balancing rounds, since the port
   registers' branches move it (top-final-3).
+* Top latency. Every port budget counts from the mean arrival at the
+  port registers, and the chip shares no clock path with the block below
+  ``clk_i``, so the latency L from ``clk_i`` to those registers costs every
+  port path about 0.1 L of derate (the bus plan, Partition budgets). L is
+  the latest of the levels' own arrivals, because the clock plan delays
+  every other level to it. In the trial tree on the 586 um die
+  (top-cts-4) the stations' own tree reached 419.0 ps at SS, the
+  partitions' registers up to 466.4 ps, and the balance put every level at
+  the stations' mean of 521.6 ps. The latest was the estimator, whose own
+  tree takes 336.0 ps in its tree-stage view, behind a branch of 188.2 ps
+  that holds its balancing chain. ``clk_i`` enters 7 um west of the
+  estimator's west edge, next to the estimator's clock pin, and every lane
+  and station branch is shorter than the estimator's path. Moving
+  ``clk_i`` along the north edge would lengthen the estimator's branch and
+  raise L, so we leave it there. L falls only with the estimator's own
+  insertion delay, which the region-by-region tree above would also cut.
 * Every level: a register clock net wider than 40 um is split by location
   after the tree is built, and a leaf buffer of the builder's that drives
   only registers moves to their centre when it stands more than 20 um from
