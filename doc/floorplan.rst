@@ -380,14 +380,17 @@ on a macro tree of their own.
   every other level to it. In the trial tree on the 586 um die
   (top-cts-4) the stations' own tree reached 419.0 ps at SS, the
   partitions' registers up to 466.4 ps, and the balance put every level at
-  the stations' mean of 521.6 ps. The latest was the estimator, whose own
-  tree takes 336.0 ps in its tree-stage view, behind a branch of 188.2 ps
-  that holds its balancing chain. ``clk_i`` enters 7 um west of the
-  estimator's west edge, next to the estimator's clock pin, and every lane
-  and station branch is shorter than the estimator's path. Moving
-  ``clk_i`` along the north edge would lengthen the estimator's branch and
-  raise L, so we leave it there. L falls only with the estimator's own
-  insertion delay, which the region-by-region tree above would also cut.
+  the stations' mean of 521.6 ps. Inside the partitions the estimator's
+  tree takes 336.0 ps (its tree-stage view) and a lane's 203.7 ps. The
+  run did not print which level was latest before balancing. ``clk_i``
+  enters 7 um west of the estimator's west edge, next to the estimator's
+  clock pin, so the estimator's branch is as short as it can be and the
+  lanes, 300 to 450 um away, take the longer branches. Moving ``clk_i``
+  west would shorten the lanes' branches and lengthen the estimator's by
+  the same distance. Since both already end within 20 ps of each other
+  after balancing, we leave ``clk_i`` where it is. L falls with the
+  stations' own tree and the estimator's insertion delay, which the
+  region-by-region tree above would cut.
 * Every level: a register clock net wider than 40 um is split by location
   after the tree is built, and a leaf buffer of the builder's that drives
   only registers moves to their centre when it stands more than 20 um from
