@@ -385,7 +385,7 @@ on a macro tree of their own.
   run did not print which level was latest before balancing. ``clk_i``
   enters 7 um west of the estimator's west edge, next to the estimator's
   clock pin, so the estimator's branch is as short as it can be and the
-  lanes, 300 to 450 um away, take the longer branches. Moving ``clk_i``
+  lanes, 150 to 420 um away, take the longer branches. Moving ``clk_i``
   west would shorten the lanes' branches and lengthen the estimator's by
   the same distance. Since both already end within 20 ps of each other
   after balancing, we leave ``clk_i`` where it is. L falls with the
