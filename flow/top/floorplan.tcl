@@ -177,15 +177,32 @@ proc level_fixed_cells {} {
     [expr {[$estimator xMax] / double($unit) - 6.0}] $channel_y
 }
 
+# The cells stand on a row, in its orientation, so that the floorplan's supply check finds their
+# rails; they overlap until global placement spreads them.
 proc station_start {name patterns x y} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
+  set x_dbu [expr {round($x * $unit)}]
+  set y_dbu [expr {round($y * $unit)}]
+  set start ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x_dbu && $x_dbu < [$box xMax] && [$box yMin] <= $y_dbu && $y_dbu < [$box yMax]} {
+      set site [[$row getSite] getWidth]
+      set start [list [expr {[$box xMin] + ($x_dbu - [$box xMin]) / $site * $site}] [$box yMin] [$row getOrient]]
+    }
+  }
+  if {$start eq ""} {
+    error "floorplan: no row at ($x, $y) um for the $name stations"
+  }
+  lassign $start x_dbu y_dbu orient
   set count 0
   foreach inst [$block getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
-        $inst setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
+        $inst setOrient $orient
+        $inst setLocation $x_dbu $y_dbu
         $inst setPlacementStatus PLACED
         incr count
         break
