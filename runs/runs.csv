@@ -102,3 +102,5 @@ lane_full_9,lane,signoff,16.5,not measured,-4.8,0,0,3119.3,53.3,22887,SIGNOFF FA
 estimator-cts-9,estimator,4_cts,-29.7,-201.8,-2.0,not measured,not routed,6976.7,50.6,45761,core 4360 sites (52% target) and the reset registered per unit; 10 threads; register clock 300 to 420 ps at SS
 estimator-grt-10,estimator,5_1_grt,-92.8,-9157.4,-145.9,0,not routed,not measured,not measured,not measured,setup -199.5 ps before repair; hold repair stalled at -129.7 ps on the averager's scan inputs after 40 minutes and was stopped
 top-cts-4,top,4_cts,-452.1,-4318.5,8.4,3,not routed,1825.3,62.9,8583,trial on the 586.2 x 243.8 um die with lane-final-7 and estimator-cts-9 views; branches within 23 ps of the stations at SS; stations placed in the north-west region far from their pins (cause not found); stopped in global route
+lane-final-8,lane,6_final,23.2,0.0,5.2,0,0,3285.8,54.5,25172,hold repair to 20 ps at the tree and global route stages; tree stage to GDS 52 minutes at 4 threads
+lane_full_10,lane,signoff,37.8,not measured,-0.8,0,0,3285.8,54.5,25172,SIGNOFF FAIL eq_lane: hold -0.8 ps at FF on 2 stream station inputs; slew 332.2 ps on one scan link; IR 0.83%/0.88%; port skew 20.0 ps
