@@ -505,9 +505,11 @@ Results and misses
 
 On the frozen RTL all eight runs pass with no mutant (run ``tb_top``, 12
 of 12 bench items, and the bench items of ``tb_estimator`` and
-``tb_lane``). This revision adds no run and no check, because no check
-taken from the interface can catch the six surviving mutants (see
-Surviving mutants). The 3-word and 7-word frames of ``registers``, which
+``tb_lane``). No run was added for the surviving mutants, because no
+check taken from the interface can catch them (see Surviving mutants).
+The one check added since is the test pins' assertion (Checks made in
+each cycle), which all eight runs pass (run ``testpin_pass_1``) with the
+estimator's reset registered inside the estimator. The 3-word and 7-word frames of ``registers``, which
 failed on an earlier landing, now pass under the interface's rule that an
 access started by word 1 is still done.
 
