@@ -4,10 +4,9 @@
 HOLD_MARGIN_PS ?= 10
 # The lane's stream and result stations capture straight from their input pins. After routing, the
 # leaf of stream_east_o[4] slowed and its hold at FF went from the repair's 10 ps margin to -4.8 ps in
-# sign-off (lane_full_9), beyond what the threshold swaps can mend. At 20 ps the stream stations still
-# lost 19 ps between global and detailed route and missed by 0.8 ps (lane_full_10), so the lane repairs
-# to 25 ps.
-HOLD_MARGIN_PS_lane ?= 25
+# sign-off (lane_full_9), beyond what the threshold swaps can mend, so the lane repairs to 20 ps (and
+# to 25 ps at global route, flow/lane/route.tcl).
+HOLD_MARGIN_PS_lane ?= 20
 HOLD_MARGIN_PS_estimator ?= $(HOLD_MARGIN_PS)
 HOLD_MARGIN_PS_top ?= $(HOLD_MARGIN_PS)
 # Router violations that a level may take into its final stage unrepaired (flow/lib/route_eco.tcl). The

@@ -12,3 +12,17 @@ if {[info commands repair_design_tool] eq ""} {
     repair_design_tool {*}$args
   }
 }
+
+# The stream stations' input paths lost 19 ps of their hold margin between global and detailed route
+# (lane_full_10), so global route repairs hold to 25 ps, 5 ps beyond the tree stage. At 25 ps the
+# tree stage reached the default limit of 20% new buffers (RSZ-0060), so this repair may add 40%.
+if {[info commands repair_timing_tool] eq ""} {
+  rename repair_timing repair_timing_tool
+  proc repair_timing {args} {
+    set index [lsearch -exact $args -hold_margin]
+    if {$index >= 0} {
+      set args [lreplace $args [expr {$index + 1}] [expr {$index + 1}] 25]
+    }
+    repair_timing_tool {*}$args -max_buffer_percent 40
+  }
+}
