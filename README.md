@@ -74,8 +74,12 @@ unless the level allows a number of them unrepaired
 ended with none, 0 elsewhere). A level with an `eco.tcl` of its own would repair its routed
 database in the final stage (`flow/lib/eco.tcl`); no level has one yet.
 Each level runs at a pinned thread count (`THREADS_lane` 4,
-`THREADS_estimator` and `THREADS_top` 8), which is part of every stage's
+`THREADS_estimator` 10 and `THREADS_top` 8), which is part of every stage's
 stamp; `make -j4 signoff` builds the lane and the estimator side by side.
+`make handoff` writes the hand-off views of the top as one hard macro and
+of both partitions into `build/handoff` (the integration notes, Hand-off
+views), and `make bus-layout RUN=NAME` regenerates the bus plan's layer
+and pin tables from the three final databases.
 `SIGNOFF_ARGS=--record` makes the sign-off runs write their figures. `make abstract-estimator ABSTRACT_SOURCE=4_cts` writes early views
 from the estimator's tree stage, on which `make final-top ABSTRACTS_top=`
 builds the top before the estimator is routed.
