@@ -104,3 +104,4 @@ estimator-grt-10,estimator,5_1_grt,-92.8,-9157.4,-145.9,0,not routed,not measure
 top-cts-4,top,4_cts,-452.1,-4318.5,8.4,3,not routed,1825.3,62.9,8583,trial on the 586.2 x 243.8 um die with lane-final-7 and estimator-cts-9 views; branches within 23 ps of the stations at SS; stations placed in the north-west region far from their pins (cause not found); stopped in global route
 lane-final-8,lane,6_final,23.2,0.0,5.2,0,0,3285.8,54.5,25172,hold repair to 20 ps at the tree and global route stages; tree stage to GDS 52 minutes at 4 threads
 lane_full_10,lane,signoff,37.8,not measured,-0.8,0,0,3285.8,54.5,25172,SIGNOFF FAIL eq_lane: hold -0.8 ps at FF on 2 stream station inputs; slew 332.2 ps on one scan link; IR 0.83%/0.88%; port skew 20.0 ps
+top-grt-3,top,5_1_grt,-63.0,-181.8,2.9,0,not routed,1097.7,60.9,7080,trial on the 586.2 x 243.8 um die with lane-final-7 and estimator-cts-10 views; stations start at their columns; branches within 16.2 ps of the stations' mean at SS; setup misses only on scan inputs
