@@ -353,8 +353,8 @@ Six mutants survive: 96, 101 and 102 of the estimator's control draw
 control draw (``tb_top``). The top's draw in run ``top_full_5`` also left
 control mutant 93, which the check proved equivalent in ``top_full_3``.
 On the RTL with the estimator's reset registered per unit, the top's
-draw (CI run of commit 1dd35f6) leaves the same five top survivors, with
-the clock gate's test enable numbered 13 in place of 12. The lane has
+draw (CI run of commit 1dd35f6) leaves the same four survivors (13, 20, 93
+and 107), the clock gate's test enable numbered 13 in place of 12. The lane has
 none. We worked each one out from
 the interface, the RTL and the mutated netlist of the check, and found no
 port-level test that can catch any of them.
