@@ -9,7 +9,7 @@ Placement in the chip
 ---------------------
 
 * The block fills the strip between the FFT on the west and carrier
-  recovery on the east, at an outline of about 2.5:1. The ``fft_`` pins
+  recovery on the east, 586.2 x 243.8 um (2.40:1). The ``fft_`` pins
   are on the west edge and the ``cr_`` pins on the east edge, in bit order
   from south to north. Clock, resets, frame sync, the register ring, scan
   and test pins are on the north edge.

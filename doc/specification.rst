@@ -182,7 +182,7 @@ status stations to the west station's alignment register, in 6 cycles.
 Floorplan
 ---------
 
-The outline is a rectangle of about 2.5:1 between the FFT on the west and
+The outline is a rectangle of 2.4 to 2.6:1, at most 145,000 um2, between the FFT on the west and
 carrier recovery on the east. The four lanes sit in a row along the south
 edge in subcarrier order, subcarrier 0 at the west, with channels of 12 um
 at most. The estimator sits along the north edge above lanes 2 and 3, its
