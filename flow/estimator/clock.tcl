@@ -220,19 +220,40 @@ foreach net $upper_nets {
 }
 
 # Trunk
-# One repeater stands in the band under each column and drives the next repeater, the column's
-# channel root at the band's top edge and its band root beside the trunk.
+# The trunk runs from clk_i along the band to the middle between the outer columns and branches
+# there to the west and to the east, with a repeater at each column that drives that column's roots
+# and the next repeater outwards. The outer columns then lie the same length of trunk from clk_i, and
+# so do the inner ones. With a trunk that reached each column in turn from the west, the registers'
+# arrival grew from the tree stage to global route by 35 ps at the west end of the band and by 66 ps
+# in the east area (estimator-tree-1).
+proc trunk_repeater {name x y input} {
+  set repeater [place_buffer BUFx16f_ASAP7_75t_L clkbuf_trunk_$name $x $y]
+  [$repeater findITerm A] connect $input
+  set output [clock_net clknet_trunk_$name]
+  [$repeater findITerm Y] connect $output
+  return $output
+}
+
+set middle [expr {([lindex [dict values $columns] 0] + [lindex [dict values $columns] end]) / 2.0}]
+set feeds [expr {max(1, int(ceil($middle / 60.0)))}]
 set upstream $port_net
-dict for {channel column} $columns {
-  set repeater [place_buffer BUFx16f_ASAP7_75t_L clkbuf_trunk_$channel [expr {$column - 4.0}] $trunk_y]
-  [$repeater findITerm A] connect $upstream
-  set upstream [clock_net clknet_trunk_$channel]
-  [$repeater findITerm Y] connect $upstream
-  foreach region [list $channel [string map {channel band} $channel]] {
-    if {[dict exists $region_sinks $region]} {
-      set input [[$block findInst clkbuf_region_$region] findITerm A]
-      $input disconnect
-      $input connect $upstream
+for {set index 1} {$index <= $feeds} {incr index} {
+  set upstream [trunk_repeater feed_$index [expr {$middle * $index / $feeds}] $trunk_y $upstream]
+}
+set centre $upstream
+foreach side {west east} {
+  set upstream $centre
+  set order [expr {$side eq "west" ? [lreverse [dict keys $columns]] : [dict keys $columns]}]
+  foreach channel $order {
+    set column [dict get $columns $channel]
+    if {($side eq "west") != ($column < $middle)} continue
+    set upstream [trunk_repeater $channel [expr {$column - 4.0}] $trunk_y $upstream]
+    foreach region [list $channel [string map {channel band} $channel]] {
+      if {[dict exists $region_sinks $region]} {
+        set input [[$block findInst clkbuf_region_$region] findITerm A]
+        $input disconnect
+        $input connect $upstream
+      }
     }
   }
 }
