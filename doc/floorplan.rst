@@ -353,10 +353,25 @@ on a macro tree of their own.
   (estimator-cts-9). The estimator needs a tree of its own, built region
   by region: one subtree for each memory channel and one for the band,
   each rooted at the band's edge below its channel, with the roots joined
-  by a trunk along the band, so that no tree net crosses a memory. Gates
-  and the registers that exchange data every cycle with their outputs
-  (the slot counter with the store entries) would then sit at the same
-  level of the same subtree. This is not built yet.
+  by a trunk along the band, so that no tree net crosses a memory.
+
+  The region tree is built that way (estimator-tree-1D). Each channel, the
+  area east of the memories and the band section below each of them is a
+  region with a BUFx16f root in the band. The builder runs once from
+  ``clk_i`` with the roots as its loads, so it builds and balances a tree
+  in each region alone, and its own tree over the roots is removed. A
+  trunk of BUFx16f repeaters runs from ``clk_i`` to the middle of the band
+  and branches west and east, and BUFx4 chains at the roots balance the
+  regions' mean arrival at SS. Each memory hangs on its own channel's
+  subtree, at the latest ungated net that leads the channel's registers
+  by 60 ps. No clock net has pins on both sides of a memory, where the
+  single tree on the same placement had seven (estimator-tree-1A). From
+  the tree stage to global route the registers' arrival grew by 57 to
+  70 ps across the regions, against 71 to 124 ps in the single tree, and
+  the slot counter and the store entries stayed within 9 ps.
+  The route stage met hold after two repair rounds (estimator-tree-1E),
+  and its setup fails on the accumulation ports into the receiver's clock
+  gates, which are clocked about 140 ps before the registers' mean.
 * Top: the partitions' clock pins and the registers at the FFT and
   carrier-recovery ports stay off the builder's tree. Each partition pin
   and each port side gets a branch of BUFx12 repeaters from ``clk_i``, the

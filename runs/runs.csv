@@ -101,3 +101,8 @@ lane-final-7,lane,6_final,20.1,0.0,4.7,0,0,3119.3,53.3,22887,core 2416 sites (13
 lane_full_9,lane,signoff,16.5,not measured,-4.8,0,0,3119.3,53.3,22887,SIGNOFF FAIL eq_lane on slack only: hold -4.8 ps at FF on 7 stream station inputs (-0.5 ps at TT); IR 0.86%/0.88%; port skew 16.7 ps; clock slew 24.0 ps
 estimator-cts-9,estimator,4_cts,-29.7,-201.8,-2.0,not measured,not routed,6976.7,50.6,45761,core 4360 sites (52% target) and the reset registered per unit; 10 threads; register clock 300 to 420 ps at SS
 estimator-grt-10,estimator,5_1_grt,-92.8,-9157.4,-145.9,0,not routed,not measured,not measured,not measured,setup -199.5 ps before repair; hold repair stalled at -129.7 ps on the averager's scan inputs after 40 minutes and was stopped
+estimator-tree-1A,estimator,4_cts,-6.5,-8.7,-7.3,not measured,not routed,6960.1,54.3,45656,today's clock plan on 4 threads from the 4056-site placement; register clock 329 to 392 ps at SS; global route without repair: 404 to 503 ps and hold -84.0 ps on 758 endpoints; slot_q 36.1 ps after g_store
+estimator-tree-1B,estimator,4_cts,-61.3,-281.9,-1.0,not measured,not routed,6754.5,53.6,42513,region tree with the trunk in place before the builder; register mean 551 ps at SS; memories on the region roots 230 ps before their writers at global route; global route without repair: setup -266.9 ps and hold -10.0 ps
+estimator-tree-1C,estimator,4_cts,-16.3,-70.1,6.0,not measured,not routed,6736.9,53.5,42400,region tree with the builder's tree above the roots removed and a trunk fed from the west; register clock 347 to 410 ps at SS; global route without repair: 387 to 473 ps and hold -8.2 ps on 19 endpoints
+estimator-tree-1D,estimator,4_cts,-43.6,-144.0,5.0,not measured,not routed,6736.0,53.5,42375,region tree with a trunk fed to the middle of the band; register clock 338 to 414 ps at SS; global route without repair: 405 to 482 ps and hold -8.2 ps on 26 endpoints
+estimator-tree-1E,estimator,5_1_grt,-124.6,-1063.4,8.4,0,not routed,6891.4,54.1,43767,route stage of estimator-tree-1D on 4 threads in 23 minutes; hold met after two rounds (715 and 231 hold buffers); setup fails on accum_valid_i and accum_i into the receiver's clock gates
