@@ -105,3 +105,8 @@ top-cts-4,top,4_cts,-452.1,-4318.5,8.4,3,not routed,1825.3,62.9,8583,trial on th
 lane-final-8,lane,6_final,23.2,0.0,5.2,0,0,3285.8,54.5,25172,hold repair to 20 ps at the tree and global route stages; tree stage to GDS 52 minutes at 4 threads
 lane_full_10,lane,signoff,37.8,not measured,-0.8,0,0,3285.8,54.5,25172,SIGNOFF FAIL eq_lane: hold -0.8 ps at FF on 2 stream station inputs; slew 332.2 ps on one scan link; IR 0.83%/0.88%; port skew 20.0 ps
 top-grt-3,top,5_1_grt,-63.0,-181.8,2.9,0,not routed,1097.7,60.9,7080,trial on the 586.2 x 243.8 um die with lane-final-7 and estimator-cts-10 views; stations start at their columns; branches within 16.2 ps of the stations' mean at SS; setup misses only on scan inputs
+estimator-tree-1A,estimator,4_cts,-6.5,-8.7,-7.3,not measured,not routed,6960.1,54.3,45656,today's clock plan on 4 threads from the 4056-site placement; register clock 329 to 392 ps at SS; global route without repair: 404 to 503 ps and hold -84.0 ps on 758 endpoints; slot_q 36.1 ps after g_store
+estimator-tree-1B,estimator,4_cts,-61.3,-281.9,-1.0,not measured,not routed,6754.5,53.6,42513,region tree with the trunk in place before the builder; register mean 551 ps at SS; memories on the region roots 230 ps before their writers at global route; global route without repair: setup -266.9 ps and hold -10.0 ps
+estimator-tree-1C,estimator,4_cts,-16.3,-70.1,6.0,not measured,not routed,6736.9,53.5,42400,region tree with the builder's tree above the roots removed and a trunk fed from the west; register clock 347 to 410 ps at SS; global route without repair: 387 to 473 ps and hold -8.2 ps on 19 endpoints
+estimator-tree-1D,estimator,4_cts,-43.6,-144.0,5.0,not measured,not routed,6736.0,53.5,42375,region tree with a trunk fed to the middle of the band; register clock 338 to 414 ps at SS; global route without repair: 405 to 482 ps and hold -8.2 ps on 26 endpoints
+estimator-tree-1E,estimator,5_1_grt,-124.6,-1063.4,8.4,0,not routed,6891.4,54.1,43767,route stage of estimator-tree-1D on 4 threads in 23 minutes; hold met after two rounds (715 and 231 hold buffers); setup fails on accum_valid_i and accum_i into the receiver's clock gates
