@@ -20,8 +20,9 @@ utilisation                  55.9%                 55.9%
 The reset paths are gone from the worst list, and the total negative
 slack fell to a tenth. What is left is the register tree: setup repair
 ended at -101.8 ps on ``u_core.g_store`` entries before the hold rounds
-moved it to -68.0 ps, and the three hold rounds took 1 h 50 min on the
-averager's scan inputs (-29.7, -13.4, -17.9 ps). The region-by-region
+moved it to -68.0 ps. The stage took 1 h 48 min, most of it in three
+hold rounds on the averager's scan inputs, which ended at -13.4, -17.9
+and -16.0 ps (-17.3 ps in the figures after the last reroute). The region-by-region
 tree (estimator-tree-1) removes most of that skew and is merged for the
 next build.
 
