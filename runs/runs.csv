@@ -111,4 +111,4 @@ estimator-tree-1C,estimator,4_cts,-16.3,-70.1,6.0,not measured,not routed,6736.9
 estimator-tree-1D,estimator,4_cts,-43.6,-144.0,5.0,not measured,not routed,6736.0,53.5,42375,region tree with a trunk fed to the middle of the band; register clock 338 to 414 ps at SS; global route without repair: 405 to 482 ps and hold -8.2 ps on 26 endpoints
 estimator-tree-1E,estimator,5_1_grt,-124.6,-1063.4,8.4,0,not routed,6891.4,54.1,43767,route stage of estimator-tree-1D on 4 threads in 23 minutes; hold met after two rounds (715 and 231 hold buffers); setup fails on accum_valid_i and accum_i into the receiver's clock gates
 estimator-cts-10,estimator,4_cts,-6.5,-8.7,-7.3,not measured,not routed,6960.1,54.3,45656,4056 sites with the reset registered per unit; 10 threads; single register tree
-estimator-grt-11,estimator,5_1_grt,-68.0,-1727.1,-17.3,0,not routed,7374.2,55.9,50566,reset registered per unit: setup TNS -1727 ps against -19661 ps in estimator-grt-9; three hold rounds took 1 h 50 min; detailed route still running at this landing
+estimator-grt-11,estimator,5_1_grt,-68.0,-1727.1,-17.3,0,not routed,7374.2,55.9,50566,reset registered per unit: setup TNS -1727 ps against -19661 ps in estimator-grt-9; stage took 1 h 48 min, mostly hold rounds; detailed route still running at this landing
