@@ -101,6 +101,10 @@ a port register shares that register's wire with the port's bus, and both
 rows count it. The last table sets each planned figure beside the measured
 one.
 
+The tables of this revision cover the lane only (lane-final-9), because
+the estimator and the top were not routed on the new die; ``make
+bus-layout`` fills in the other two from their final databases.
+
 .. include:: bus_layout.rst
 
 In lane-final-7 the lane differs from the plan in two ways. Each crossing ends at a cell
