@@ -112,3 +112,5 @@ estimator-tree-1D,estimator,4_cts,-43.6,-144.0,5.0,not measured,not routed,6736.
 estimator-tree-1E,estimator,5_1_grt,-124.6,-1063.4,8.4,0,not routed,6891.4,54.1,43767,route stage of estimator-tree-1D on 4 threads in 23 minutes; hold met after two rounds (715 and 231 hold buffers); setup fails on accum_valid_i and accum_i into the receiver's clock gates
 estimator-cts-10,estimator,4_cts,-6.5,-8.7,-7.3,not measured,not routed,6960.1,54.3,45656,4056 sites with the reset registered per unit; 10 threads; single register tree
 estimator-grt-11,estimator,5_1_grt,-68.0,-1727.1,-17.3,0,not routed,7374.2,55.9,50566,reset registered per unit: setup TNS -1727 ps against -19661 ps in estimator-grt-9; stage took 1 h 48 min, mostly hold rounds; detailed route still running at this landing
+lane-final-9,lane,6_final,26.3,0.0,12.8,0,0,3362.7,55.1,26172,hold repair 20 ps at the tree stage and 25 ps at global route with slew to a 25% margin; targets check pass; scan shift pass
+lane_full_11,lane,signoff,30.1,not measured,4.7,0,0,3362.7,55.1,26172,SIGNOFF PASS eq_lane on 2416 sites: IR 0.83%/0.88%; port skew 16.5 ps; clock slew 22.0 ps; worst slew 290.7 ps; 43.5 mW

@@ -19,18 +19,18 @@ eq_lane,bench_latency_cycles,10
 eq_lane,bench_latency_spread_cycles,0
 eq_lane,bench_multipliers,2
 eq_lane,bench_refresh_cycles,18570
-eq_lane,cell_area_um2,3285.76
+eq_lane,cell_area_um2,3362.66
 eq_lane,core_area_um2,13385.6
 eq_lane,die_area_um2,13893.7
 eq_lane,excepted_endpoints,0
 eq_lane,exceptions,1
-eq_lane,hold_slack_ns,-0.00084
+eq_lane,hold_slack_ns,0.00474
 eq_lane,period_ns,1
-eq_lane,power_mw,43.3389
-eq_lane,setup_slack_ns,0.037811
+eq_lane,power_mw,43.4877
+eq_lane,setup_slack_ns,0.030137
 eq_lane,synth_cells,19216
 eq_lane,timed_endpoints,12788
-eq_lane,wire_length_um,180200
+eq_lane,wire_length_um,182150
 eq_top,bench_latency_cycles,10
 eq_top,bench_latency_spread_cycles,0
 eq_top,bench_multipliers,2
