@@ -11,7 +11,7 @@ closed form and writes new matrices that all lanes switch to on the same
 symbol. The design is about 118,000 cells and 26 SRAMs, built as a lane
 partition placed four times, an estimator partition and a top.
 
-![Routed top level (top-final-5) with the lanes and the estimator drawn from their GDS, which the top's GDS holds: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/top_final.png)
+![Routed top level of the previous pass on its 560.2 um die (top-final-5) with the lanes and the estimator drawn from their GDS, which the top's GDS holds: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/top_final.png)
 
 ## Documents
 
@@ -95,105 +95,90 @@ CI runs signoff's coverage and mutant checks on every landing.
 ## Targets and results
 
 Every figure names its run: rows of `runs/runs.csv` with a note in `runs/`,
-or sign-off runs, each with a note in `runs/`. The runs of this pass were
-made by `make -k -j3 signoff SIGNOFF_ARGS=--record` on the supply-pin
-flow (lane_full_8 is its lane run repeated once the lane's stale pending
-row was removed; estimator_full_4 and top_full_5 are its estimator and
-top runs); their figures are in `runs/signoff.csv`. The memories have only
-a typical timing view, so every figure on a memory pin is an estimate.
-What is open stands in `signoff/pending`, one row each with its figure and
-run.
+or sign-off runs, each with a note in `runs/`. This pass moved the die to
+the specification's outline and rebuilt the lane on it; the estimator's
+build of this pass did not reach routing before this landing, and the top
+was built on the new die only as trials to global route. Figures from
+runs of the previous pass (estimator_full_4, top_full_5, own_checks_4)
+are for the 560.2 um die and the estimator before its reset was
+registered per unit, and say so. The memories have only a typical timing
+view, so every figure on a memory pin is an estimate. What is open stands
+in `signoff/pending`, one row each with its figure and run. **The design
+is not signed off.**
 
 | target | specification | result | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | PASS | lane_full_8 |
-| estimator sign-off | SIGNOFF PASS | OPEN (fails, every miss on the pending list): slack, clocks (port skew), electrical; routing, drc, lvs, ir and 20 more pass | estimator_full_4 |
-| top sign-off | SIGNOFF PASS | FAIL only on the stale pending rows of ir and electrical, which now pass and are removed; open: slack (setup), clocks (port skew), levels (the estimator's run is open); drc, lvs and 19 more pass | top_full_5 |
-| main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +12.0 ps | lane_full_8 |
-| hold, lane | FF, 10 ps uncertainty | +3.8 ps | lane_full_8 |
-| main clock, estimator | as above | setup -63.7 ps at SS (408 endpoints, slot counter to store entries) | estimator_full_4 |
-| hold, estimator | as above | -9.6 ps at FF (5 endpoints, scan inputs) | estimator_full_4 |
-| main clock, top | as above | setup -15.8 ps at SS (27 endpoints, `fft_bins_i` into the west station) | top_full_5 |
-| hold, top | as above | +3.8 ps | top_full_5 |
-| slew | 320 ps | lane 299.6 ps, no pin over; estimator 14 pins over at SS, worst 401.4 ps; top no pin over, worst 305.3 ps | lane_full_8, estimator_full_4, top_full_5 |
-| port skew | port registers within 30 ps of the mean (sign-off's bar 50 ps) | lane 19.6 ps; estimator 57.0 ps at SS (26 registers over 50 ps); top 59.6 ps at SS (160 of 316 registers over 50 ps, `cr_data_o`) | lane_full_8, estimator_full_4, top_full_5 |
-| clock slew | 60 ps at TT | lane 23.1 ps, estimator 34.1 ps, top 33.9 ps | lane_full_8, estimator_full_4, top_full_5 |
-| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 | lane_full_8 bench |
-| full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | lane_full_8 bench |
+| lane sign-off | SIGNOFF PASS | PASS at 2,416 sites | lane_full_11 |
+| estimator sign-off | SIGNOFF PASS | OPEN on slack, clocks (port skew) and electrical, previous pass; this pass's build (4,056 sites, reset registered per unit) stopped in global route | estimator_full_4, estimator-grt-11 |
+| top sign-off | SIGNOFF PASS | not run on the new die; previous pass FAIL on stale pending rows, open on slack, clocks and levels | top_full_5 |
+| outline | 2.4 to 2.6:1, at most 145,000 um2 | 586.2 x 243.8 um = 142,928 um2, 2.404:1 (floorplan; not yet measured by sign-off's goals check) | top-grt-3 |
+| main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +30.1 ps | lane_full_11 |
+| hold, lane | FF, 10 ps uncertainty | +4.7 ps | lane_full_11 |
+| main clock, estimator | as above | -63.7 ps at SS (previous pass); -101.8 ps at global route after repair (this pass) | estimator_full_4, estimator-grt-11 |
+| hold, estimator | as above | -9.6 ps at FF (previous pass); hold repair at global route not converged (this pass) | estimator_full_4, estimator-grt-11 |
+| main clock, top | as above | -63.0 ps at global route on the new die, scan inputs only; -15.8 ps signed off on the 560 um die | top-grt-3, top_full_5 |
+| hold, top | as above | +2.9 ps at global route on the new die; +3.8 ps signed off on the 560 um die | top-grt-3, top_full_5 |
+| slew | 320 ps | lane 290.7 ps, no pin over; estimator 14 pins over, worst 401.4 ps; top 305.3 ps | lane_full_11, estimator_full_4, top_full_5 |
+| port skew | port registers within 30 ps of the mean (sign-off's bar 50 ps) | lane 16.5 ps; estimator 57.0 ps; top 59.6 ps | lane_full_11, estimator_full_4, top_full_5 |
+| clock slew | 60 ps at TT | lane 22.0 ps, estimator 34.1 ps, top 33.9 ps | lane_full_11, estimator_full_4, top_full_5 |
+| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 | lane_full_11 bench |
+| full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | lane_full_11 bench |
 | size | about 118,000 cells | 115,305 after synthesis (4 x 19,221 + 35,015 + 3,760) | h_rtl synthesis, ff5ed03 |
-| lane utilisation | 54% | 55.3% after routing (targets check band 52 to 56%) | lane-final-6, own_checks_4 |
-| estimator utilisation | 52% | 55.9% after routing (band 50 to 54%, fails); a core 11.7 um wider reached 51.5% at the tree stage, not routed | own_checks_4, estimator-wide-1 |
-| channels between partitions | at most 12 um | pass | own_checks_4 |
-| SLVT share | at most 32% of cells | lane 22.2%, estimator 11.5%, top 3.7% | lane-final-6, estimator-final-4, top-final-5 |
-| routing layers | partitions M1 to M5, top M1 to M7 | every level routed on its layers with 0 router violations | lane_full_8, estimator_full_4, top_full_5 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.81% VDD, 0.88% VSS; estimator 0.54%, 0.50%; top 1.65% VDD, 1.78% VSS | lane_full_8, estimator_full_4, top_full_5 |
-| power | none | lane 43.3 mW, estimator 45.1 mW, whole die 222.6 mW (TT, workload run) | lane_full_8, estimator_full_4, top_full_5 |
-| flat timing | every path between levels | FAIL: inside the estimator setup -63.6 ps (SS) and hold -1.3 ps (FF); lane 3 to the east station hold -3.9 ps (FF); `fft_align_o` at the pin -500.5 ps; every other bus segment passes | own_checks_4 |
-| four-state run | no unknown control output after reset | pass | own_checks_4 |
-| coverage | 90% of lines and branches | top 99.6 / 98.8%, lane 100 / 100%, estimator 99.3 / 98.1% | top_full_5, lane_full_8, estimator_full_4 |
-| mutants | 85% of all, 70% of control | top 28/30, 18/20; lane 30/30, 20/20; estimator 30/30, 17/20 | top_full_5, lane_full_8, estimator_full_4 |
-| scan shift | every chain | lane 3 chains, estimator 8 (7,243 flops), top 23 pass | own_checks_4 |
-| CI | green within about 20 minutes | 28 passed, 0 failed, 16 minutes | `bash .ci/run` with an empty HOME on a clean clone of 9817896 |
+| lane utilisation | 54% | 55.1% after routing (targets check band 52 to 56%, pass) | lane-final-9 |
+| estimator utilisation | 52% | 55.9% at 4,056 sites (band 50 to 54%, fails); 4,272 and 4,360 sites did not route | own_checks_4, estimator-wide-1, estimator-grt-10 |
+| channels between partitions | at most 12 um | 11.95 um lane channels (floorplan), not yet measured by the targets check on a final top | top-grt-3 |
+| SLVT share | at most 32% of cells | lane 20.1%, estimator 11.5%, top 3.7% | lane-final-9, estimator-final-4, top-final-5 |
+| routing layers | partitions M1 to M5, top M1 to M7 | every routed level on its layers with 0 router violations | lane_full_11, estimator_full_4, top_full_5 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.83% VDD, 0.88% VSS; estimator 0.54%, 0.50%; top 1.65% VDD, 1.78% VSS | lane_full_11, estimator_full_4, top_full_5 |
+| power | none | lane 43.5 mW, estimator 45.1 mW, whole die 222.6 mW (TT, workload run) | lane_full_11, estimator_full_4, top_full_5 |
+| flat timing | every bus segment positive at SS and FF | not run on this pass; previous pass FAIL (inside the estimator setup -63.6 ps, lane 3 to the east station hold -3.9 ps) | own_checks_4 |
+| four-state run | no unknown control output after reset | pass (previous pass) | own_checks_4 |
+| coverage | 90% of lines and branches | top 99.6 / 98.8%, lane 100 / 100%, estimator 99.3 / 98.1% | CI of 1dd35f6, lane_full_11 |
+| mutants | 85% of all, 70% of control | top 28/30, 18/20; lane 30/30, 20/20; estimator 30/30, 17/20 | CI of 1dd35f6, lane_full_11 |
+| scan shift | every chain | pass at every level (previous pass) | own_checks_4 |
+| CI | green within about 20 minutes | 28 passed, 0 failed, 13 minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of 1dd35f6 |
 
 ## Status
 
-This pass rebuilt every level from synthesis with `make -k -j3 signoff
-SIGNOFF_ARGS=--record` on the supply-pin flow. The lane signs off
-(lane_full_8). The estimator's run is open on slack, clocks and
-electrical (estimator_full_4), and the top's fails only on the stale pending rows of IR and electrical, both of which now pass, and is open on slack, clocks and levels (top_full_5).
-Every miss stands in `signoff/pending`.
+This pass put the die on the specification's outline, 586.2 x 243.8 um at
+2.404:1, and is not signed off. What changed, and what it gained:
 
-What changed in this pass, and what it gained:
+* Outline. Lanes of 2,416 sites (54% on their earlier cell area) and lane
+  channels of 11.95 um give the 2.4:1 die (the floorplan document, Outline
+  of the strip). The lane was rebuilt on it three times: hold missed by
+  4.8 ps (lane_full_9), then by 0.8 ps with 12 ps of slew (lane_full_10),
+  and signs off with hold repaired to 25 ps and slew to a 25% margin
+  at global route (lane_full_11).
+* Estimator reset. The synchronised reset now reaches the estimator
+  unregistered and is registered there once per unit, so every unit still
+  leaves reset in the same cycle as the lanes. The reset paths left the
+  estimator's worst list at the tree stage (estimator-cts-9), and the
+  testbench, coverage and mutants pass on the new RTL (CI of 1dd35f6).
+* Estimator core. Cores of 4,272 and 4,360 sites for 52% did not route:
+  the register tree's skew at global route grew with the core, and the
+  hold repair stalled (estimator-wide-1, estimator-grt-10). The estimator
+  stays at 4,056 sites. Its build of this pass (estimator-cts-10,
+  estimator-grt-11) had not left global route's hold repair by this
+  landing. The region-by-region tree it needs is written down in the
+  floorplan document, Clock trees.
+* Top. Implement mode now moves each port budget by the reference
+  register's distance from the mean at SS for setup and FF for hold, in
+  place of the blanket 20 ps early input hold. The stations start global
+  placement at their own columns; from the core's centre they stayed in
+  the north-west region (top-cts-4). A trial on the new die reached
+  global route with no overflow, every branch within 16.2 ps of the
+  stations' mean, and setup missing only on scan inputs (top-grt-3).
+* Case 6 of the design review is settled: port budgets count from the
+  mean arrival at the port registers, `fft_align_o` is timed like every
+  other port, and the flat timing run times each side's port paths with
+  and without common-path credit below `clk_i` (not yet run).
+* The implement mode's multicycle from the test pins is backed by a
+  testbench assertion, seen to fail on a bad stimulus (testpin_fault_1).
+* Hand-off: `make handoff` and `make bus-layout` are written and were run
+  on the lane only; the bus plan's generated tables and the release wait
+  for a top on the new die.
 
-* Supply pins. A partition's supply pins are boxes of its M5 straps under
-  the top's M8 straps of the same net, which now come every 10 um (grid-1
-  traced the top's 11.8% drop to full-length strap pins). The top's drop
-  fell to 1.65% on VDD and 1.78% on VSS against its 2.0% share, the lane's
-  to 0.81% and 0.88%, the estimator's to 0.54% and 0.50% (lane_full_8,
-  estimator_full_4, top_full_5).
-* Clock leaves. Register clock nets wider than 40 um are split by
-  location in every level. Clock slew at TT is now 23.1 ps in the lane,
-  34.1 ps in the estimator and within 60 ps in the top (67.9, 133.7 and
-  94.4 ps before).
-* Lane 3's scan inputs run through fixed repeaters in the channel under
-  the estimator; the top's slew check passes (467.6 ps before).
-* The estimator's averager has one shift register per shifter, which
-  removed its worst path (-80.4 ps); its route ends with no violation.
-* Implement mode lets the top's core-clock inputs arrive 20 ps early for
-  hold, because the flow's all-corner reference register stood 19.3 ps
-  later at FF than sign-off's. The top's hold now passes (-13.8 ps in
-  top_full_4), and flat timing's worst hold went from -31.9 to -3.9 ps
-  (own_checks_4). The buffers it added on the FFT inputs cost their setup:
-  -15.8 ps on 27 endpoints.
-
-Open items, with what was read about them and not yet changed:
-
-* Estimator setup, -63.7 ps on 408 endpoints. The slot counter sits on
-  the ungated register tree, whose upper nets grew from about 35 to 77 ps
-  a stage once routed around the memories, while the slot gates' branches
-  grew 24 ps: the counter and the store entries it feeds were 33 ps apart
-  at the tree stage and 127 ps apart at global route (estimator-grt-9).
-  The reset input into the inverse store's valid bits spends 667 of its
-  700 ps in the reset's buffer tree. Both call for a change to the tree or
-  a registered reset copy in the RTL.
-* Estimator utilisation 55.9% against 52%. A core 11.7 um wider reached
-  51.5% at the tree stage (estimator-wide-1, branch `estimator-wide`) but
-  was stopped at global route; the top's north pins already follow the
-  estimator's west edge.
-* Port skew: the estimator's `snapshot` registers (57.0 ps at SS) and the
-  top's east-side `cr_data_o` registers (59.6 ps) are late against 50 ps.
-* The top's FFT inputs, -15.8 ps of setup (above). A margin on the inputs
-  of the hold repair alone, without buffers on paths that have no setup
-  room, is the next step.
-* Slew over 320 ps on 14 pins in the estimator (401.4 ps worst).
-* The alignment register has no early clock branch yet; flat timing
-  reports `fft_align_o` 500.5 ps late at the pin (own_checks_4).
-* Six surviving mutants stay listed with their reasons (the test plan,
-  Coverage and mutants): three are equivalent at two multipliers, one is
-  reached by no input, and two move only cycles that the interface leaves
-  free. The top's draw in top_full_5 also left control mutant 93 (the
-  smoother's `!in_flight_q[0]` stuck at 1), proved equivalent in
-  top_full_3; its reason is not written down yet.
-* `make signoff` from an empty build folder took 4 h 30 min on commit
-  10abee4 (make_signoff_1). This pass's build ran from the stages that
-  its changes touched, so it was not timed again.
+Open, with what limits each, in `signoff/pending`: the estimator's timing
+and utilisation (its register tree), the top on the new die (the
+estimator's views), flat timing, and the seven surviving mutants, whose
+reasons are in the test plan.
