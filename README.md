@@ -97,7 +97,7 @@ CI runs signoff's coverage and mutant checks on every landing.
 Every figure names its run: rows of `runs/runs.csv` with a note in `runs/`,
 or sign-off runs, each with a note in `runs/`. This pass moved the die to
 the specification's outline and rebuilt the lane on it; the estimator's
-build of this pass did not reach routing before this landing, and the top
+build of this pass was still in detailed routing at this landing, and the top
 was built on the new die only as trials to global route. Figures from
 runs of the previous pass (estimator_full_4, top_full_5, own_checks_4)
 are for the 560.2 um die and the estimator before its reset was
@@ -109,13 +109,13 @@ is not signed off.**
 | target | specification | result | run |
 |---|---|---|---|
 | lane sign-off | SIGNOFF PASS | PASS at 2,416 sites | lane_full_11 |
-| estimator sign-off | SIGNOFF PASS | OPEN on slack, clocks (port skew) and electrical, previous pass; this pass's build (4,056 sites, reset registered per unit) stopped in global route | estimator_full_4, estimator-grt-11 |
+| estimator sign-off | SIGNOFF PASS | OPEN on slack, clocks (port skew) and electrical, previous pass; this pass's build (4,056 sites, reset registered per unit) reached global route and was still in detailed routing at this landing | estimator_full_4, estimator-grt-11 |
 | top sign-off | SIGNOFF PASS | not run on the new die; previous pass FAIL on stale pending rows, open on slack, clocks and levels | top_full_5 |
 | outline | 2.4 to 2.6:1, at most 145,000 um2 | 586.2 x 243.8 um = 142,928 um2, 2.404:1 (floorplan; not yet measured by sign-off's goals check) | top-grt-3 |
 | main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +30.1 ps | lane_full_11 |
 | hold, lane | FF, 10 ps uncertainty | +4.7 ps | lane_full_11 |
-| main clock, estimator | as above | -63.7 ps at SS (previous pass); -101.8 ps at global route after repair (this pass) | estimator_full_4, estimator-grt-11 |
-| hold, estimator | as above | -9.6 ps at FF (previous pass); hold repair at global route not converged (this pass) | estimator_full_4, estimator-grt-11 |
+| main clock, estimator | as above | -63.7 ps at SS (previous pass); -68.0 ps at global route after repair, TNS -1,727 ps against -19,661 ps before (this pass) | estimator_full_4, estimator-grt-11 |
+| hold, estimator | as above | -9.6 ps at FF (previous pass); -17.3 ps at global route after three rounds (this pass) | estimator_full_4, estimator-grt-11 |
 | main clock, top | as above | -63.0 ps at global route on the new die, scan inputs only; -15.8 ps signed off on the 560 um die | top-grt-3, top_full_5 |
 | hold, top | as above | +2.9 ps at global route on the new die; +3.8 ps signed off on the 560 um die | top-grt-3, top_full_5 |
 | slew | 320 ps | lane 290.7 ps, no pin over; estimator 14 pins over, worst 401.4 ps; top 305.3 ps | lane_full_11, estimator_full_4, top_full_5 |
@@ -157,10 +157,19 @@ This pass put the die on the specification's outline, 586.2 x 243.8 um at
 * Estimator core. Cores of 4,272 and 4,360 sites for 52% did not route:
   the register tree's skew at global route grew with the core, and the
   hold repair stalled (estimator-wide-1, estimator-grt-10). The estimator
-  stays at 4,056 sites. Its build of this pass (estimator-cts-10,
-  estimator-grt-11) had not left global route's hold repair by this
-  landing. The region-by-region tree it needs is written down in the
-  floorplan document, Clock trees.
+  stays at 4,056 sites. Its build of this pass on the single register
+  tree (estimator-cts-10, estimator-grt-11) reached global route at setup
+  -68.0 ps and hold -17.3 ps and was still in detailed routing at this
+  landing.
+* Estimator clock tree. A register tree built region by region, one
+  subtree per memory channel, the east area and each band section, joined
+  by a trunk along the band, keeps no clock net on both sides of a memory.
+  On the same placement its arrivals grew 57 to 70 ps from the tree stage
+  to global route against 71 to 124 ps, and hold met at global route
+  after two rounds (estimator-tree-1). It is merged for the next build.
+  Its setup at global route (-124.6 ps) fails on the accumulation ports
+  into the receiver's clock gates, which are clocked about 140 ps before
+  the registers' mean.
 * Top. Implement mode now moves each port budget by the reference
   register's distance from the mean at SS for setup and FF for hold, in
   place of the blanket 20 ps early input hold. The stations start global
