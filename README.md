@@ -91,7 +91,8 @@ builds the top before the estimator is routed.
 The RTL is frozen at commit ff5ed03. From there on, an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 CI runs signoff's coverage and mutant checks on every landing. Since the
-freeze the estimator's reset is registered once per unit inside the
+freeze each of the averager's shifters has its own copy of the shift
+register (commit 15a96ae, for estimator_full_2), and the estimator's reset is registered once per unit inside the
 estimator and the top hands it over unregistered (commits 4f25d5a,
 1ceee25 and 6485e32, for the reset tree of estimator_full_4).
 
