@@ -140,7 +140,7 @@ is not signed off.**
 | coverage | 90% of lines and branches | top 99.6 / 98.8%, lane 100 / 100%, estimator 99.3 / 98.1% | CI of 1dd35f6, lane_full_11 |
 | mutants | 85% of all, 70% of control | top 28/30, 18/20; lane 30/30, 20/20; estimator 30/30, 17/20 | CI of 1dd35f6, lane_full_11 |
 | scan shift | every chain | pass at every level (previous pass) | own_checks_4 |
-| CI | green within about 20 minutes | 28 passed, 0 failed, 13 minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of 1dd35f6 |
+| CI | green within about 20 minutes | 28 passed, 0 failed, 15 minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of db263e2 (later commits change only this README) |
 
 ## Status
 
