@@ -43,7 +43,7 @@ repair. ``tests/probes/clock_spread.tcl`` then read ``4_cts.odb`` once on
 placement parasitics and once after ``global_route`` with route.tcl's
 layer adjustments and ``estimate_parasitics -global_routing``, without
 repair. It reports the register clock arrival at each corner (the
-midpoint of early and late, from the signoff helper), the slot counter
+midpoint of early and late, from the sign-off command's clock-arrival procedures), the slot counter
 (``u_core.slot_q``, 7 registers, ungated) against the store entries
 (``u_core.g_store``, 1,819 registers behind the slot gates), the mean
 arrival of the registers in each channel and band section, and the
