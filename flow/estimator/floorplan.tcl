@@ -47,3 +47,33 @@ set positions [slot_positions [llength $west_pins] [expr {$core_bottom + 2}] [ex
 foreach name $west_pins y $positions {
   place_side_pin $name west $y M4
 }
+
+# RECEIVER REGION
+# The accumulation ports leave the estimator 400 ps inside (the bus plan, Partition budgets), and the
+# receiver's beat registers capture them behind four clock gates whose enables come from
+# accum_valid_i. Each beat register feeds one bit of the sample register, which stands at the averager
+# that reads it, so the placer drew the beat registers and the gates' copies halfway there, up to
+# 200 um from the ports and into the memory channels, and the enables missed setup by 124.6 ps at
+# global route (estimator-tree-1). The receiver keeps its cells in the band above the south pins; the
+# sample register, which has a whole cycle to the averager, stays free.
+set receiver_box {94.0 4.0 184.0 30.0}
+proc receiver_region {box} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block receiver]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $unit)}}]
+  set group [odb::dbGroup_create $region receiver]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match u_receiver.* [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "receiver region: no instance of u_receiver found"
+  }
+  puts "receiver region: $members cells in $box um"
+}
+receiver_region $receiver_box
