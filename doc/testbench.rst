@@ -582,3 +582,110 @@ Not checked
 * When a ring access during or right after a core reset is served. Those
   accesses may read done or not ready.
 * Scan and test mode, which the bench holds at 0.
+
+Gate-level latency
+------------------
+
+The requirements ask that a gate-level simulation of the top on the final
+netlists shows the same latency on all four subcarriers, at most 11
+cycles. We simulate ``eq_top`` in Icarus on three netlists (the lane's,
+placed four times, the estimator's and the top's), with the kit's SS cell
+models and the memory models, and measure the latency of every accepted bin
+pair on every subcarrier from that subcarrier's own field of ``cr_data_o``.
+The netlist paths are arguments, so the same run reads the final netlists
+when they exist.
+
+* ``tb/gate_latency_tb.v`` holds both reset pins low for 40 cycles, waits
+  16 cycles after the release, drives 2,000 cycles of random bin pairs and
+  ends with 40 idle cycles. ``fft_valid_i`` is high in three cycles of four,
+  with a gap of 11 cycles or more now and then. The bench logs the west and
+  east ports in every cycle.
+* ``frame_sync_i`` stays low, so no symbol is a pilot, no refresh starts
+  and every bin pair keeps the identity (y = 4 r, Castlegate-EQ interface,
+  section Bin pairs and results). The top byte of each subcarrier (r0)
+  carries the count of accepted inputs, so a result differs from those of
+  the 255 inputs before it.
+* ``scripts/gate_latency.py`` looks for the result of each input in the
+  subcarrier's field within 40 cycles. Its latency is the count of cycles
+  from the input to the first cycle that shows it.
+
+The check fails in any of these cases:
+
+* An input has no result on some subcarrier.
+* The latency of a subcarrier varies, the four differ, or the latency
+  exceeds 11 cycles.
+* A result shows while ``cr_valid_o`` is 0, ``cr_valid_o`` is 1 in a cycle
+  without an input that latency earlier, or ``cr_valid_o`` is unknown after
+  the core leaves reset.
+* ``cr_data_o`` changes while ``cr_valid_o`` is 0.
+* A netlist, the testbench or a tool is missing, a step times out, or a
+  line of the simulation log is not understood.
+
+The report also states whether the latency equals the 10 cycles of the
+interface, but only the limit of 11 decides. Run it with ``make
+gate-latency`` and its fault with ``make fault-gate-latency``. Both take
+``NETLIST_lane``, ``NETLIST_estimator`` and ``NETLIST_top``.
+
+Figures
+~~~~~~~
+
+Run ``gate_latency_1`` is ``make gate-latency
+NETLIST_estimator=build/estimator/1_synth.v NETLIST_top=TRIAL/1_synth.v``
+on the lane's final netlist, the estimator's synthesis netlist and a trial
+synthesis netlist of the top (in build folder TRIAL), since the
+estimator's and the top's final netlists are not built yet. It gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - subcarrier
+     - latency (cycles)
+     - results compared
+     - with ``cr_valid_o`` = 1
+     - missing
+   * - 0
+     - 10
+     - 1,405
+     - 1,405
+     - 0
+   * - 1
+     - 10
+     - 1,405
+     - 1,405
+     - 0
+   * - 2
+     - 10
+     - 1,405
+     - 1,405
+     - 0
+   * - 3
+     - 10
+     - 1,405
+     - 1,405
+     - 0
+
+``cr_valid_o`` was 1 in 1,405 cycles for 1,405 accepted inputs, and the
+run ended with GATE LATENCY PASS. It took 179 s on one core (16 s to build,
+161 s of simulation).
+
+The fault of run ``gate_latency_fault_1`` (``make fault-gate-latency``
+with the same netlists) feeds lane 2 the bins of its slot from lane 1's
+input, a cycle ahead of lane 1's station, while its valid still comes
+through the station. Subcarrier 2 then showed 1,033 results at 9 cycles and
+missed the 372 inputs that were not followed by a valid bin pair, the
+other subcarriers stayed at 10, and the check failed with "the latency
+differs between subcarriers: 9, 10". It took 164 s.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* The run is zero-delay. Timing is the sign-off's.
+* W stays the identity, so the multipliers see only the entries 256 and 0.
+  The latency path does not depend on W, but a wrong product under another
+  W would not be seen here.
+* No frame sync, pilot, refresh, commit, ring access or scan shift is
+  simulated, and the reset is applied once.
+* The fault names the nets of the top's synthesis netlist
+  (``lane_stream_east``). On a netlist whose nets have other names the
+  damage step stops with "changed nothing" instead of running the check.
+* Neither run has read the final netlists of the estimator and the top.
