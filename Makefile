@@ -146,6 +146,7 @@ bumps:
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include flow/backend.mk
 include flow/own_checks.mk
+include flow/gate_latency.mk
 include flow/flat.mk
 include flow/bus_layout.mk
 include flow/handoff.mk

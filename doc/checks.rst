@@ -31,6 +31,12 @@ each has been seen to fail on a damaged input, listed under its faults.
      - the flat top netlist in Icarus after the reset sequence of the
        interface document: ``cr_valid_o``, ``fft_align_o`` and
        ``ring_valid_o`` are never X or Z over 160 core cycles
+   * - gate-level latency
+     - ``make gate-latency``
+     - the three final netlists in Icarus with random bin pairs on all four
+       subcarriers for 2,000 cycles: each result appears in its own
+       subcarrier's field of ``cr_data_o`` with ``cr_valid_o``, at one
+       latency that is the same on all four and at most 11 cycles
    * - flat timing
      - ``make flat-timing``
      - the three final netlists linked at the top, each partition's SPEF
@@ -69,6 +75,9 @@ Faults
    * - four-state
      - ``cr_valid_o`` left undriven
      - Z in every sample (``make own-check-faults``)
+   * - gate-level latency
+     - lane 2 fed its bins a cycle early in the top's netlist
+     - the latency differs between subcarriers (``make own-check-faults``)
    * - flat timing
      - the estimator instance bound to a module that does not exist; the
        lane SPEF cut to its first net

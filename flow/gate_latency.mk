@@ -22,3 +22,6 @@ fault-gate-latency:
 	$(call expect_failure,gate-latency-early-slot,$(gate_latency) --lane $(NETLIST_lane) \
 	  --estimator $(NETLIST_estimator) --top $(FAULTS)/top_early_slot.v --work $(FAULTS)/early_slot \
 	  --report $(FAULTS)/early_slot.txt,the latency differs between subcarriers)
+
+own-checks: gate-latency
+own-check-faults: fault-gate-latency

@@ -114,3 +114,5 @@ estimator-cts-10,estimator,4_cts,-6.5,-8.7,-7.3,not measured,not routed,6960.1,5
 estimator-grt-11,estimator,5_1_grt,-68.0,-1727.1,-17.3,0,not routed,7374.2,55.9,50566,reset registered per unit: setup TNS -1727 ps against -19661 ps in estimator-grt-9; stage took 1 h 48 min, mostly hold rounds; detailed route still running at this landing
 lane-final-9,lane,6_final,26.3,0.0,12.8,0,0,3362.7,55.1,26172,hold repair 20 ps at the tree stage and 25 ps at global route with slew to a 25% margin; targets check pass; scan shift pass
 lane_full_11,lane,signoff,30.1,not measured,4.7,0,0,3362.7,55.1,26172,SIGNOFF PASS eq_lane on 2416 sites: IR 0.83%/0.88%; port skew 16.5 ps; clock slew 22.0 ps; worst slew 290.7 ps; 43.5 mW
+gate_latency_1,top,gate-level latency,not measured,not measured,not measured,not measured,not routed,not measured,not measured,not measured,Icarus on lane-final-9's netlist and the synthesis netlists of the estimator and a trial top: 10 cycles on all four subcarriers over 1405 results; GATE LATENCY PASS
+gate_latency_fault_1,top,gate-level latency fault,not measured,not measured,not measured,not measured,not routed,not measured,not measured,not measured,lane 2 fed its bins a cycle early: subcarrier 2 at 9 cycles; the check fails as expected
