@@ -237,6 +237,21 @@ detailed router began with 20,701 violations, most on M2 and M3
 (estimator-grt-7), and the router began with 16,531 violations
 (estimator-route-3).
 
+The receiver's cells are held in a region of the band above the south
+pins (x = 94 to 184 um, y = 4 to 30 um). Each of its beat registers feeds
+one bit of the sample register, which stands at the averager that reads
+it, so without the region the placer drew the beat registers and the
+copies of their clock gates up to 200 um from the accumulation ports and
+into the memory channels. The gate enables, which come from
+``accum_valid_i`` with 400 ps inside the estimator, then missed setup by
+124.6 ps at global route (estimator-tree-1). With the region the tree
+stage ended at setup +4.4 ps and hold -0.4 ps, and global route at setup
+-28.4 ps and hold +0.7 ps (estimator-grt-12). The sample register stays
+free, since it has a whole cycle to the averager. The placer also keeps
+every other cell out of the region, so the box of 2,340 um2 holds only the
+receiver's 312 cells (``runs/estimator_place.png``). A box sized to the
+receiver would give about 2,000 um2 back to the band.
+
 Top
 ---
 

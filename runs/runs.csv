@@ -116,3 +116,4 @@ lane-final-9,lane,6_final,26.3,0.0,12.8,0,0,3362.7,55.1,26172,hold repair 20 ps 
 lane_full_11,lane,signoff,30.1,not measured,4.7,0,0,3362.7,55.1,26172,SIGNOFF PASS eq_lane on 2416 sites: IR 0.83%/0.88%; port skew 16.5 ps; clock slew 22.0 ps; worst slew 290.7 ps; 43.5 mW
 gate_latency_1,top,gate-level latency,not measured,not measured,not measured,not measured,not routed,not measured,not measured,not measured,Icarus on lane-final-9's netlist and the synthesis netlists of the estimator and a trial top: 10 cycles on all four subcarriers over 1405 results; GATE LATENCY PASS
 gate_latency_fault_1,top,gate-level latency fault,not measured,not measured,not measured,not measured,not routed,not measured,not measured,not measured,lane 2 fed its bins a cycle early: subcarrier 2 at 9 cycles; the check fails as expected
+estimator-grt-12,estimator,5_1_grt,-28.4,-2068.6,0.7,0,not routed,6926.1,54.2,44837,receiver cells in a region above the south pins on the region-by-region tree; accumulation ports off the worst list; slot counter to store entries left
