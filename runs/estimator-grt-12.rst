@@ -45,8 +45,8 @@ copy). What is left is the slot counter against the store entries:
             1     -7.0 scan_en_i -> u_average.u_result_gate.u_cell_split_17
             1     -2.2 accum_valid_i -> u_receiver.u_sample_gate.u_cell_split_3
 
-One hold round added 1,305 buffers and left +0.7 ps. The stage took 52
-minutes. Detailed routing was started on this database, since the
+One hold round added 1,305 buffers and left +0.7 ps. The stage took about
+45 minutes. Detailed routing was started on this database, since the
 earlier routed runs gained 20 to 45 ps of setup over global route.
 
 Not as intended: the placer keeps every other cell out of the region too,
