@@ -17,7 +17,7 @@ flat_env = FLOW_HOME=$(FLOW_HOME) FLAT_THREADS=$(FLAT_THREADS) FLAT_UNANNOTATED_
   FLAT_LANE_NETLIST=$(NETLIST_lane) FLAT_ESTIMATOR_NETLIST=$(NETLIST_estimator) FLAT_TOP_NETLIST=$(NETLIST_top) \
   FLAT_LANE_SPEF=$(SPEF_lane) FLAT_ESTIMATOR_SPEF=$(SPEF_estimator) FLAT_TOP_SPEF=$(SPEF_top)
 
-.PHONY: flat-timing flat-timing-fault
+.PHONY: flat-timing flat-timing-fault flat-table
 
 # Both corners run side by side, at FLAT_THREADS each.
 flat-timing:
@@ -37,3 +37,9 @@ flat-timing-fault:
 	  --expect-failure "u_estimator is not linked" $(flat_faults)/unlinked slow
 	$(flat_env) FLAT_LANE_SPEF=$(flat_faults)/lane_no_nets.spef scripts/flat_timing.sh \
 	  --expect-failure "drivers in u_lane_2 have no parasitics" $(flat_faults)/lane_spef fast
+
+# FLAT TABLE OF THE BUS PLAN
+# RUN names the flat run whose summary the table is written from.
+flat-table:
+	@[ -n "$(RUN)" ] || { echo "flat-table: set RUN to the flat timing run that wrote $(FLAT_DIR)/summary.csv"; exit 1; }
+	python3 scripts/flat_table.py $(FLAT_DIR)/summary.csv $(RUN) --out doc/flat_timing.rst
