@@ -117,3 +117,4 @@ lane_full_11,lane,signoff,30.1,not measured,4.7,0,0,3362.7,55.1,26172,SIGNOFF PA
 gate_latency_1,top,gate-level latency,not measured,not measured,not measured,not measured,not routed,not measured,not measured,not measured,Icarus on lane-final-9's netlist and the synthesis netlists of the estimator and a trial top: 10 cycles on all four subcarriers over 1405 results; GATE LATENCY PASS
 gate_latency_fault_1,top,gate-level latency fault,not measured,not measured,not measured,not measured,not routed,not measured,not measured,not measured,lane 2 fed its bins a cycle early: subcarrier 2 at 9 cycles; the check fails as expected
 estimator-grt-12,estimator,5_1_grt,-28.4,-2068.6,0.7,0,not routed,6926.1,54.2,44837,receiver cells in a region above the south pins on the region-by-region tree; accumulation ports off the worst list; slot counter to store entries left
+top-final-6,top,6_final,-0.7,-0.7,-7.8,0,0,1112.7,60.9,7276,trial on lane-final-9 views and the estimator's tree-stage views of this pass; 4 threads; scan inputs met after extraction; hold lost 14 ps on the station branches from global route
