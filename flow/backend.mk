@@ -8,7 +8,9 @@ HOLD_MARGIN_PS ?= 10
 # to 25 ps at global route, flow/lane/route.tcl).
 HOLD_MARGIN_PS_lane ?= 20
 HOLD_MARGIN_PS_estimator ?= $(HOLD_MARGIN_PS)
-HOLD_MARGIN_PS_top ?= $(HOLD_MARGIN_PS)
+# The top's stations lost 14 ps of hold between global route and extraction on the gated branches of
+# their tree (top-final-6), so the top repairs to 20 ps.
+HOLD_MARGIN_PS_top ?= 20
 # Router violations that a level may take into its final stage unrepaired (flow/lib/route_eco.tcl). The
 # estimator's route ended with one, a spacing between a write-data wire and a memory's M4 obstruction
 # at its pins (estimator-route-3), which this pass takes to GDS as an open item.

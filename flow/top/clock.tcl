@@ -105,13 +105,6 @@ clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_bu
 # split by location.
 split_long_leaves 40.0
 
-# A split repair buffer leaves its copies at their sinks, at the far end of the wire that fed the
-# buffer. Under the estimator such a wire ran 220 um from a BUFx24 and put 100 ps on the east
-# stations' clock at FF, 158 ps after the stations next to them (top-final-6). The long wires are
-# buffered again.
-estimate_parasitics -placement
-repair_clock_nets
-
 # A view's insertion delay is the midpoint of its shortest and longest clock tree path at the rising edge.
 proc view_insertion_delay {lib_file} {
   set handle [open $lib_file]
