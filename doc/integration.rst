@@ -21,8 +21,16 @@ Placement in the chip
   edge at the block's registers, with ``clk_i`` as the reference.
 * Supply comes from the flip-chip bump array over the block: 40 um pitch,
   VDD and VSS alternating, 16 um pads on the block's M9 straps. The bump
-  map that the IR analysis used is part of the hand-off. The block uses
-  M1 to M7 for signals and M8 and M9 for power.
+  map that the IR analysis used, ``flow/top/bumps.csv`` (90 bumps, net and
+  centre in the block's coordinates), is part of the hand-off. The block
+  uses M1 to M7 for signals and M8 and M9 for power.
+* Of the 3% static drop allowed on each rail, the top's grid takes 2.0%
+  and each partition's own grid 1.0%, measured from the bumps down.
+* Common-path credit ends at ``clk_i``. Below the pin the block's tree is
+  its own, so the chip's timing of the port paths must not take credit
+  for any part of it. The arrival of ``clk_i`` at the port registers of
+  each side, early and late at SS, TT and FF, is in the clock latency
+  table of the hand-off (below).
 
 Clocks and resets
 -----------------
@@ -33,6 +41,11 @@ Clocks and resets
   independently. Each must stay low for at least three cycles of its own
   clock, with the clock running.
 * ``frame_sync_i`` is timed on ``clk_i`` with half a period of budget.
+
+The block has two modes for timing. ``func`` holds ``scan_en_i`` and
+``test_mode_i`` at 0 by case analysis and runs ``clk_i`` at 1.0 GHz and
+``ring_clk_i`` at 125 MHz. ``shift`` holds both test pins at 1 and runs
+both clocks at 100 MHz. The hand-off has one constraint file for each.
 
 Register ring
 -------------
