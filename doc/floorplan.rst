@@ -385,8 +385,12 @@ on a macro tree of their own.
   70 ps across the regions, against 71 to 124 ps in the single tree, and
   the slot counter and the store entries stayed within 9 ps.
   The route stage met hold after two repair rounds (estimator-tree-1E),
-  and its setup fails on the accumulation ports into the receiver's clock
-  gates, which are clocked about 140 ps before the registers' mean.
+  and its setup failed on the accumulation ports into the receiver's
+  clock gates, which stood up to 200 um from the ports and were clocked
+  about 140 ps before the registers' mean. With the receiver held in a
+  region above the south pins (Estimator, above) those paths left the
+  worst list, and global route read setup -28.4 ps on the slot counter
+  against the store entries and hold +0.7 ps (estimator-grt-12).
 * Top: the partitions' clock pins and the registers at the FFT and
   carrier-recovery ports stay off the builder's tree. Each partition pin
   and each port side gets a branch of BUFx12 repeaters from ``clk_i``, the
@@ -418,9 +422,11 @@ on a macro tree of their own.
   lanes, 150 to 420 um away, take the longer branches. Moving ``clk_i``
   west would shorten the lanes' branches and lengthen the estimator's by
   the same distance. Since both already end within 20 ps of each other
-  after balancing, we leave ``clk_i`` where it is. L falls with the
-  stations' own tree and the estimator's insertion delay, which the
-  region-by-region tree above would cut.
+  after balancing, we leave ``clk_i`` where it is. L follows the
+  estimator's insertion delay. The region-by-region tree did not cut it:
+  its trunk and balancing chains took the estimator's view from 336.0 to
+  404.2 ps at SS (views from the tree stage and from global route of this
+  pass's build), and the stations' mean rose to 570.1 ps (top-final-9).
 * Every level: a register clock net wider than 40 um is split by location
   after the tree is built, and a leaf buffer of the builder's that drives
   only registers moves to their centre when it stands more than 20 um from
