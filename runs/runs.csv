@@ -120,3 +120,5 @@ estimator-grt-12,estimator,5_1_grt,-28.4,-2068.6,0.7,0,not routed,6926.1,54.2,44
 top-final-6,top,6_final,-0.7,-0.7,-7.8,0,0,1112.7,60.9,7276,trial on lane-final-9 views and the estimator's tree-stage views of this pass; 4 threads; scan inputs met after extraction; hold lost 14 ps on the station branches from global route
 top-final-7,top,5_1_grt,-25.2,-84.0,-20.5,0,not routed,not measured,60.9,not measured,trial: long clock wires buffered again after the leaf split; tree-stage hold +8.9 ps but west input ports -20.5 ps at global route (stations' mean 36 ps earlier at FF); taken out; two variants stopped in detailed routing
 top-grt-8,top,5_1_grt,-73.0,-357.3,11.0,0,not routed,not measured,60.9,8343,trial: hold repair margin 20 ps at the top; hold met after one round; setup misses only on scan inputs
+estimator-route-4,estimator,5_2_route,not measured,not measured,not measured,0,31 at stop,not measured,not measured,not measured,detailed route of estimator-grt-12 stopped by the kernel (out of memory) in its fifth iteration when two trial top routers ran beside it
+estimator-final-5,estimator,6_final,-57.8,-3989.6,-5.2,0,0,6926.1,54.2,44837,detailed route again (0 violations in 70 minutes); setup lost 29 ps on the slot counter against the store entries (regions 70 ps apart after extraction)
