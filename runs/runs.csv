@@ -122,3 +122,4 @@ top-final-7,top,5_1_grt,-25.2,-84.0,-20.5,0,not routed,not measured,60.9,not mea
 top-grt-8,top,5_1_grt,-73.0,-357.3,11.0,0,not routed,not measured,60.9,8343,trial: hold repair margin 20 ps at the top; hold met after one round; setup misses only on scan inputs
 estimator-route-4,estimator,5_2_route,not measured,not measured,not measured,0,31 at stop,not measured,not measured,not measured,detailed route of estimator-grt-12 stopped by the kernel (out of memory) in its fifth iteration when two trial top routers ran beside it
 estimator-final-5,estimator,6_final,-57.8,-3989.6,-5.2,0,0,6926.1,54.2,44837,detailed route again (0 violations in 70 minutes); setup lost 29 ps on the slot counter against the store entries (regions 70 ps apart after extraction)
+top-final-9,top,6_final,-36.8,-46.1,8.9,0,0,1189.5,61.0,8330,top of this pass: built on the estimator's global-route views with hold repaired to 20 ps; final stage on estimator-final-5's views; setup misses on lane 3's accumulation valid into the first station's gate copies
