@@ -370,6 +370,25 @@ latency L, each port path pays about 0.1 L, about 59 ps at SS for the
 593 ps mean arrival at the port registers in top_full_5. The flat timing run times each side's inputs and
 outputs with and without that credit, and both must be positive.
 
+Flat timing by segment
+----------------------
+
+The flat timing run links the three final netlists at the top with each
+level's extracted parasitics and times every segment from its launching
+register in one level to its capturing register in the next. The table
+below is generated from that run (``make flat-table RUN=<run>``). Every
+segment between two lanes, and every segment into or out of the
+estimator, holds positive slack at SS and FF, so the budgets above keep
+margin on those. Three rows miss. Lane 3's accumulation bus into the first
+top station misses setup because the top spends 473 ps from lane 3's pin
+to the copies of that station's clock gate, against 500 ps less the
+gate's setup (top-final-9). The whole design and the inside of the
+estimator miss by the estimator's own slot counter and store entries, and
+hold inside the estimator by 5.2 ps (estimator-final-5). The port rows
+read the same with and without common-path credit below ``clk_i``.
+
+.. include:: flat_timing.rst
+
 Constraint modes
 ----------------
 
