@@ -101,9 +101,18 @@ a port register shares that register's wire with the port's bus, and both
 rows count it. The last table sets each planned figure beside the measured
 one.
 
-The tables of this revision cover the lane only (lane-final-9), because
-the estimator and the top were not routed on the new die; ``make
-bus-layout`` fills in the other two from their final databases.
+The tables of this revision come from lane-final-9, estimator-final-5
+and top-final-9.
+
+At the top the long hops differ from the plan. The accumulation and
+coefficient hops between lane 3 and the estimator run 16% on M6 and M7
+and the rest on M2 to M5, the register bus and the core reset
+distribution almost all on M2 to M4. The flow gives these nets no layer
+range of their own, and above the top's own region the lower layers are
+free, so the router kept them low. Their segments still meet timing in
+the flat run (Flat timing by segment), except lane 3's accumulation bus
+into the first station, whose cost is in the top's gate enables rather
+than in the wire layers.
 
 .. include:: bus_layout.rst
 
