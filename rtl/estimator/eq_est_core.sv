@@ -620,11 +620,16 @@ module eq_est_core
 
   // PROTOCOL
   // Checks wait for the first reset, because a gate-level run starts from
-  // random states. A bit variable starts at 0.
+  // random states. A bit variable starts at 0. The reset counts once it has
+  // been low for two cycles, because each estimator unit registers its own
+  // reset and a random first state can hold one unit's reset low for a
+  // single cycle while the units that feed it run on.
+  bit reset_low_q;
   bit reset_seen;
 
   always @(posedge clk_i) begin
-    if (!rst_ni) begin
+    reset_low_q <= !rst_ni;
+    if (!rst_ni && reset_low_q) begin
       reset_seen <= 1'b1;
     end
     if (rst_ni && reset_seen) begin
