@@ -125,3 +125,5 @@ estimator-final-5,estimator,6_final,-57.8,-3989.6,-5.2,0,0,6926.1,54.2,44837,det
 top-final-9,top,6_final,-36.8,-46.1,8.9,0,0,1189.5,61.0,8330,top of this pass: built on the estimator's global-route views with hold repaired to 20 ps; final stage on estimator-final-5's views; setup misses on lane 3's accumulation valid into the first station's gate copies
 own_checks_5,all,own checks,-57.8,not measured,-5.2,0,0,not measured,not measured,not measured,make -k -j3 own-checks on lane-final-9 estimator-final-5 top-final-9: targets lane and top pass and estimator fails at 54.2%; scan shift; four-state and gate latency pass; flat timing fails on lane 3 to the first top station (-23.9 ps) and inside the estimator
 estimator_full_5,estimator,signoff,-57.8,-3999.0,-5.2,0,0,6926.1,54.2,44837,SIGNOFF FAIL: open slack and electrical; port skew passes at 36.7 ps (the pending row removed); record differs until estimator_full_6; IR 0.43%/0.42%; 45.5 mW
+estimator_full_6,estimator,signoff,-57.8,-3999.0,-5.2,0,0,6926.1,54.2,44837,SIGNOFF OPEN: slack and electrical; port skew 36.7 ps; figures recorded
+top_gatesim_1,top,signoff gatesim,not measured,not measured,not measured,0,0,not measured,not measured,not measured,signoff --only gatesim on top-final-9 with the estimator's checks arming after a two-cycle reset: 16 of 16 pass (8 failed in top_full_6)
