@@ -127,3 +127,4 @@ own_checks_5,all,own checks,-57.8,not measured,-5.2,0,0,not measured,not measure
 estimator_full_5,estimator,signoff,-57.8,-3999.0,-5.2,0,0,6926.1,54.2,44837,SIGNOFF FAIL: open slack and electrical; port skew passes at 36.7 ps (the pending row removed); record differs until estimator_full_6; IR 0.43%/0.42%; 45.5 mW
 estimator_full_6,estimator,signoff,-57.8,-3999.0,-5.2,0,0,6926.1,54.2,44837,SIGNOFF OPEN: slack and electrical; port skew 36.7 ps; figures recorded
 top_gatesim_1,top,signoff gatesim,not measured,not measured,not measured,0,0,not measured,not measured,not measured,signoff --only gatesim on top-final-9 with the estimator's checks arming after a two-cycle reset: 16 of 16 pass (8 failed in top_full_6)
+top_full_6,top,signoff,-36.8,-46.1,7.7,0,0,1189.5,61.0,8330,SIGNOFF FAIL: gatesim (estimator check, fixed in top_gatesim_1), macros (LEF obstructions from the early estimator views), electrical; open slack, clocks (clock slew 60.6 ps), levels; goals pass at 2.404:1; port skew 40.4 ps; IR 1.87%; 223.7 mW

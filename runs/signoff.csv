@@ -35,17 +35,18 @@ eq_top,bench_latency_cycles,10
 eq_top,bench_latency_spread_cycles,0
 eq_top,bench_multipliers,2
 eq_top,bench_refresh_cycles,18570
-eq_top,cell_area_um2,1103.39
-eq_top,core_area_um2,133127
-eq_top,die_area_um2,136581
+eq_top,cell_area_um2,1189.52
+eq_top,core_area_um2,139360
+eq_top,die_area_um2,142927
+eq_top,die_aspect,2.40443
 eq_top,excepted_endpoints,226
 eq_top,exceptions,7
-eq_top,hold_slack_ns,0.003765
+eq_top,hold_slack_ns,0.007663
 eq_top,max_delays_ns,1
 eq_top,period_ns,1
-eq_top,power_mw,222.608
+eq_top,power_mw,223.728
 eq_top,refresh_work,37140
-eq_top,setup_slack_ns,-0.015761
-eq_top,synth_cells,3755
-eq_top,timed_endpoints,9784
-eq_top,wire_length_um,133442
+eq_top,setup_slack_ns,-0.036815
+eq_top,synth_cells,3749
+eq_top,timed_endpoints,9780
+eq_top,wire_length_um,149969

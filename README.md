@@ -11,7 +11,7 @@ closed form and writes new matrices that all lanes switch to on the same
 symbol. The design is about 118,000 cells and 26 SRAMs, built as a lane
 partition placed four times, an estimator partition and a top.
 
-![Routed top level of the previous pass on its 560.2 um die (top-final-5) with the lanes and the estimator drawn from their GDS, which the top's GDS holds: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/top_final.png)
+![Routed top level of this pass on its 586.2 x 243.8 um die (top-final-9) with the lanes and the estimator drawn from their GDS, which the top's GDS holds: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/top_final.png)
 
 ## Documents
 
@@ -61,7 +61,8 @@ views (LEF, Liberty at slow, typical and fast, netlist, SPEF), runs
 `signoff run` on each level as soon as it is built (the top's run after
 the partitions' runs, whose drc and lvs it reads), and then the project's
 own checks (targets on the final databases, scan shift
-through every chain, the four-state run, flat timing). It runs outside
+through every chain, the four-state run, the gate-level latency, flat
+timing). It runs outside
 CI; from an empty build folder it took 4 h 30 min (make_signoff_1). Single stages are `make synth-LEVEL`, `floorplan-LEVEL`,
 `place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `final-LEVEL` and
 `views-LEVEL` (LEVEL is `lane`, `estimator` or `top`); `make
@@ -79,7 +80,10 @@ stamp; `make -j4 signoff` builds the lane and the estimator side by side.
 `make handoff` writes the hand-off views of the top as one hard macro and
 of both partitions into `build/handoff` (the integration notes, Hand-off
 views), and `make bus-layout RUN=NAME` regenerates the bus plan's layer
-and pin tables from the three final databases.
+and pin tables from the three final databases. `make flat-table RUN=NAME`
+writes the bus plan's flat timing table from the last flat run, and `make
+gate-latency` simulates the top on the three final netlists and measures
+each subcarrier's latency.
 `SIGNOFF_ARGS=--record` makes the sign-off runs write their figures. `make abstract-estimator ABSTRACT_SOURCE=4_cts` writes early views
 from the estimator's tree stage, on which `make final-top ABSTRACTS_top=`
 builds the top before the estimator is routed.
@@ -94,104 +98,94 @@ CI runs signoff's coverage and mutant checks on every landing. Since the
 freeze each of the averager's shifters has its own copy of the shift
 register (commit 15a96ae, for estimator_full_2), and the estimator's reset is registered once per unit inside the
 estimator and the top hands it over unregistered (commits 4f25d5a,
-1ceee25 and 6485e32, for the reset tree of estimator_full_4).
+1ceee25 and 6485e32, for the reset tree of estimator_full_4). The
+estimator's protocol checks arm only after a reset held two cycles (commit
+325a1a5, assertion code only, for the top's gate-level runs of
+top_full_6).
 
 ## Targets and results
 
 Every figure names its run: rows of `runs/runs.csv` with a note in `runs/`,
-or sign-off runs, each with a note in `runs/`. This pass moved the die to
-the specification's outline and rebuilt the lane on it; the estimator's
-build of this pass was still in detailed routing at this landing, and the top
-was built on the new die only as trials to global route. Figures from
-runs of the previous pass (estimator_full_4, top_full_5, own_checks_4)
-are for the 560.2 um die and the estimator before its reset was
-registered per unit, and say so. The memories have only a typical timing
-view, so every figure on a memory pin is an estimate. What is open stands
-in `signoff/pending`, one row each with its figure and run. **The design
-is not signed off.**
+or sign-off runs, each with a note in `runs/`. The figures of this pass come
+from commit a616bad and its sign-off runs (lane_full_11, estimator_full_6,
+top_full_6), with the top's gate-level runs repeated after commit 325a1a5
+(top_gatesim_1). The memories have only a typical timing view, so every
+figure on a memory pin is an estimate. What is open stands in
+`signoff/pending`, one row each with its figure and run. **The design is
+not signed off.**
 
 | target | specification | result | run |
 |---|---|---|---|
 | lane sign-off | SIGNOFF PASS | PASS at 2,416 sites | lane_full_11 |
-| estimator sign-off | SIGNOFF PASS | OPEN on slack, clocks (port skew) and electrical, previous pass; this pass's build (4,056 sites, reset registered per unit) reached global route and was still in detailed routing at this landing | estimator_full_4, estimator-grt-11 |
-| top sign-off | SIGNOFF PASS | not run on the new die; previous pass FAIL on stale pending rows, open on slack, clocks and levels | top_full_5 |
-| outline | 2.4 to 2.6:1, at most 145,000 um2 | 586.2 x 243.8 um = 142,928 um2, 2.404:1 (floorplan; not yet measured by sign-off's goals check) | top-grt-3 |
+| estimator sign-off | SIGNOFF PASS | OPEN on slack and electrical | estimator_full_6 |
+| top sign-off | SIGNOFF PASS | not signed off: open on slack, clocks (clock slew), electrical, macros (LEF obstructions, see Status) and levels | top_full_6 |
+| outline | 2.4 to 2.6:1, at most 145,000 um2 | 586.2 x 243.8 um = 142,927 um2, 2.404:1 (goals check passes) | top_full_6 |
 | main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +30.1 ps | lane_full_11 |
 | hold, lane | FF, 10 ps uncertainty | +4.7 ps | lane_full_11 |
-| main clock, estimator | as above | -63.7 ps at SS (previous pass); -68.0 ps at global route after repair, TNS -1,727 ps against -19,661 ps before (this pass) | estimator_full_4, estimator-grt-11 |
-| hold, estimator | as above | -9.6 ps at FF (previous pass); -17.3 ps at global route after three rounds (this pass) | estimator_full_4, estimator-grt-11 |
-| main clock, top | as above | -63.0 ps at global route on the new die, scan inputs only; -15.8 ps signed off on the 560 um die | top-grt-3, top_full_5 |
-| hold, top | as above | +2.9 ps at global route on the new die; +3.8 ps signed off on the 560 um die | top-grt-3, top_full_5 |
-| slew | 320 ps | lane 290.7 ps, no pin over; estimator 14 pins over, worst 401.4 ps; top 305.3 ps | lane_full_11, estimator_full_4, top_full_5 |
-| port skew | port registers within 30 ps of the mean (sign-off's bar 50 ps) | lane 16.5 ps; estimator 57.0 ps; top 59.6 ps | lane_full_11, estimator_full_4, top_full_5 |
-| clock slew | 60 ps at TT | lane 22.0 ps, estimator 34.1 ps, top 33.9 ps | lane_full_11, estimator_full_4, top_full_5 |
-| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 | lane_full_11 bench |
-| full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | lane_full_11 bench |
+| main clock, estimator | as above | -57.8 ps at SS, 216 endpoints (slot counter into the store entries) | estimator_full_6 |
+| hold, estimator | as above | -5.2 ps at FF, one memory write-data input | estimator_full_6 |
+| main clock, top | as above | -36.8 ps at SS, 4 endpoints (lane 3's accumulation valid into a station's gate copies) | top_full_6 |
+| hold, top | as above | +7.7 ps | top_full_6 |
+| slew | 320 ps | lane 290.7 ps, no pin over; estimator 20 pins over at SS, worst 424.3 ps; top 6 pins over at SS, worst 364.3 ps | lane_full_11, estimator_full_6, top_full_6 |
+| port skew | port registers within 30 ps of the mean (sign-off's bar 50 ps) | lane 16.5 ps; estimator 36.7 ps; top 40.4 ps | lane_full_11, estimator_full_6, top_full_6 |
+| clock slew | 60 ps at TT | lane 22.0 ps, estimator 40.7 ps, top 60.6 ps on 4 of 1,399 pins | lane_full_11, estimator_full_6, top_full_6 |
+| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 (bench); 10 cycles on all four subcarriers on the final netlists | lane_full_11 bench, own_checks_5 |
+| full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | estimator_full_6 bench |
 | size | about 118,000 cells | 115,305 after synthesis (4 x 19,221 + 35,015 + 3,760) | h_rtl synthesis, ff5ed03 |
-| lane utilisation | 54% | 55.1% after routing (targets check band 52 to 56%, pass) | lane-final-9 |
-| estimator utilisation | 52% | 55.9% at 4,056 sites (band 50 to 54%, fails); 4,272 and 4,360 sites did not route | own_checks_4, estimator-wide-1, estimator-grt-10 |
-| channels between partitions | at most 12 um | 11.95 um lane channels (floorplan), not yet measured by the targets check on a final top | top-grt-3 |
-| SLVT share | at most 32% of cells | lane 20.1%, estimator 11.5%, top 3.7% | lane-final-9, estimator-final-4, top-final-5 |
-| routing layers | partitions M1 to M5, top M1 to M7 | every routed level on its layers with 0 router violations | lane_full_11, estimator_full_4, top_full_5 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.83% VDD, 0.88% VSS; estimator 0.54%, 0.50%; top 1.65% VDD, 1.78% VSS | lane_full_11, estimator_full_4, top_full_5 |
-| power | none | lane 43.5 mW, estimator 45.1 mW, whole die 222.6 mW (TT, workload run) | lane_full_11, estimator_full_4, top_full_5 |
-| flat timing | every bus segment positive at SS and FF | not run on this pass; previous pass FAIL (inside the estimator setup -63.6 ps, lane 3 to the east station hold -3.9 ps) | own_checks_4 |
-| four-state run | no unknown control output after reset | pass (previous pass) | own_checks_4 |
-| coverage | 90% of lines and branches | top 99.6 / 98.8%, lane 100 / 100%, estimator 99.3 / 98.1% | CI of 1dd35f6, lane_full_11 |
-| mutants | 85% of all, 70% of control | top 28/30, 18/20; lane 30/30, 20/20; estimator 30/30, 17/20 | CI of 1dd35f6, lane_full_11 |
-| scan shift | every chain | pass at every level (previous pass) | own_checks_4 |
-| CI | green within about 20 minutes | 28 passed, 0 failed, 15 minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of db263e2 (later commits change only this README) |
+| lane utilisation | 54% | 55.1% after routing (targets check band 52 to 56%, pass) | own_checks_5 |
+| estimator utilisation | 52% | 54.2% at 4,056 sites (band 50 to 54%, fails by 0.2 points) | own_checks_5 |
+| channels between partitions | at most 12 um | pass (lane channels 11.95 um) | own_checks_5 |
+| SLVT share | at most 32% of cells | lane 20.1%, estimator 12.7%, top 3.3% | own_checks_5 |
+| routing layers | partitions M1 to M5, top M1 to M7 | every level on its layers with 0 router violations | lane_full_11, estimator_full_6, top_full_6 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.83% VDD, 0.88% VSS; estimator 0.43%, 0.42%; top 1.87% | lane_full_11, estimator_full_6, top_full_6 |
+| power | none | lane 43.5 mW, estimator 45.5 mW, whole die 223.7 mW (TT, workload run) | lane_full_11, estimator_full_6, top_full_6 |
+| flat timing | every bus segment positive at SS and FF | FAIL: lane 3 to the first top station -23.9 ps setup, inside the estimator -57.8 ps setup and -5.2 ps hold; every other segment and the port paths pass | own_checks_5 |
+| four-state run | no unknown control output after reset | pass | own_checks_5 |
+| coverage | 90% of lines and branches | pass at every level | lane_full_11, estimator_full_6, top_full_6 |
+| mutants | 85% of all, 70% of control | pass at every level | lane_full_11, estimator_full_6, top_full_6 |
+| scan shift | every chain | pass at every level | own_checks_5 |
+| gate-level runs | every test on the final netlists | lane and estimator pass; top failed 8 of 16 on an estimator check that armed on a random first state, and passes 16 of 16 with the check fixed | lane_full_11, estimator_full_6, top_full_6, top_gatesim_1 |
+| CI | green within about 20 minutes | CI_FIGURE | CI_RUN |
 
 ## Status
 
-This pass put the die on the specification's outline, 586.2 x 243.8 um at
-2.404:1, and is not signed off. What changed, and what it gained:
+This pass routed all three levels on the specification's outline,
+586.2 x 243.8 um at 2.404:1, and signed off the lane. The estimator and the
+top are not signed off. What changed, and what it gained:
 
-* Outline. Lanes of 2,416 sites (54% on their earlier cell area) and lane
-  channels of 11.95 um give the 2.4:1 die (the floorplan document, Outline
-  of the strip). The lane was rebuilt on it three times: hold missed by
-  4.8 ps (lane_full_9), then by 0.8 ps with 12 ps of slew (lane_full_10),
-  and signs off with hold repaired to 25 ps and slew to a 25% margin
-  at global route (lane_full_11).
-* Estimator reset. The synchronised reset now reaches the estimator
-  unregistered and is registered there once per unit, so every unit still
-  leaves reset in the same cycle as the lanes. The reset paths left the
-  estimator's worst list at the tree stage (estimator-cts-9), and the
-  testbench, coverage and mutants pass on the new RTL (CI of 1dd35f6).
-* Estimator core. Cores of 4,272 and 4,360 sites for 52% did not route:
-  the register tree's skew at global route grew with the core, and the
-  hold repair stalled (estimator-wide-1, estimator-grt-10). The estimator
-  stays at 4,056 sites. Its build of this pass on the single register
-  tree (estimator-cts-10, estimator-grt-11) reached global route at setup
-  -68.0 ps and hold -17.3 ps and was still in detailed routing at this
-  landing.
-* Estimator clock tree. A register tree built region by region, one
-  subtree per memory channel, the east area and each band section, joined
-  by a trunk along the band, keeps no clock net on both sides of a memory.
-  On the same placement its arrivals grew 57 to 70 ps from the tree stage
-  to global route against 71 to 124 ps, and hold met at global route
-  after two rounds (estimator-tree-1). It is merged for the next build.
-  Its setup at global route (-124.6 ps) fails on the accumulation ports
-  into the receiver's clock gates, which are clocked about 140 ps before
-  the registers' mean.
-* Top. Implement mode now moves each port budget by the reference
-  register's distance from the mean at SS for setup and FF for hold, in
-  place of the blanket 20 ps early input hold. The stations start global
-  placement at their own columns; from the core's centre they stayed in
-  the north-west region (top-cts-4). A trial on the new die reached
-  global route with no overflow, every branch within 16.2 ps of the
-  stations' mean, and setup missing only on scan inputs (top-grt-3).
-* Case 6 of the design review is settled: port budgets count from the
-  mean arrival at the port registers, `fft_align_o` is timed like every
-  other port, and the flat timing run times each side's port paths with
-  and without common-path credit below `clk_i` (not yet run).
-* The implement mode's multicycle from the test pins is backed by a
-  testbench assertion, seen to fail on a bad stimulus (testpin_fault_1).
-* Hand-off: `make handoff` and `make bus-layout` are written and were run
-  on the lane only; the bus plan's generated tables and the release wait
-  for a top on the new die.
+* Estimator receiver. The accumulation ports' beat registers and their
+  clock gate copies stood up to 200 um from the ports. Held in a placement
+  region above the south pins, the estimator's global route read setup
+  -28.4 ps against -124.6 ps (estimator-grt-12, estimator-tree-1).
+* Estimator on the region-by-region tree, routed to GDS
+  (estimator-final-5) and signed off with two open items (estimator_full_6).
+  Port skew now passes (36.7 ps, was 57.0). Setup lost 29 ps in routing,
+  to -57.8 ps, because the slot counter's channel region is clocked 70 ps
+  after the store entries' regions on the extracted parasitics. The
+  utilisation is 54.2%, 0.2 points above its band.
+* Top on the new die (top-final-9, top_full_6). Hold is met with the top's
+  repair at 20 ps (top-grt-8), port skew passes, and the scan inputs that
+  missed at global route meet after extraction. Open are one setup path
+  class (-36.8 ps), the clock slew on 4 pins (60.6 ps at TT), 6 pins over
+  320 ps, and the comparison of the estimator's LEF: this top was placed
+  and routed on the estimator's views from global route, because the
+  estimator's final views came after the top's route, and only its final
+  stage used the final views. A top built by `make` uses the final views
+  throughout. A trial that buffered the top's long clock wires again
+  broke the west ports' hold (top-final-7) and was taken out.
+* Estimator protocol checks. The top's gate-level runs stopped on an
+  estimator check that armed on a random first state of a unit's
+  registered reset; the checks now arm after a reset held two cycles
+  (commit 325a1a5), and the runs pass (top_gatesim_1).
+* Hand-off. The bus plan's layer and pin tables are generated from all
+  three final databases, and its flat table from the flat run
+  (own_checks_5, `make flat-table`). The integration notes give the clock
+  latency at the port registers of each side at SS, TT and FF, and the
+  gate-level latency. The top's views were written from top-final-9 by the
+  hand-off script, but `make handoff` and release 1.0 from an empty build
+  folder were not run.
 
-Open, with what limits each, in `signoff/pending`: the estimator's timing
-and utilisation (its register tree), the top on the new die (the
-estimator's views), flat timing, and the seven surviving mutants, whose
-reasons are in the test plan.
+Open, with what limits each, in `signoff/pending`: the estimator's slack,
+slew and utilisation, the top's slack, clock slew, slew, LEF comparison and
+levels, flat timing, and the seven surviving mutants, whose reasons are in
+the test plan. Release 1.0 has not been made.
