@@ -145,7 +145,7 @@ not signed off.**
 | mutants | 85% of all, 70% of control | pass at every level | lane_full_11, estimator_full_6, top_full_6 |
 | scan shift | every chain | pass at every level | own_checks_5 |
 | gate-level runs | every test on the final netlists | lane and estimator pass; top failed 8 of 16 on an estimator check that armed on a random first state, and passes 16 of 16 with the check fixed | lane_full_11, estimator_full_6, top_full_6, top_gatesim_1 |
-| CI | green within about 20 minutes | CI_FIGURE | CI_RUN |
+| CI | green within about 20 minutes | 30 passed, 0 failed, 15 minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of 4ac00a6 (the later commits change only records, pending rows and this README) |
 
 ## Status
 
