@@ -75,3 +75,10 @@ $(HANDOFF)/latency/%.txt: $(HANDOFF)/stamps/top
 $(HANDOFF)/clock_latency.txt: $(HANDOFF_CORNERS:%=$(HANDOFF)/latency/%.txt)
 	{ printf '%-5s %-6s %8s %8s %8s %9s\n' side corner early_ps late_ps mean_ps registers; cat $^; } > $@
 	cat $@
+
+# LATENCY TABLE OF THE INTEGRATION NOTES
+# RUN names the run whose hand-off wrote the latency file.
+.PHONY: latency-table
+latency-table:
+	@[ -n "$(RUN)" ] || { echo "latency-table: set RUN to the run whose hand-off wrote $(HANDOFF)/clock_latency.txt"; exit 1; }
+	python3 scripts/latency_table.py $(HANDOFF)/clock_latency.txt $(RUN) --out doc/clock_latency.rst

@@ -128,3 +128,6 @@ estimator_full_5,estimator,signoff,-57.8,-3999.0,-5.2,0,0,6926.1,54.2,44837,SIGN
 estimator_full_6,estimator,signoff,-57.8,-3999.0,-5.2,0,0,6926.1,54.2,44837,SIGNOFF OPEN: slack and electrical; port skew 36.7 ps; figures recorded
 top_gatesim_1,top,signoff gatesim,not measured,not measured,not measured,0,0,not measured,not measured,not measured,signoff --only gatesim on top-final-9 with the estimator's checks arming after a two-cycle reset: 16 of 16 pass (8 failed in top_full_6)
 top_full_6,top,signoff,-36.8,-46.1,7.7,0,0,1189.5,61.0,8330,SIGNOFF FAIL: gatesim (estimator check, fixed in top_gatesim_1), macros (LEF obstructions from the early estimator views), electrical; open slack, clocks (clock slew 60.6 ps), levels; goals pass at 2.404:1; port skew 40.4 ps; IR 1.87%; 223.7 mW
+top-grt-10,top,5_1_grt,-170.8,not measured,-79.7,congested,not routed,not measured,60.7,not measured,trial on lane-final-9 and estimator-final-5 views; fixed BUFx4 beside each of lane 3's 145 accumulation outputs; leaves split at 30 um; slew margin 25%; hold repair rounds crowded the east column and global route ended congested (GRT-0116)
+estimator-grt-13,estimator,5_1_grt,-28.4,-1483.9,4.3,0,not routed,6952.8,54.3,45143,trial on estimator-final-5's placement: slot counter on an earlier branch (80 ps lead at the tree stage; lost in routing since the branch came from another region); memory lead 70 ps; slew margin 25%
+top-grt-11,top,5_1_grt,-75.0,-4528.3,2.4,0,not routed,1218.6,61.0,8626,trial: fixed buffer beside lane 3's accumulation valid; leaves split at 30 um; slew margin 25%; the valid path off the list; new functional misses on resets (-39.4 ps) and fft_bins_i (-15.2 ps)
