@@ -297,6 +297,22 @@ proc pin_arrival {pin corner} {
   return [sta::time_sta_ui [dict get $arrival core_clk $corner]]
 }
 
+# The latest ungated net of a region's tree that arrives no later than limit (ps) at the corner, or
+# the root's own net if none does, as {net arrival}.
+proc leading_net {region limit corner} {
+  set root [dict keys [dict filter $::region_roots value $region]]
+  set best ""
+  foreach candidate [ungated_nets $root] {
+    lassign $candidate net output
+    set arrival [pin_arrival [[$output getInst] getName]/[[$output getMTerm] getName] $corner]
+    if {$best eq "" || ($arrival <= $limit && ($best_arrival > $limit || $arrival > $best_arrival))} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  return [list $best $best_arrival]
+}
+
 proc attach_memories_by_region {detached lead buffer corner} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
@@ -312,18 +328,8 @@ proc attach_memories_by_region {detached lead buffer corner} {
   dict for {memory iterms} $pins_by_memory {
     lassign [[lindex $iterms 0] getAvgXY] found x y
     set region [sink_region [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
-    set root [dict keys [dict filter $::region_roots value $region]]
     set limit [expr {[dict get $means $region] - $lead}]
-    set best ""
-    foreach candidate [ungated_nets $root] {
-      lassign $candidate net output
-      set arrival [pin_arrival [[$output getInst] getName]/[[$output getMTerm] getName] $corner]
-      if {$best eq "" || ($arrival <= $limit && ($best_arrival > $limit || $arrival > $best_arrival))} {
-        set best $net
-        set best_arrival $arrival
-      }
-    }
-    dict set choices $memory [list $best $best_arrival $region]
+    dict set choices $memory [concat [leading_net $region $limit $corner] $region]
   }
 
   set index 0
@@ -491,16 +497,7 @@ proc early_registers {pattern lead buffer corner} {
     set y [expr {$y + $pin_y / double($unit) / [llength $iterms]}]
   }
   set region [sink_region $x $y]
-  set root [dict keys [dict filter $::region_roots value $region]]
-  set best ""
-  foreach candidate [ungated_nets $root] {
-    lassign $candidate net output
-    set arrival [pin_arrival [[$output getInst] getName]/[[$output getMTerm] getName] $corner]
-    if {$best eq "" || ($arrival <= $limit && ($best_arrival > $limit || $arrival > $best_arrival))} {
-      set best $net
-      set best_arrival $arrival
-    }
-  }
+  lassign [leading_net $region $limit $corner] best best_arrival
   foreach iterm $iterms {
     $iterm connect $best
   }
