@@ -1,5 +1,5 @@
-estimator-grt-13: the slot counter on an earlier clock branch
-=============================================================
+estimator-grt-13 and -14: the slot counter on an earlier clock branch
+=====================================================================
 
 A trial on estimator-final-5's placement (its ``3_place.odb``), 4 threads,
 through the tree stage and global route, with three changes:
@@ -24,13 +24,25 @@ global route hold              +0.7 ps               +4.3 ps (after 2 rounds)
 utilisation                    54.2%                 54.3%
 =============================  ====================  ====================
 
-The lead held at the tree stage and was lost in routing: the registers'
-old leaf was in the sixth channel's region, so the new branch was taken
-from that region's tree, while the registers stand in another region. Its
-net then ran around the memories, like the nets that the region tree was
-built to avoid, and grew 112 ps between the tree stage and global route.
-The flow now takes the net from the region where the registers stand
-(estimator-grt-14). The other setup groups at global route: accum_valid_i
-into the receiver's gate copies (-20.3 ps), a memory's read data into the
-store entries (-15.2 ps) and core_busy into the smoother's sums
-(-15.2 ps).
+The lead held at the tree stage and was lost in routing: the counter's
+new branch, from the channel_6 region's leaf net (clkbuf_leaf_0, behind
+two of the tree builder's delay buffers), read 470 ps at global route,
+later than the store entries it feeds, and grew 112 ps from the tree stage
+against about 25 ps for the entries. The cause was not found. The other
+setup groups at global route: accum_valid_i into the receiver's gate
+copies (-20.3 ps), a memory's read data into the store entries (-15.2 ps)
+and core_busy into the smoother's sums (-15.2 ps).
+
+estimator-grt-14 repeated the run on the committed flow (the net now
+chosen from the region where the registers stand, which is the same
+channel_6 here, and the slew margin given to the shared route script
+instead of a wrapper). Its tree stage was the same (+3.0 / -0.7 ps), and
+its global route read setup -23.1 ps (TNS -421.3 ps) and hold +3.6 ps.
+The groups: a memory's read data into the store entries -23.1 ps (6
+endpoints), accum_valid_i into the receiver's gate copies -17.1 ps, the
+slot counter into the store entries -16.3 ps (37 endpoints, 167 in
+estimator-grt-12), cfg_addr_i into the register select -9.4 ps. The slot
+counter's branch again read 470 ps at global route. The two runs differ
+by one slew repair (356 against 355 violations found), from the wrapper,
+and their results by 5 ps of WNS: this is the spread that such a small
+change gives, not a gain of either.

@@ -131,3 +131,4 @@ top_full_6,top,signoff,-36.8,-46.1,7.7,0,0,1189.5,61.0,8330,SIGNOFF FAIL: gatesi
 top-grt-10,top,5_1_grt,-170.8,not measured,-79.7,congested,not routed,not measured,60.7,not measured,trial on lane-final-9 and estimator-final-5 views; fixed BUFx4 beside each of lane 3's 145 accumulation outputs; leaves split at 30 um; slew margin 25%; hold repair rounds crowded the east column and global route ended congested (GRT-0116)
 estimator-grt-13,estimator,5_1_grt,-28.4,-1483.9,4.3,0,not routed,6952.8,54.3,45143,trial on estimator-final-5's placement: slot counter on an earlier branch (80 ps lead at the tree stage; lost in routing since the branch came from another region); memory lead 70 ps; slew margin 25%
 top-grt-11,top,5_1_grt,-75.0,-4528.3,2.4,0,not routed,1218.6,61.0,8626,trial: fixed buffer beside lane 3's accumulation valid; leaves split at 30 um; slew margin 25%; the valid path off the list; new functional misses on resets (-39.4 ps) and fft_bins_i (-15.2 ps)
+estimator-grt-14,estimator,5_1_grt,-23.1,-421.3,3.6,0,not routed,6956.6,54.3,45177,estimator-grt-13 again on the committed flow: slot counter group -16.3 ps on 37 entries (167 in estimator-grt-12); memory read data into the store entries -23.1 ps; the counter's branch still 470 ps at global route

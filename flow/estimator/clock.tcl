@@ -468,11 +468,13 @@ for {set round 0} {$round < 3} {incr round} {
 # were clocked 70 ps before the counter in the fifth channel, and setup missed by 57.8 ps on 216
 # entries (estimator_full_5). The counter's registers therefore take the latest ungated net of their
 # region's tree that leads their own arrival by at least the lead given, at the slow corner, through a
-# buffer of their own. The net is taken from the region where the registers stand. Taken from the
-# region of their old leaf (channel_6), the new branch grew from 358 to 470 ps between the tree stage
-# and global route, and setup stayed at -28.4 ps (estimator-grt-13). Paths into the counter come from
-# itself, from busy_q and freeze_q a few gates away, and from start_i; they lose the lead in setup and
-# gain it in hold, and the later repairs see them.
+# buffer of their own, taken from the region where the registers stand. Paths into the counter come
+# from itself, from busy_q and freeze_q a few gates away, and from start_i; they lose the lead in setup
+# and gain it in hold, and the later repairs see them. On estimator-final-5's placement the counter
+# read 358 ps after the move at the tree stage, against 410 to 433 ps before, but 470 ps at global
+# route, where the store entries it feeds were clocked about 435 ps; setup on the group went from
+# -28.4 ps on 167 entries (estimator-grt-12) to -16.3 ps on 37 (estimator-grt-14). Why the branch
+# grew 112 ps from the tree stage to global route, against about 25 ps for the entries, is not known.
 proc early_registers {pattern lead buffer corner} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
