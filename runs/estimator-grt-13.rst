@@ -42,7 +42,8 @@ The groups: a memory's read data into the store entries -23.1 ps (6
 endpoints), accum_valid_i into the receiver's gate copies -17.1 ps, the
 slot counter into the store entries -16.3 ps (37 endpoints, 167 in
 estimator-grt-12), cfg_addr_i into the register select -9.4 ps. The slot
-counter's branch again read 470 ps at global route. The two runs differ
-by one slew repair (356 against 355 violations found), from the wrapper,
-and their results by 5 ps of WNS: this is the spread that such a small
-change gives, not a gain of either.
+counter's branch again read 470 ps at global route. The two flows differ
+only in how the slew margin reached the repair, and their global routes
+already in the first slew repair (356 against 355 violations found); the
+5 ps between their WNS is read as the spread of such a small difference,
+not as a gain of either.
