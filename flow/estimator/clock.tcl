@@ -297,22 +297,6 @@ proc pin_arrival {pin corner} {
   return [sta::time_sta_ui [dict get $arrival core_clk $corner]]
 }
 
-# The latest ungated net of a region's tree that arrives no later than limit (ps) at the corner, or
-# the root's own net if none does, as {net arrival}.
-proc leading_net {region limit corner} {
-  set root [dict keys [dict filter $::region_roots value $region]]
-  set best ""
-  foreach candidate [ungated_nets $root] {
-    lassign $candidate net output
-    set arrival [pin_arrival [[$output getInst] getName]/[[$output getMTerm] getName] $corner]
-    if {$best eq "" || ($arrival <= $limit && ($best_arrival > $limit || $arrival > $best_arrival))} {
-      set best $net
-      set best_arrival $arrival
-    }
-  }
-  return [list $best $best_arrival]
-}
-
 proc attach_memories_by_region {detached lead buffer corner} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
@@ -328,8 +312,18 @@ proc attach_memories_by_region {detached lead buffer corner} {
   dict for {memory iterms} $pins_by_memory {
     lassign [[lindex $iterms 0] getAvgXY] found x y
     set region [sink_region [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+    set root [dict keys [dict filter $::region_roots value $region]]
     set limit [expr {[dict get $means $region] - $lead}]
-    dict set choices $memory [concat [leading_net $region $limit $corner] $region]
+    set best ""
+    foreach candidate [ungated_nets $root] {
+      lassign $candidate net output
+      set arrival [pin_arrival [[$output getInst] getName]/[[$output getMTerm] getName] $corner]
+      if {$best eq "" || ($arrival <= $limit && ($best_arrival > $limit || $arrival > $best_arrival))} {
+        set best $net
+        set best_arrival $arrival
+      }
+    }
+    dict set choices $memory [list $best $best_arrival $region]
   }
 
   set index 0
@@ -425,9 +419,7 @@ proc extend_chain {root count} {
 
 set corner slow
 refresh_timing
-# The lead was 60 ps until the averager's first store missed hold at its write-data input by 5.2 ps at
-# FF after extraction (u_average.g_store[0].u_sram.u_macro/wd_in[21], estimator_full_5).
-attach_memories_by_region $memory_clocks 70.0 BUFx8_ASAP7_75t_L $corner
+attach_memories_by_region $memory_clocks 60.0 BUFx8_ASAP7_75t_L $corner
 refresh_timing
 
 # A BUFx4 stage beside a root adds about 24 ps at the slow corner (estimator-tree-1).
@@ -459,63 +451,6 @@ for {set round 0} {$round < 3} {incr round} {
     incr count $buffers
   }
   set step [expr {max(5.0, $moved / $count)}]
-}
-
-# USEFUL SKEW FOR THE SLOT COUNTER
-# The slot counter's decode reaches the store entries through about 0.95 ns of logic (slot decode,
-# a fanout of 32, then each entry's select), so with an ideal clock it missed by 3.5 ps at placement
-# (estimator-final-5, 3_place). After extraction the entries behind the sixth channel's slot gates
-# were clocked 70 ps before the counter in the fifth channel, and setup missed by 57.8 ps on 216
-# entries (estimator_full_5). The counter's registers therefore take the latest ungated net of their
-# region's tree that leads their own arrival by at least the lead given, at the slow corner, through a
-# buffer of their own, taken from the region where the registers stand. Paths into the counter come
-# from itself, from busy_q and freeze_q a few gates away, and from start_i; they lose the lead in setup
-# and gain it in hold, and the later repairs see them. On estimator-final-5's placement the counter
-# read 358 ps after the move at the tree stage, against 410 to 433 ps before, but 470 ps at global
-# route, where the store entries it feeds were clocked about 435 ps; setup on the group went from
-# -28.4 ps on 167 entries (estimator-grt-12) to -16.3 ps on 37 (estimator-grt-14). Why the branch
-# grew 112 ps from the tree stage to global route, against about 25 ps for the entries, is not known.
-proc early_registers {pattern lead buffer corner} {
-  set block [ord::get_db_block]
-  set unit [$block getDbUnitsPerMicron]
-  set iterms {}
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      lappend iterms [$inst findITerm CLK]
-    }
-  }
-  if {![llength $iterms]} {
-    error "clock: no register matches $pattern"
-  }
-  set arrivals [lmap iterm $iterms {pin_arrival [[$iterm getInst] getName]/CLK $corner}]
-  set earliest [tcl::mathfunc::min {*}$arrivals]
-  set limit [expr {$earliest - $lead}]
-  # The net comes from the region where the registers stand, so that it does not cross a memory.
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x / double($unit) / [llength $iterms]}]
-    set y [expr {$y + $pin_y / double($unit) / [llength $iterms]}]
-  }
-  set region [sink_region $x $y]
-  lassign [leading_net $region $limit $corner] best best_arrival
-  foreach iterm $iterms {
-    $iterm connect $best
-  }
-  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/CLK}]
-  estimate_parasitics -placement
-  insert_buffer -buffer_cell $buffer -net [get_nets [$best getName]] -load_pins $pins -location [list $x $y] \
-    -buffer_name clkbuf_early_[string map {. _ * {}} $pattern] -net_name clknet_early_[string map {. _ * {}} $pattern]
-  puts [format "clock: %d registers %s at %.1f to %.1f ps moved under %s at %.1f ps (%s), lead %.1f ps asked" \
-    [llength $iterms] $pattern $earliest [tcl::mathfunc::max {*}$arrivals] [$best getName] $best_arrival $region $lead]
-}
-early_registers {u_core.slot_q*} 80.0 BUFx8_ASAP7_75t_L $corner
-refresh_timing
-foreach inst [$block getInsts] {
-  if {[string match {u_core.slot_q*} [$inst getName]]} {
-    puts [format "clock: %s now at %.1f ps" [$inst getName] [pin_arrival [$inst getName]/CLK $corner]]
-  }
 }
 
 # BALANCE REPORT

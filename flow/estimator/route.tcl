@@ -13,8 +13,3 @@ set route_options -allow_congestion
 # channels (estimator-grt-4, experiment B in estimator-grt-6). At density 0.45 on the channel clock
 # plan one round took hold from -81.0 to -11.3 ps with 1,562 buffers and setup repair took setup to
 # -87.6 ps (experiment D in estimator-grt-7).
-
-# Twenty pins passed the slew limit at SS after extraction, up to 424.3 ps, on long nets that global
-# route had repaired to a 10% margin (estimator_full_5). The estimator repairs slew to a 25% margin
-# here, as the lane does.
-set slew_margin 25

@@ -12,9 +12,6 @@ if {$stage eq "global"} {
   # placement's 0.25 on all layers. They keep more of their tracks for the global route.
   set route_adjustments {M2 0.20 M3 0.10 M4 0.20 M5 0.05}
   set route_options {}
-  # Slew is repaired to this margin (percent) on the global route's parasitics. A level may widen it
-  # in its route.tcl where long nets pass the limit after extraction.
-  set slew_margin 10
   if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl]} {
     source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
   }
@@ -38,7 +35,7 @@ if {$stage eq "global"} {
 
   estimate_parasitics -global_routing
   routed_repair {
-    repair_design -slew_margin $slew_margin -cap_margin 10
+    repair_design -slew_margin 10 -cap_margin 10
   }
 
   for {set round 1} {$round <= 3} {incr round} {

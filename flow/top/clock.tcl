@@ -102,10 +102,8 @@ clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_bu
 # The builder still left one leaf 110 um long in the channel under the estimator: the tree's repair
 # put a BUFx12f at its west end for eight east-station registers up to x = 516 um, whose clock pins
 # then had 126 ps of slew at TT against sign-off's 60 ps (top_full_3). Leaves wider than 40 um are
-# split by location. At 40 um, one leaf of 14 registers from (156, 130) to (189, 167) um, a BUFx24 at
-# its corner, left the commit counter's clock pins at 60.6 ps of slew at TT against 60 ps (top_full_6),
-# so leaves wider than 30 um are split.
-split_long_leaves 30.0
+# split by location.
+split_long_leaves 40.0
 
 # A view's insertion delay is the midpoint of its shortest and longest clock tree path at the rising edge.
 proc view_insertion_delay {lib_file} {

@@ -100,8 +100,7 @@ proc free_site {x y width} {
   }
 }
 
-# The net and its load pins are timing objects (get_nets, get_pins).
-proc fixed_repeater {net load_pins name x_um y_um} {
+proc fixed_repeater {net_name load_pin name x_um y_um} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set site [[lindex [$block getRows] 0] getSite]
@@ -113,9 +112,9 @@ proc fixed_repeater {net load_pins name x_um y_um} {
   set x [expr {round((round(($x_um - $core_left) / $site_width) * $site_width + $core_left) * $unit)}]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set x [free_site $x $y [$master getWidth]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $load_pins \
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] -load_pins [get_pins $load_pin] \
     -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] -buffer_name $name -net_name ${name}_net
-  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $load_pins 0]] -filter "direction == output"]]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $load_pin]] -filter "direction == output"]]]
   foreach row [$block getRows] {
     if {[lindex [$row getOrigin] 1] == $y} {
       $inst setOrient [$row getOrient]
@@ -153,51 +152,17 @@ proc level_fixed_cells {} {
       # Each input's repeaters take a row of their own, since repair resizes them and fixed cells
       # that grow into each other can't be legalised (DPL-0033 in top-grt-2).
       set row_y [expr {$channel_y + ($count - 1) * 1.08}]
-      set near [fixed_repeater [get_nets -of_objects [get_pins $pin]] [get_pins $pin] channel_rep_${tag}_pin $pin_x $row_y]
+      set near [fixed_repeater [[$iterm getNet] getName] $pin channel_rep_${tag}_pin $pin_x $row_y]
       set steps [expr {int(ceil(($pin_x - $west_x) / $spacing))}]
       for {set step 1} {$step <= $steps} {incr step} {
         set name [expr {$step == $steps ? "channel_rep_${tag}_west" : "channel_rep_${tag}_$step"}]
         set x [expr {$pin_x - ($pin_x - $west_x) * $step / $steps}]
-        set near_pin [get_pins [$near getName]/A]
-        set near [fixed_repeater [get_nets -of_objects $near_pin] $near_pin $name $x $row_y]
+        set near [fixed_repeater [[[$near findITerm A] getNet] getName] [$near getName]/A $name $x $row_y]
       }
       incr count
     }
   }
   puts "floorplan: $count scan inputs under the estimator get channel repeaters"
-
-  # LANE 3'S ACCUMULATION VALID
-  # Lane 3 drives its accumulation bus from its east edge into the first accumulation station, whose
-  # copies of the load gate spread along the channel. Its valid reached the farthest copy 473 ps after
-  # the pin against 500 ps less the gate's setup (top-final-9, -36.8 ps at SS): the lane's own output
-  # cell drove 23 fF of wire 52 um long, 514 ps from its clock pin against 457 ps into a single gate
-  # (the lane's slow view). The valid gets a fixed BUFx4 in the east column beside its pin, which then
-  # drives the net's loads. With a buffer on each of the 144 data bits as well, their paths into the
-  # station's skid registers became too short for hold, and the column could not take the hold
-  # buffers: legalisation moved cells up to 24.6 um and hold read -79.7 ps after the second round
-  # (top-grt-10).
-  set lane_3 [lindex [instances_of eq_lane] end]
-  # The rows in the column begin 2 um east of the lane, past the tap cells' halo.
-  set column_x [expr {[[$lane_3 getBBox] xMax] / double($unit) + 2.016}]
-  set buffered 0
-  set pin_buffers {}
-  foreach iterm [$lane_3 getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if {$name ne "accum_east_valid_o"} continue
-    if {[$iterm getNet] eq "NULL"} continue
-    set net [get_nets -of_objects [get_pins [$lane_3 getName]/$name]]
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {![llength $loads]} continue
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set tag [string map {[ _ ] {} . _} [$lane_3 getName]_$name]
-    set inst [fixed_repeater $net $loads pin_buf_$tag $column_x [expr {$pin_y / double($unit)}]]
-    lappend pin_buffers [$inst getName] [$inst getLocation]
-    incr buffered
-  }
-  puts "floorplan: $buffered accumulation outputs of [$lane_3 getName] get a buffer beside their pins: $pin_buffers"
-  if {$buffered != 1} {
-    error "floorplan: [$lane_3 getName] has no connected accum_east_valid_o"
-  }
 
   # STATION START POSITIONS
   # The placer starts every free cell at the core's centre, above the lanes. With the top's cells
