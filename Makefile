@@ -157,6 +157,9 @@ include flow/handoff.mk
 # estimator's runs go on while the top is built. The top's run waits for both, since its decks take
 # their drc and lvs runs from build/signoff. A run that ends FAIL leaves its status in the build folder
 # and the rest still run; make signoff then fails. SIGNOFF_ARGS = --record writes the figures.
+# signoff takes --record or --release, never both in one run: a release run compares its figures
+# with the record, so it runs after the recorded run, with its own --out (make_signoff_2,
+# make release-signoff).
 SIGNOFF_CORES_lane ?= 3
 SIGNOFF_CORES_estimator ?= 4
 SIGNOFF_CORES_top ?= 8
@@ -181,6 +184,19 @@ signoff: $(addprefix signoff-,$(LEVELS))
 	exit $$status
 
 own-checks: $(addprefix targets-final-,$(LEVELS)) flat-timing
+
+# RELEASE RUNS
+# After make signoff SIGNOFF_ARGS=--record on the release commit, make release-signoff runs
+# signoff run --release at every level on the same build, each into its own folder, one after another.
+.PHONY: release-signoff
+release-signoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/eq_$$level.toml --out build/signoff/eq_$${level}_release -j $(SIGNOFF_CORES_top) --release \
+	    > $(BUILD)/release_$$level.log 2>&1 || status=1; \
+	  echo "eq_$$level release: $$(tail -n 1 $(BUILD)/release_$$level.log)"; \
+	done; \
+	exit $$status
 
 $(foreach level,$(LEVELS),$(eval targets-final-$(level): ; \
   openroad -python -no_init -no_splash -exit scripts/check_targets.py $(level) $(BUILD)/$(level)/6_final.odb \

@@ -132,3 +132,8 @@ top-grt-10,top,5_1_grt,-170.8,not measured,-79.7,congested,not routed,not measur
 estimator-grt-13,estimator,5_1_grt,-28.4,-1483.9,4.3,0,not routed,6952.8,54.3,45143,trial on estimator-final-5's placement: slot counter on an earlier branch (80 ps lead at the tree stage; lost in routing since the branch came from another region); memory lead 70 ps; slew margin 25%
 top-grt-11,top,5_1_grt,-75.0,-4528.3,2.4,0,not routed,1218.6,61.0,8626,trial: fixed buffer beside lane 3's accumulation valid; leaves split at 30 um; slew margin 25%; the valid path off the list; new functional misses on resets (-39.4 ps) and fft_bins_i (-15.2 ps)
 estimator-grt-14,estimator,5_1_grt,-23.1,-421.3,3.6,0,not routed,6956.6,54.3,45177,estimator-grt-13 again on the committed flow: slot counter group -16.3 ps on 37 entries (167 in estimator-grt-12); memory read data into the store entries -23.1 ps; the counter's branch still 470 ps at global route
+make_signoff_2,all,make signoff,-292.7,not recorded,1.6,0,0,not recorded,not recorded,not recorded,"release build of 30371b7 from an empty folder, 10,803 s; signoff refused --release with --record so no sign-off ran from make; the machine was replaced before the top's sign-off and the build folder was lost"
+lane_full_12,lane,signoff,30.1,not recorded,4.7,0,0,3362.7,55.1,not recorded,SIGNOFF PASS eq_lane on make_signoff_2's build (run by hand with --record); the same figures as lane_full_11
+lane_release_1,lane,signoff --release,30.1,not recorded,4.7,0,0,3362.7,55.1,not recorded,SIGNOFF PASS (28 passed) on make_signoff_2's build; figures equal to the record
+estimator_full_7,estimator,signoff,-292.7,not recorded,1.6,0,0,6927.5,not recorded,34956 after synthesis,SIGNOFF OPEN slack and electrical on make_signoff_2's build: -68.5 ps at TT; 44 slew pins at SS (453.3 ps); one output over its capacitance limit; port skew 25.0 ps; IR 0.45%/0.43%; 45.26 mW
+own_checks_6,all,own checks,-281.8,not recorded,-10.5,0,0,not recorded,54.2,not recorded,inside make_signoff_2: targets lane and top pass and estimator fails at 54.2%; scan shift; four-state; gate latency 10 cycles on all subcarriers; flat timing fails inside the estimator (-281.8 ps SS) and on west and east input hold at FF (-10.5 and -9.4 ps)
