@@ -84,7 +84,7 @@ top-final-4,top,6_final,8.8,0.0,2.4,0,0,1061.8,62.7,6915,make_signoff_1 on the p
 top_full_4,top,signoff,21.1,not measured,-13.8,0,0,1061.8,62.7,6915,SIGNOFF FAIL eq_top: ir 11.8% slack (hold) clocks (94.4 ps TT on 40 pins) electrical (scan_in 467.6 ps) levels; drc passes (only its stale pending row fails)
 own_checks_3,all,own checks,-80.4,not measured,-31.9,not measured,not measured,not measured,not measured,not measured,flat timing FAIL (estimator inside; lane 3 to east station hold -9.6 ps FF; whole design hold -31.9 ps FF; fft_align_o -486.5 ps); targets estimator utilisation 55.3% fails; scan shift pass at every level; four-state pass
 make_signoff_1,all,make signoff,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,make -k -j4 signoff from an empty build folder on commit 10abee4: 4 h 30 min wall clock; no level signs off
-estimator-cts-8,estimator,4_cts,0.6,0.0,2.5,not measured,not measured,6991.5,54.5,45636,supply-pin branch: one difference_shift_q copy per averager shifter; tree stage at 8 threads (estimator-cts-7: setup +0.3 ps, hold -9.9 ps)
+estimator-cts-8,estimator,4_cts,0.6,0.0,2.5,not measured,not measured,6991.5,54.5,45636,"supply-pin branch: one difference_shift_q copy per averager shifter; tree stage at 8 threads (estimator-cts-7: setup +0.3 ps, hold -9.9 ps)"
 lane_full_7,lane,signoff,12.0,not measured,3.8,0,0,not measured,not measured,not measured,SIGNOFF FAIL eq_lane on ir only: VDD 1.08% against 1.0% (no VDD pin box near the memories at the north edge); clocks pass with the 40 um leaf split
 top-grt-1,top,5_1_grt,-37.5,-193.1,-0.6,0,not measured,1102.2,62.7,7337,supply-pin branch at af04f66 on lane-final-5 and estimator-cts-8 views; scan_in to lane 3 -37.5 ps through one 138 um channel segment; skid_valid clocked 221 ps late through a moved repair buffer (fixed in 3c6e0e6)
 lane-final-6,lane,6_final,11.9,0.0,5.3,0,0,3191.7,55.3,23746,supply-pin branch: straps ending under an M8 strap keep a clipped pin box (264 boxes a net); 4 threads
@@ -111,7 +111,7 @@ estimator-tree-1C,estimator,4_cts,-16.3,-70.1,6.0,not measured,not routed,6736.9
 estimator-tree-1D,estimator,4_cts,-43.6,-144.0,5.0,not measured,not routed,6736.0,53.5,42375,region tree with a trunk fed to the middle of the band; register clock 338 to 414 ps at SS; global route without repair: 405 to 482 ps and hold -8.2 ps on 26 endpoints
 estimator-tree-1E,estimator,5_1_grt,-124.6,-1063.4,8.4,0,not routed,6891.4,54.1,43767,route stage of estimator-tree-1D on 4 threads in 23 minutes; hold met after two rounds (715 and 231 hold buffers); setup fails on accum_valid_i and accum_i into the receiver's clock gates
 estimator-cts-10,estimator,4_cts,-6.5,-8.7,-7.3,not measured,not routed,6960.1,54.3,45656,4056 sites with the reset registered per unit; 10 threads; single register tree
-estimator-grt-11,estimator,5_1_grt,-68.0,-1727.1,-17.3,0,not routed,7374.2,55.9,50566,reset registered per unit: setup TNS -1727 ps against -19661 ps in estimator-grt-9; stage took 1 h 48 min, mostly hold rounds; detailed route still running at this landing
+estimator-grt-11,estimator,5_1_grt,-68.0,-1727.1,-17.3,0,not routed,7374.2,55.9,50566,"reset registered per unit: setup TNS -1727 ps against -19661 ps in estimator-grt-9; stage took 1 h 48 min, mostly hold rounds; detailed route still running at this landing"
 lane-final-9,lane,6_final,26.3,0.0,12.8,0,0,3362.7,55.1,26172,hold repair 20 ps at the tree stage and 25 ps at global route with slew to a 25% margin; targets check pass; scan shift pass
 lane_full_11,lane,signoff,30.1,not measured,4.7,0,0,3362.7,55.1,26172,SIGNOFF PASS eq_lane on 2416 sites: IR 0.83%/0.88%; port skew 16.5 ps; clock slew 22.0 ps; worst slew 290.7 ps; 43.5 mW
 gate_latency_1,top,gate-level latency,not measured,not measured,not measured,not measured,not routed,not measured,not measured,not measured,Icarus on lane-final-9's netlist and the synthesis netlists of the estimator and a trial top: 10 cycles on all four subcarriers over 1405 results; GATE LATENCY PASS
@@ -127,7 +127,7 @@ own_checks_5,all,own checks,-57.8,not measured,-5.2,0,0,not measured,not measure
 estimator_full_5,estimator,signoff,-57.8,-3999.0,-5.2,0,0,6926.1,54.2,44837,SIGNOFF FAIL: open slack and electrical; port skew passes at 36.7 ps (the pending row removed); record differs until estimator_full_6; IR 0.43%/0.42%; 45.5 mW
 estimator_full_6,estimator,signoff,-57.8,-3999.0,-5.2,0,0,6926.1,54.2,44837,SIGNOFF OPEN: slack and electrical; port skew 36.7 ps; figures recorded
 top_gatesim_1,top,signoff gatesim,not measured,not measured,not measured,0,0,not measured,not measured,not measured,signoff --only gatesim on top-final-9 with the estimator's checks arming after a two-cycle reset: 16 of 16 pass (8 failed in top_full_6)
-top_full_6,top,signoff,-36.8,-46.1,7.7,0,0,1189.5,61.0,8330,SIGNOFF FAIL: gatesim (estimator check, fixed in top_gatesim_1), macros (LEF obstructions from the early estimator views), electrical; open slack, clocks (clock slew 60.6 ps), levels; goals pass at 2.404:1; port skew 40.4 ps; IR 1.87%; 223.7 mW
+top_full_6,top,signoff,-36.8,-46.1,7.7,0,0,1189.5,61.0,8330,"SIGNOFF FAIL: gatesim (estimator check, fixed in top_gatesim_1), macros (LEF obstructions from the early estimator views), electrical; open slack, clocks (clock slew 60.6 ps), levels; goals pass at 2.404:1; port skew 40.4 ps; IR 1.87%; 223.7 mW"
 top-grt-10,top,5_1_grt,-170.8,not measured,-79.7,congested,not routed,not measured,60.7,not measured,trial on lane-final-9 and estimator-final-5 views; fixed BUFx4 beside each of lane 3's 145 accumulation outputs; leaves split at 30 um; slew margin 25%; hold repair rounds crowded the east column and global route ended congested (GRT-0116)
 estimator-grt-13,estimator,5_1_grt,-28.4,-1483.9,4.3,0,not routed,6952.8,54.3,45143,trial on estimator-final-5's placement: slot counter on an earlier branch (80 ps lead at the tree stage; lost in routing since the branch came from another region); memory lead 70 ps; slew margin 25%
 top-grt-11,top,5_1_grt,-75.0,-4528.3,2.4,0,not routed,1218.6,61.0,8626,trial: fixed buffer beside lane 3's accumulation valid; leaves split at 30 um; slew margin 25%; the valid path off the list; new functional misses on resets (-39.4 ps) and fft_bins_i (-15.2 ps)
