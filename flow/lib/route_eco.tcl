@@ -13,6 +13,62 @@ set ::clock_tree_built 1
 # from the Makefile, 0 by default). They are then not repaired here, since a repair round on the
 # estimator began again from 1,328 violations and stopped on DRT-1231 after 16 minutes
 # (estimator-route-3); they stand in the stage's figures and report, and sign-off's drc judges the GDS.
+# A repair round's detailed_route can stop with DRT-1231 on a pin without an access point, on a net
+# that the round did not take off (estimator-route-3, make_signoff_3). Such a net's wire then blocks
+# its own pin: the round takes the wires of the nets on every pin that the router named off too, and
+# routes again, up to three times; any other error, or DRT-1231 a fourth time, stops the stage.
+proc access_pin_nets {route_log} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set term [string range $pin [expr {$slash + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "route: DRT-1231 names pin $pin, whose instance is not in the database"
+    }
+    set iterm [$inst findITerm $term]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "route: DRT-1231 names pin $pin, which has no net"
+    }
+    lappend nets [$iterm getNet]
+  }
+  if {![llength $nets]} {
+    error "route: detailed_route stopped on DRT-1231 and its log names no pin"
+  }
+  return [lsort -unique $nets]
+}
+
+proc route_once {drc_report} {
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+}
+
+proc reroute_with_access {drc_report} {
+  for {set attempt 1} {1} {incr attempt} {
+    file delete -force $drc_report
+    set route_log ""
+    if {![catch {tee -variable route_log [list route_once $drc_report]} message]} {
+      return
+    }
+    if {$message ne "DRT-1231" || $attempt > 3} {
+      error "route: detailed_route stopped on attempt $attempt: $message"
+    }
+    set nets [access_pin_nets $route_log]
+    puts "route: DRT-1231 on attempt $attempt; the wires of [llength $nets] nets come off:\
+      [lmap net $nets {$net getName}]"
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
+
 load_stage $build_dir/5_2_route.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set drc_report $report_dir/5_route_drc.rpt
@@ -36,8 +92,7 @@ for {set round 1} {$violations > $allowed && $round <= $rounds} {incr round} {
     }
   }
   set drc_report $report_dir/5_route_eco_$round.rpt
-  file delete -force $drc_report
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  reroute_with_access $drc_report
   set violations [count_violations $drc_report]
   puts "figure: router_violations_round_$round $violations"
 }
