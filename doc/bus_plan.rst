@@ -101,8 +101,8 @@ a port register shares that register's wire with the port's bus, and both
 rows count it. The last table sets each planned figure beside the measured
 one.
 
-The tables of this revision come from lane-final-9, estimator-final-5
-and top-final-9.
+The tables of this revision come from the three final databases of the
+release build of release 1.0 (make_signoff_2, commit 30371b7).
 
 At the top the long hops differ from the plan. The accumulation and
 coefficient hops between lane 3 and the estimator run 16% on M6 and M7
@@ -388,13 +388,19 @@ register in one level to its capturing register in the next. The table
 below is generated from that run (``make flat-table RUN=<run>``). Every
 segment between two lanes, and every segment into or out of the
 estimator, holds positive slack at SS and FF, so the budgets above keep
-margin on those. Three rows miss. Lane 3's accumulation bus into the first
-top station misses setup because the top spends 473 ps from lane 3's pin
-to the copies of that station's clock gate, against 500 ps less the
-gate's setup (top-final-9). The whole design and the inside of the
-estimator miss by the estimator's own slot counter and store entries, and
-hold inside the estimator by 5.2 ps (estimator-final-5). The port rows
-read the same with and without common-path credit below ``clk_i``.
+margin on those, except where the table marks a miss. In the release
+build (own_checks_6, inside make_signoff_2) lane 3's accumulation bus into
+the first top station passes at SS (+14.0 ps; it missed by 23.9 ps on
+top-final-9). Three kinds of rows miss. The whole design and the inside
+of the estimator miss setup at SS by the estimator's own paths (-281.8
+ps, a memory's read data through the smoother into the store entries).
+The west and east input ports miss hold at FF (-10.5 and -9.4 ps), with
+and without common-path credit below ``clk_i``, so the credit is not the
+cause. The worst west path, ``fft_valid_i`` into the west station, counts
+its input delay from the clock at ``u_lane_0/c_word[20]`` (378.0 ps at
+FF), the run's reference register, and reaches the station's register
+through four hold buffers 445.9 ps after the edge. The cause was not
+analysed further in this pass; the row stands in the pending list.
 
 .. include:: flat_timing.rst
 

@@ -182,66 +182,23 @@ derates.
    * - ``registers``
      - number of port registers of the side
 
-From top-final-9, read on its extracted parasitics with one corner loaded
-at a time (the hand-off's latency step, run on that database before the
-release):
+.. include:: clock_latency.rst
 
-.. list-table::
-   :header-rows: 1
-
-   * - side
-     - corner
-     - early (ps)
-     - late (ps)
-     - mean (ps)
-     - registers
-   * - west
-     - SS
-     - 539.4
-     - 636.5
-     - 581.2
-     - 142
-   * - east
-     - SS
-     - 560.5
-     - 682.4
-     - 636.8
-     - 169
-   * - west
-     - TT
-     - 408.0
-     - 484.8
-     - 440.2
-     - 142
-   * - east
-     - TT
-     - 428.9
-     - 519.1
-     - 485.0
-     - 169
-   * - west
-     - FF
-     - 331.7
-     - 396.7
-     - 358.5
-     - 142
-   * - east
-     - FF
-     - 351.2
-     - 423.5
-     - 395.8
-     - 169
-
-The east side's registers are clocked about 55 ps after the west side's
-at SS. The chip's clock must arrive at the FFT's and carrier recovery's
+These figures come from the release build of release 1.0 (make_signoff_2,
+commit 30371b7). On top-final-9, the pass before it, the means were
+581.2 ps (west) and 636.8 ps (east) at SS; the release's top tree is about
+80 ps longer at SS, which is not yet explained. Common-path credit ends at
+``clk_i``: the chip's clock path and the block's are not shared below that
+pin, so the chip's timing of a port path takes no pessimism credit inside
+the block. The chip's clock must arrive at the FFT's and carrier recovery's
 registers with the same offsets for the port budgets above to hold.
 
 Gate-level latency
 ------------------
 
-The gate-level simulation of the top on the final netlists of
-lane-final-9, estimator-final-5 and top-final-9 (``make gate-latency``,
-run own_checks_5) accepted 1,405 bin pairs on each subcarrier and
+The gate-level simulation of the top on the final netlists of the release
+build (``make gate-latency`` inside ``make signoff``, run make_signoff_2
+on commit 30371b7) accepted 1,405 bin pairs on each subcarrier and
 returned every result exactly 10 cycles later on all four subcarriers.
 The run is zero-delay and keeps the identity matrix, so it shows the
 pipeline's latency, not its timing.
