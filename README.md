@@ -11,7 +11,7 @@ closed form and writes new matrices that all lanes switch to on the same
 symbol. The design is about 118,000 cells and 26 SRAMs, built as a lane
 partition placed four times, an estimator partition and a top.
 
-![Routed top level of this pass on its 586.2 x 243.8 um die (top-final-9) with the lanes and the estimator drawn from their GDS, which the top's GDS holds: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/top_final.png)
+![Routed top level of the first release build on its 586.2 x 243.8 um die (make_signoff_2, commit 30371b7) with the lanes and the estimator drawn from their GDS, which the top's GDS holds: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/top_final.png)
 
 ## Documents
 
@@ -63,7 +63,8 @@ the partitions' runs, whose drc and lvs it reads), and then the project's
 own checks (targets on the final databases, scan shift
 through every chain, the four-state run, the gate-level latency, flat
 timing). It runs outside
-CI; from an empty build folder it took 4 h 30 min (make_signoff_1). Single stages are `make synth-LEVEL`, `floorplan-LEVEL`,
+CI; from an empty build folder it took 4 h 30 min on commit 10abee4
+(make_signoff_1) and 3 h 0 min on commit 30371b7 (make_signoff_2). Single stages are `make synth-LEVEL`, `floorplan-LEVEL`,
 `place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `final-LEVEL` and
 `views-LEVEL` (LEVEL is `lane`, `estimator` or `top`); `make
 picture-LEVEL` draws the final GDS. Each stage runs again only when the
@@ -84,7 +85,13 @@ and pin tables from the three final databases. `make flat-table RUN=NAME`
 writes the bus plan's flat timing table from the last flat run, and `make
 gate-latency` simulates the top on the three final netlists and measures
 each subcarrier's latency.
-`SIGNOFF_ARGS=--record` makes the sign-off runs write their figures. `make abstract-estimator ABSTRACT_SOURCE=4_cts` writes early views
+`SIGNOFF_ARGS=--record` makes the sign-off runs write their figures.
+`signoff` takes `--record` or `--release`, never both in one run: after
+`make signoff SIGNOFF_ARGS=--record`, `make release-signoff` runs
+`signoff run --release` at every level on the same build, each into
+`build/signoff/eq_LEVEL_release`. `make latency-table RUN=NAME` writes the
+integration notes' clock latency table from the hand-off's
+`clock_latency.txt`. `make abstract-estimator ABSTRACT_SOURCE=4_cts` writes early views
 from the estimator's tree stage, on which `make final-top ABSTRACTS_top=`
 builds the top before the estimator is routed.
 `python3 model/make_cases.py` regenerates the testbench cases and
@@ -106,86 +113,87 @@ top_full_6).
 ## Targets and results
 
 Every figure names its run: rows of `runs/runs.csv` with a note in `runs/`,
-or sign-off runs, each with a note in `runs/`. The figures of this pass come
-from commit a616bad and its sign-off runs (lane_full_11, estimator_full_6,
-top_full_6), with the top's gate-level runs repeated after commit 325a1a5
-(top_gatesim_1). The memories have only a typical timing view, so every
-figure on a memory pin is an estimate. What is open stands in
-`signoff/pending`, one row each with its figure and run. **The design is
-not signed off.**
+or sign-off runs, each with a note in `runs/`. The figures below come from
+the first release build, `make signoff` from an empty build folder on a
+clean checkout of commit 30371b7 (make_signoff_2), and its sign-off runs
+(lane_full_12, lane_release_1, estimator_full_7, own_checks_6). The top's
+sign-off of that build was lost with the machine, so the top's sign-off
+figures are still those of top_full_6 (commit a616bad), beside the
+release build's own final-stage figures. The memories have only a typical
+timing view, so every figure on a memory pin is an estimate. What is open
+stands in `signoff/pending`, one row each with its figure and run. **The
+design is not signed off.**
 
 | target | specification | result | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | PASS at 2,416 sites | lane_full_11 |
-| estimator sign-off | SIGNOFF PASS | OPEN on slack and electrical | estimator_full_6 |
-| top sign-off | SIGNOFF PASS | not signed off: open on slack, clocks (clock slew), electrical, macros (LEF obstructions, see Status) and levels | top_full_6 |
+| lane sign-off | SIGNOFF PASS | PASS, recorded and with `--release` (28 passed) | lane_full_12, lane_release_1; repeated in lane_full_13, lane_release_2 |
+| estimator sign-off | SIGNOFF PASS | OPEN on slack and electrical | estimator_full_7 |
+| top sign-off | SIGNOFF PASS | not signed off: open on slack, clocks (clock slew), electrical, macros (LEF obstructions) and levels | top_full_6 (the release build's top was not signed off) |
 | outline | 2.4 to 2.6:1, at most 145,000 um2 | 586.2 x 243.8 um = 142,927 um2, 2.404:1 (goals check passes) | top_full_6 |
-| main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +30.1 ps | lane_full_11 |
-| hold, lane | FF, 10 ps uncertainty | +4.7 ps | lane_full_11 |
-| main clock, estimator | as above | -57.8 ps at SS, 216 endpoints (slot counter into the store entries) | estimator_full_6 |
-| hold, estimator | as above | -5.2 ps at FF, one memory write-data input | estimator_full_6 |
-| main clock, top | as above | -36.8 ps at SS, 4 endpoints (lane 3's accumulation valid into a station's gate copies) | top_full_6 |
-| hold, top | as above | +7.7 ps | top_full_6 |
-| slew | 320 ps | lane 290.7 ps, no pin over; estimator 20 pins over at SS, worst 424.3 ps; top 6 pins over at SS, worst 364.3 ps | lane_full_11, estimator_full_6, top_full_6 |
-| port skew | port registers within 30 ps of the mean (sign-off's bar 50 ps) | lane 16.5 ps; estimator 36.7 ps; top 40.4 ps | lane_full_11, estimator_full_6, top_full_6 |
-| clock slew | 60 ps at TT | lane 22.0 ps, estimator 40.7 ps, top 60.6 ps on 4 of 1,399 pins | lane_full_11, estimator_full_6, top_full_6 |
-| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 (bench); 10 cycles on all four subcarriers on the final netlists | lane_full_11 bench, own_checks_5 |
-| full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | estimator_full_6 bench |
+| main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +30.1 ps | lane_full_12 |
+| hold, lane | FF, 10 ps uncertainty | +4.7 ps | lane_full_12 |
+| main clock, estimator | as above | -292.7 ps at SS on 23 endpoints and -68.5 ps at TT (a memory's read data through the smoother into the store entries) | estimator_full_7 |
+| hold, estimator | as above | +1.6 ps | estimator_full_7 |
+| main clock, top | as above | -36.8 ps at SS (top_full_6); the release build's final stage read -0.3 ps | top_full_6, make_signoff_2 |
+| hold, top | as above | +7.7 ps (top_full_6); the release build's final stage read +8.6 ps | top_full_6, make_signoff_2 |
+| slew | 320 ps | lane 290.7 ps, no pin over; estimator 44 pins over at SS, worst 453.3 ps; top 6 pins over at SS, worst 364.3 ps | lane_full_12, estimator_full_7, top_full_6 |
+| port skew | port registers within 30 ps of the mean (sign-off's bar 50 ps) | lane 16.5 ps; estimator 25.0 ps; top 40.4 ps | lane_full_12, estimator_full_7, top_full_6 |
+| clock slew | 60 ps at TT | lane 22.0 ps, estimator 40.7 ps, top 60.6 ps on 4 of 1,399 pins | lane_full_12, estimator_full_7, top_full_6 |
+| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 (bench); 10 cycles on all four subcarriers on the release build's netlists | lane_full_12 bench, own_checks_6 |
+| full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | estimator_full_7 bench |
 | size | about 118,000 cells | 115,305 after synthesis (4 x 19,221 + 35,015 + 3,760) | h_rtl synthesis, ff5ed03 |
-| lane utilisation | 54% | 55.1% after routing (targets check band 52 to 56%, pass) | own_checks_5 |
-| estimator utilisation | 52% | 54.2% at 4,056 sites (band 50 to 54%, fails by 0.2 points) | own_checks_5 |
-| channels between partitions | at most 12 um | pass (lane channels 11.95 um) | own_checks_5 |
-| SLVT share | at most 32% of cells | lane 20.1%, estimator 12.7%, top 3.3% | own_checks_5 |
-| routing layers | partitions M1 to M5, top M1 to M7 | every level on its layers with 0 router violations | lane_full_11, estimator_full_6, top_full_6 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.83% VDD, 0.88% VSS; estimator 0.43%, 0.42%; top 1.87% | lane_full_11, estimator_full_6, top_full_6 |
-| power | none | lane 43.5 mW, estimator 45.5 mW, whole die 223.7 mW (TT, workload run) | lane_full_11, estimator_full_6, top_full_6 |
-| flat timing | every bus segment positive at SS and FF | FAIL: lane 3 to the first top station -23.9 ps setup, inside the estimator -57.8 ps setup and -5.2 ps hold; every other segment and the port paths pass | own_checks_5 |
-| four-state run | no unknown control output after reset | pass | own_checks_5 |
-| coverage | 90% of lines and branches | pass at every level | lane_full_11, estimator_full_6, top_full_6 |
-| mutants | 85% of all, 70% of control | pass at every level | lane_full_11, estimator_full_6, top_full_6 |
-| scan shift | every chain | pass at every level | own_checks_5 |
-| gate-level runs | every test on the final netlists | lane and estimator pass; top failed 8 of 16 on an estimator check that armed on a random first state, and passes 16 of 16 with the check fixed | lane_full_11, estimator_full_6, top_full_6, top_gatesim_1 |
-| CI | green within about 20 minutes | 30 passed, 0 failed, 15 minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of 4ac00a6 (the later commits change only records, pending rows and this README) |
+| lane utilisation | 54% | 55.1% after routing (targets check band 52 to 56%, pass) | own_checks_6 |
+| estimator utilisation | 52% | 54.2% at 4,056 sites (band 50 to 54%, fails by 0.2 points) | own_checks_6 |
+| channels between partitions | at most 12 um | pass (lane channels 11.95 um) | own_checks_6 |
+| SLVT share | at most 32% of cells | top 3.6%; lane and estimator pass | own_checks_6 |
+| routing layers | partitions M1 to M5, top M1 to M7 | every level on its layers; sign-off's routing and drc checks pass | lane_full_12, estimator_full_7, top_full_6 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.83% VDD, 0.88% VSS; estimator 0.43% VDD, 0.45% VSS; top 1.87% | lane_full_12, estimator_full_7, top_full_6 |
+| power | none | lane 43.5 mW, estimator 45.3 mW, whole die 223.7 mW (TT, workload run) | lane_full_12, estimator_full_7, top_full_6 |
+| flat timing | every bus segment positive at SS and FF | FAIL: inside the estimator -281.8 ps setup at SS; west and east input ports -10.5 and -9.4 ps hold at FF; lane 3 to the first top station +14.0 ps | own_checks_6 |
+| four-state run | no unknown control output after reset | pass | own_checks_6 |
+| coverage | 90% of lines and branches | pass at every level | lane_full_12, estimator_full_7, top_full_6 |
+| mutants | 85% of all, 70% of control | pass at every level | lane_full_12, estimator_full_7, top_full_6 |
+| scan shift | every chain | pass at every level | own_checks_6 |
+| gate-level runs | every test on the final netlists | lane and estimator pass; top 16 of 16 | lane_full_12, estimator_full_7, top_gatesim_1 |
+| CI | green within about 20 minutes | 32 passed, 0 failed, 12.6 minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of 782651b |
 
 ## Status
 
-This pass routed all three levels on the specification's outline,
-586.2 x 243.8 um at 2.404:1, and signed off the lane. The estimator and the
-top are not signed off. What changed, and what it gained:
+The design is not signed off, and release 1.0 has not been made.
 
-* Estimator receiver. The accumulation ports' beat registers and their
-  clock gate copies stood up to 200 um from the ports. Held in a placement
-  region above the south pins, the estimator's global route read setup
-  -28.4 ps against -124.6 ps (estimator-grt-12, estimator-tree-1).
-* Estimator on the region-by-region tree, routed to GDS
-  (estimator-final-5) and signed off with two open items (estimator_full_6).
-  Port skew now passes (36.7 ps, was 57.0). Setup lost 29 ps in routing,
-  to -57.8 ps, because the slot counter's channel region is clocked 70 ps
-  after the store entries' regions on the extracted parasitics. The
-  utilisation is 54.2%, 0.2 points above its band.
-* Top on the new die (top-final-9, top_full_6). Hold is met with the top's
-  repair at 20 ps (top-grt-8), port skew passes, and the scan inputs that
-  missed at global route meet after extraction. Open are one setup path
-  class (-36.8 ps), the clock slew on 4 pins (60.6 ps at TT), 6 pins over
-  320 ps, and the comparison of the estimator's LEF: this top was placed
-  and routed on the estimator's views from global route, because the
-  estimator's final views came after the top's route, and only its final
-  stage used the final views. A top built by `make` uses the final views
-  throughout. A trial that buffered the top's long clock wires again
-  broke the west ports' hold (top-final-7) and was taken out.
-* Estimator protocol checks. The top's gate-level runs stopped on an
-  estimator check that armed on a random first state of a unit's
-  registered reset; the checks now arm after a reset held two cycles
-  (commit 325a1a5), and the runs pass (top_gatesim_1).
-* Hand-off. The bus plan's layer and pin tables are generated from all
-  three final databases, and its flat table from the flat run
-  (own_checks_5, `make flat-table`). The integration notes give the clock
-  latency at the port registers of each side at SS, TT and FF, and the
-  gate-level latency. The top's views were written from top-final-9 by the
-  hand-off script, but `make handoff` and release 1.0 from an empty build
-  folder were not run.
+* Release build, first try (make_signoff_2, commit 30371b7, 3 h 0 min
+  from an empty build folder). Every level was built to GDS and views, the
+  own checks and the hand-off ran, and the lane signed off with and
+  without `--release`. `signoff` refused `--release` together with
+  `--record`, so the sign-off runs were started by hand; the estimator's
+  is open on slack and electrical (estimator_full_7), and the top's was
+  running when the machine was replaced and its build folder lost. The
+  estimator's synthesis of this commit differs from estimator-final-5's
+  (the assertion-only commit 325a1a5 changed the mapped netlist), and its
+  setup miss grew from -57.8 to -292.7 ps on a new path class: a memory's
+  read data through the smoother's carry chain into the store entries.
+  The release build's top read -0.3 ps setup and +8.6 ps hold at its
+  final stage; lane 3's accumulation valid, the top's miss in top_full_6,
+  no longer limits it.
+* Release build, second try (make_signoff_3). On the replacement machine
+  the lane repeated exactly (lane_full_13 and lane_release_2 pass, with
+  lane-final-9's figures), but the estimator did not: at global route it
+  read -195.7 ps against make_signoff_2's -253.5 ps, on the same path
+  class, and its detailed route left 2 violations whose repair stopped on
+  DRT-1231. The repair stage now takes the named pins' nets off and routes
+  again (commit 0834b70), and the build went on from the stages that this
+  changed; see runs/make_signoff_3.rst for where it stood at this landing.
+* The trial flow changes made after 30371b7 (a fixed buffer at lane 3's
+  accumulation valid, 30 um leaves, slew repair at 25% at every level, the
+  estimator's slot counter on an earlier branch) were judged only at
+  global route (top-grt-10, top-grt-11, estimator-grt-13) and are taken
+  out again, so that `make` builds the release's flow.
+* Hand-off. The bus plan's layer and pin tables, its flat timing table and
+  the integration notes' clock latency table are generated from
+  make_signoff_2's databases and runs. `make handoff` built every view of
+  the top and both partitions there.
 
 Open, with what limits each, in `signoff/pending`: the estimator's slack,
 slew and utilisation, the top's slack, clock slew, slew, LEF comparison and
 levels, flat timing, and the seven surviving mutants, whose reasons are in
-the test plan. Release 1.0 has not been made.
+the test plan.
