@@ -3,18 +3,18 @@ eq_estimator,bench_latency_cycles,10
 eq_estimator,bench_latency_spread_cycles,0
 eq_estimator,bench_multipliers,2
 eq_estimator,bench_refresh_cycles,18570
-eq_estimator,cell_area_um2,6926.14
+eq_estimator,cell_area_um2,6927.5
 eq_estimator,core_area_um2,27202.8
 eq_estimator,die_area_um2,27948.8
 eq_estimator,excepted_endpoints,0
 eq_estimator,exceptions,1
-eq_estimator,hold_slack_ns,-0.0052
+eq_estimator,hold_slack_ns,0.001625
 eq_estimator,period_ns,1
-eq_estimator,power_mw,45.4501
-eq_estimator,setup_slack_ns,-0.057844
-eq_estimator,synth_cells,34711
-eq_estimator,timed_endpoints,31218
-eq_estimator,wire_length_um,365939
+eq_estimator,power_mw,45.2592
+eq_estimator,setup_slack_ns,-0.2927
+eq_estimator,synth_cells,34956
+eq_estimator,timed_endpoints,31226
+eq_estimator,wire_length_um,369061
 eq_lane,bench_latency_cycles,10
 eq_lane,bench_latency_spread_cycles,0
 eq_lane,bench_multipliers,2
