@@ -137,3 +137,8 @@ lane_full_12,lane,signoff,30.1,not recorded,4.7,0,0,3362.7,55.1,not recorded,SIG
 lane_release_1,lane,signoff --release,30.1,not recorded,4.7,0,0,3362.7,55.1,not recorded,SIGNOFF PASS (28 passed) on make_signoff_2's build; figures equal to the record
 estimator_full_7,estimator,signoff,-292.7,not recorded,1.6,0,0,6927.5,not recorded,34956 after synthesis,SIGNOFF OPEN slack and electrical on make_signoff_2's build: -68.5 ps at TT; 44 slew pins at SS (453.3 ps); one output over its capacitance limit; port skew 25.0 ps; IR 0.45%/0.43%; 45.26 mW
 own_checks_6,all,own checks,-281.8,not recorded,-10.5,0,0,not recorded,54.2,not recorded,inside make_signoff_2: targets lane and top pass and estimator fails at 54.2%; scan shift; four-state; gate latency 10 cycles on all subcarriers; flat timing fails inside the estimator (-281.8 ps SS) and on west and east input hold at FF (-10.5 and -9.4 ps)
+lane_full_13,lane,signoff,30.1,not recorded,4.7,0,0,3362.7,55.1,26172,SIGNOFF PASS (27 passed) on make_signoff_3's lane; the final stage repeated lane-final-9 exactly
+lane_release_2,lane,signoff --release,30.1,not recorded,4.7,0,0,3362.7,55.1,26172,SIGNOFF PASS (28 passed) on make_signoff_3's lane
+lane_full_14,lane,signoff,30.1,not recorded,4.7,0,0,3362.7,55.1,26172,SIGNOFF PASS (27 passed); lane_full_13 again when make went on at commit 0834b70
+estimator-grt-15,estimator,5_1_grt,-195.7,-2783.2,-1.0,0,not routed,6933.7,54.3,44797,"global route of make_signoff_3 (commit 30371b7, 10 threads, replacement machine): the memory read path through the smoother's carry chain, placed in three clusters; -253.5 ps in make_signoff_2"
+estimator-route-5,estimator,5_2_route,not measured,not measured,not measured,0,2,not measured,not measured,not measured,"detailed route of estimator-grt-15 in 73 minutes: 2 violations (M2 spacing and an M4 short at memory pins); the repair stopped on DRT-1231, and again from commit 0834b70 went on past it at about 10 minutes an iteration"

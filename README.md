@@ -157,6 +157,18 @@ design is not signed off.**
 | gate-level runs | every test on the final netlists | lane and estimator pass; top 16 of 16 | lane_full_12, estimator_full_7, top_gatesim_1 |
 | CI | green within about 20 minutes | 32 passed, 0 failed, 12.6 minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of 782651b |
 
+## Release 1.0
+
+Release 1.0 is not made. Its first build (make_signoff_2, commit 30371b7,
+3 h 0 min from an empty build folder) built every level to GDS, the
+partitions' and the top's hand-off views (`make handoff`) and the own
+checks, and the lane signed off with `--release` (lane_release_1); the
+top's sign-off run was lost with the machine before it ended. The second
+build (make_signoff_3) stopped in the estimator's repair of its last two
+router violations; see the Status below. A release needs one `make
+signoff SIGNOFF_ARGS=--record` from an empty build folder on the release
+commit and then `make release-signoff`.
+
 ## Status
 
 The design is not signed off, and release 1.0 has not been made.
