@@ -1,5 +1,5 @@
-make_signoff_3: second release build, on the replacement machine (not finished)
-==============================================================================
+make_signoff_3: second release build, on the replacement machine, stopped in the estimator's route repair
+=========================================================================================================
 
 ``make -k -j3 signoff handoff SIGNOFF_ARGS=--record`` on a clean checkout
 of commit 30371b7, with ``build`` linked to an empty folder under
@@ -60,8 +60,21 @@ Figures:
 Commit 0834b70 makes the repair take the named pins' nets off and route
 again. ``make`` went on from a checkout of that commit in the same build
 folder at 13:50 (the lane's sign-off ran again beside it, lane_full_14,
-until 14:12, with the same result); only the estimator's repair stage ran again. Its first attempt
-stopped on DRT-1231 on the same two pins, the second attempt took their
-wires off and went on: it began again from 3,423 violations and read
-3,330 after its first optimisation iteration, at about 10 minutes an
-iteration.
+until 14:12, with the same result); only the estimator's repair stage ran
+again. Its first attempt stopped on DRT-1231 on the same two pins; the
+second took their wires off and went on, as the change meant. The router
+read in all 427,885 guides and routed the whole design again: it began
+from 3,423 violations, stood at 1,663 from the middle iterations on, and
+ended its 64 iterations at 15:16 with 1,663 (1,661 metal spacings, nearly
+all against VDD and VSS, one short and one cut spacing). The second round
+then stopped because ``violation_nets`` could not find one source net of
+the report, ``u_core.g_slice\[1\].u_slice/_3616_``. ``make`` ended with
+exit status 2 after 5,093 s, at 15:15.
+
+What this shows: on the estimator's routed database, a repair round is a
+full detailed route that does not converge, so the route's last
+violations cannot be repaired this way. Why the round meets the supply
+nets where the first route did not is not analysed. The estimator's final
+stage, its views, the top and the estimator's and top's sign-off runs did
+not run in make_signoff_3; the build folder holds the lane's final
+database and the estimator's ``5_2_route.odb``.

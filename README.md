@@ -188,13 +188,15 @@ The design is not signed off, and release 1.0 has not been made.
   final stage; lane 3's accumulation valid, the top's miss in top_full_6,
   no longer limits it.
 * Release build, second try (make_signoff_3). On the replacement machine
-  the lane repeated exactly (lane_full_13 and lane_release_2 pass, with
-  lane-final-9's figures), but the estimator did not: at global route it
-  read -195.7 ps against make_signoff_2's -253.5 ps, on the same path
-  class, and its detailed route left 2 violations whose repair stopped on
-  DRT-1231. The repair stage now takes the named pins' nets off and routes
-  again (commit 0834b70), and the build went on from the stages that this
-  changed; see runs/make_signoff_3.rst for where it stood at this landing.
+  the lane repeated exactly (lane_full_13, lane_release_2 and lane_full_14
+  pass, with lane-final-9's figures), but the estimator did not: at global
+  route it read -195.7 ps against make_signoff_2's -253.5 ps, on the same
+  path class (estimator-grt-15), and its detailed route left 2 violations
+  at memory pins, one of them a short (estimator-route-5). The repair
+  stage stopped on DRT-1231; since commit 0834b70 it takes the named pins'
+  nets off and goes on, but its round is a full re-route of the estimator
+  that ended 64 iterations with 1,663 violations, so the build stopped
+  before the estimator's final stage, and the top was not built.
 * The trial flow changes made after 30371b7 (a fixed buffer at lane 3's
   accumulation valid, 30 um leaves, slew repair at 25% at every level, the
   estimator's slot counter on an earlier branch) were judged only at
