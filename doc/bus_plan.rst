@@ -102,7 +102,8 @@ rows count it. The last table sets each planned figure beside the measured
 one.
 
 The tables of this revision come from the three final databases of the
-release build of release 1.0 (make_signoff_2, commit 30371b7).
+first build for release 1.0 (make_signoff_2, commit 30371b7; the release
+itself is not made).
 
 At the top the long hops differ from the plan. The accumulation and
 coefficient hops between lane 3 and the estimator run 16% on M6 and M7

@@ -184,9 +184,10 @@ derates.
 
 .. include:: clock_latency.rst
 
-These figures come from the release build of release 1.0 (make_signoff_2,
-commit 30371b7). On top-final-9, the pass before it, the means were
-581.2 ps (west) and 636.8 ps (east) at SS; the release's top tree is about
+These figures come from the first build for release 1.0 (make_signoff_2,
+commit 30371b7; the release itself is not made). On top-final-9, the pass
+before it, the means were 581.2 ps (west) and 636.8 ps (east) at SS; that
+build's top tree is about
 80 ps longer at SS, which is not yet explained. Common-path credit ends at
 ``clk_i``: the chip's clock path and the block's are not shared below that
 pin, so the chip's timing of a port path takes no pessimism credit inside
