@@ -155,7 +155,7 @@ design is not signed off.**
 | mutants | 85% of all, 70% of control | pass at every level | lane_full_12, estimator_full_7, top_full_6 |
 | scan shift | every chain | pass at every level | own_checks_6 |
 | gate-level runs | every test on the final netlists | lane and estimator pass; top 16 of 16 | lane_full_12, estimator_full_7, top_gatesim_1 |
-| CI | green within about 20 minutes | 32 passed, 0 failed, 12.6 minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of 782651b |
+| CI | green within about 20 minutes | 32 passed, 0 failed, 11.6 minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of 5dcab30 (the later commits change only documents) |
 
 ## Release 1.0
 
