@@ -12,7 +12,9 @@ set ::clock_tree_built 1
 # A level may let the final stage go on with a few of the router's violations (ROUTE_VIOLATIONS_ALLOWED,
 # from the Makefile, 0 by default). They are then not repaired here, since a repair round on the
 # estimator began again from 1,328 violations and stopped on DRT-1231 after 16 minutes
-# (estimator-route-3); they stand in the stage's figures and report, and sign-off's drc judges the GDS.
+# (estimator-route-3), and another, from commit 0834b70 on, routed the whole design again and ended its
+# 64 iterations at 1,663 violations, nearly all spacings to VDD and VSS (estimator-route-5); they stand
+# in the stage's figures and report, and sign-off's drc judges the GDS.
 # A repair round's detailed_route can stop with DRT-1231 on a pin without an access point, on a net
 # that the round did not take off (estimator-route-3, make_signoff_3). Such a net's wire then blocks
 # its own pin: the round takes the wires of the nets on every pin that the router named off too, and
