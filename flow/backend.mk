@@ -15,11 +15,12 @@ HOLD_MARGIN_PS_top ?= 20
 # estimator's route ended with one, a spacing between a write-data wire and a memory's M4 obstruction
 # at its pins (estimator-route-3), and on the replacement machine with two at memory pins, an M2
 # spacing at u_average.g_store[1] and an M4 short with u_average.g_store[3]'s obstruction
-# (estimator-route-5). A repair round on that database routed the whole design again and ended 64
-# iterations at 1,663 violations (make_signoff_3), so the estimator takes up to two into its final
-# stage; sign-off's drc judges the GDS, and the item stands open.
+# (estimator-route-5). Release 1.0 (commit 72edc0e) let the estimator take up to two into its final
+# stage, since the repair round then routed the whole design again and ended at 1,663 violations.
+# With the tree's non-default rules taken off ahead of the round, the repair took those two to none
+# (estimator-route-7), so no level takes a violation to GDS.
 ROUTE_VIOLATIONS_ALLOWED_lane ?= 0
-ROUTE_VIOLATIONS_ALLOWED_estimator ?= 2
+ROUTE_VIOLATIONS_ALLOWED_estimator ?= 0
 ROUTE_VIOLATIONS_ALLOWED_top ?= 0
 BACKEND_LEVELS := lane estimator top
 PARTITION_LEVELS := lane estimator

@@ -143,3 +143,5 @@ lane_full_14,lane,signoff,30.1,not recorded,4.7,0,0,3362.7,55.1,26172,SIGNOFF PA
 estimator-grt-15,estimator,5_1_grt,-195.7,-2783.2,-1.0,0,not routed,6933.7,54.3,44797,"global route of make_signoff_3 (commit 30371b7, 10 threads, replacement machine): the memory read path through the smoother's carry chain, placed in three clusters; -253.5 ps in make_signoff_2"
 estimator-route-5,estimator,5_2_route,not measured,not measured,not measured,0,2,not measured,not measured,not measured,"detailed route of estimator-grt-15 in 73 minutes: 2 violations (M2 spacing and an M4 short at memory pins); the repair stopped on DRT-1231; from commit 0834b70 it went past it but its full re-route ended 64 iterations with 1,663 violations (spacings to VDD and VSS), and round 2 stopped on a report net it could not find"
 make_signoff_3,all,make signoff,not measured,not measured,not measured,0,2 (estimator),not measured,not measured,not measured,"release build of 30371b7 from an empty folder on the replacement machine, then continued at 0834b70; lane signs off; stopped in the estimator's route repair; the estimator's final stage, the top and their sign-off did not run"
+estimator-route-6,estimator,5_route (trial),not measured,not measured,not measured,0,1440 (first iteration; stopped),not measured,not measured,not measured,"repair round on estimator-route-5's database with the wires of the 604 nets that carry the tree's non-default rules taken off too: no supply spacing left, but 1,440 violations on M2 to M5 after the first iteration"
+estimator-route-7,estimator,5_route (trial),not measured,not measured,not measured,0,0,not measured,54,not measured,"repair round on estimator-route-5's database with the tree's non-default rules taken off the nets first: 2 violations to none in four iterations, 24 minutes at 4 threads"

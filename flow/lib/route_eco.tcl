@@ -12,9 +12,7 @@ set ::clock_tree_built 1
 # A level may let the final stage go on with a few of the router's violations (ROUTE_VIOLATIONS_ALLOWED,
 # from the Makefile, 0 by default). They are then not repaired here, since a repair round on the
 # estimator began again from 1,328 violations and stopped on DRT-1231 after 16 minutes
-# (estimator-route-3), and another, from commit 0834b70 on, routed the whole design again and ended its
-# 64 iterations at 1,663 violations, nearly all spacings to VDD and VSS (estimator-route-5); they stand
-# in the stage's figures and report, and sign-off's drc judges the GDS.
+# (estimator-route-3); they stand in the stage's figures and report, and sign-off's drc judges the GDS.
 # A repair round's detailed_route can stop with DRT-1231 on a pin without an access point, on a net
 # that the round did not take off (estimator-route-3, make_signoff_3). Such a net's wire then blocks
 # its own pin: the round takes the wires of the nets on every pin that the router named off too, and
@@ -82,6 +80,25 @@ if {$violations && $violations <= $allowed} {
   set rounds 0
 } else {
   set rounds 3
+}
+# A repair round routes a database whose wires are already there. The tree's nets carry the builder's
+# non-default rules (double spacing), and read back from the routed database their wires met VDD and
+# VSS at their pins: with the rules kept, a round ended 64 iterations at 1,663 violations, 1,361 of
+# them between a clock net and a supply on M1 and M2 (estimator-route-5), and with the clock nets'
+# wires taken off as well and routed again under the rules, the first iteration still ended at 1,440
+# (estimator-route-6). With the rules taken off the nets before the round, and the wires left as the
+# first route drew them, the round took the estimator's 2 violations to none in four iterations
+# (estimator-route-7). The rules only steer the router; the drawn clock wires keep the spacing that it
+# gave them, and sign-off's drc judges the result.
+if {$violations > $allowed && $rounds} {
+  set ruled 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ruled
+    }
+  }
+  puts "route: non-default rules taken off $ruled nets ahead of the repair"
 }
 for {set round 1} {$violations > $allowed && $round <= $rounds} {incr round} {
   set nets [violation_nets [violation_list $drc_report]]

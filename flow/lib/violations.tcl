@@ -31,10 +31,14 @@ proc violation_list {report} {
 }
 
 # The router names each source as net:, inst:, iterm:, bterm: or obstruction: with the object's name.
-# Names are tried as written, then with their brackets escaped or unescaped.
+# Names are tried as written, then with their brackets escaped or unescaped, then with a hierarchy
+# separator inside a flattened name escaped: the report named u_core.g_slice\[1\].u_slice/_3616_,
+# which the database holds as u_core.g_slice\[1\].u_slice\/_3616_ (make_signoff_3).
 proc find_object {kind name} {
   set block [ord::get_db_block]
-  foreach candidate [list $name [string map {[ \\[ ] \\]} $name] [string map {\\ ""} $name]] {
+  set escaped_separator [string map {\\/ / / \\/} $name]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name] [string map {\\ ""} $name] \
+      $escaped_separator] {
     switch $kind {
       net {set object [$block findNet $candidate]}
       inst {set object [$block findInst $candidate]}
