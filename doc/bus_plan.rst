@@ -101,9 +101,8 @@ a port register shares that register's wire with the port's bus, and both
 rows count it. The last table sets each planned figure beside the measured
 one.
 
-The tables of this revision come from the three final databases of the
-first build for release 1.0 (make_signoff_2, commit 30371b7; the release
-itself is not made).
+The tables of this revision come from the three final databases of
+release 1.0 (make_signoff_4, commit 72edc0e).
 
 At the top the long hops differ from the plan. The accumulation and
 coefficient hops between lane 3 and the estimator run 16% on M6 and M7
@@ -389,19 +388,24 @@ register in one level to its capturing register in the next. The table
 below is generated from that run (``make flat-table RUN=<run>``). Every
 segment between two lanes, and every segment into or out of the
 estimator, holds positive slack at SS and FF, so the budgets above keep
-margin on those, except where the table marks a miss. In the release
-build (own_checks_6, inside make_signoff_2) lane 3's accumulation bus into
-the first top station passes at SS (+14.0 ps; it missed by 23.9 ps on
-top-final-9). Three kinds of rows miss. The whole design and the inside
-of the estimator miss setup at SS by the estimator's own paths (-281.8
+margin on those, except where the table marks a miss. In release 1.0
+(own_checks_7, inside make_signoff_4) every bus segment passes at SS and
+FF; the closest are lane 3's result bus into the east station (+4.7 ps
+hold at FF) and lane 3's accumulation bus into the first top station
+(+26.9 ps setup at SS, +5.4 ps hold at FF; it missed by 23.9 ps on
+top-final-9). Four kinds of rows miss. The whole design and the inside
+of the estimator miss setup at SS by the estimator's own paths (-243.8
 ps, a memory's read data through the smoother into the store entries).
-The west and east input ports miss hold at FF (-10.5 and -9.4 ps), with
-and without common-path credit below ``clk_i``, so the credit is not the
-cause. The worst west path, ``fft_valid_i`` into the west station, counts
-its input delay from the clock at ``u_lane_0/c_word[20]`` (378.0 ps at
-FF), the run's reference register, and reaches the station's register
-through four hold buffers 445.9 ps after the edge. The cause was not
-analysed further in this pass; the row stands in the pending list.
+The inside of the top misses hold at FF by 0.9 ps. The west and east
+input ports miss hold at FF (-10.5 ps on 129 paths and -22.6 ps on 8),
+with and without common-path credit below ``clk_i``, so the credit is not
+the cause; the east misses are the status inputs that the top's own
+sign-off run also reports (top_full_7). On make_signoff_2 the worst west
+path, ``fft_valid_i`` into the west station, counted its input delay from
+the clock at ``u_lane_0/c_word[20]`` (378.0 ps at FF), the run's
+reference register, and reached the station's register through four hold
+buffers 445.9 ps after the edge. The cause was not analysed further; the
+row stands in the pending list.
 
 .. include:: flat_timing.rst
 

@@ -184,11 +184,11 @@ derates.
 
 .. include:: clock_latency.rst
 
-These figures come from the first build for release 1.0 (make_signoff_2,
-commit 30371b7; the release itself is not made). On top-final-9, the pass
-before it, the means were 581.2 ps (west) and 636.8 ps (east) at SS; that
-build's top tree is about
-80 ps longer at SS, which is not yet explained. Common-path credit ends at
+These figures come from release 1.0 (make_signoff_4, commit 72edc0e).
+On top-final-9, the pass before the first release build, the means were
+581.2 ps (west) and 636.8 ps (east) at SS; the release's top tree is
+about 80 ps (west) and 95 ps (east) longer at SS, which is not yet
+explained. Common-path credit ends at
 ``clk_i``: the chip's clock path and the block's are not shared below that
 pin, so the chip's timing of a port path takes no pessimism credit inside
 the block. The chip's clock must arrive at the FFT's and carrier recovery's
@@ -198,8 +198,8 @@ Gate-level latency
 ------------------
 
 The gate-level simulation of the top on the final netlists of the release
-build (``make gate-latency`` inside ``make signoff``, run make_signoff_2
-on commit 30371b7) accepted 1,405 bin pairs on each subcarrier and
+build (``make gate-latency`` inside ``make signoff``, own_checks_7 in
+make_signoff_4 on commit 72edc0e, release 1.0) accepted 1,405 bin pairs on each subcarrier and
 returned every result exactly 10 cycles later on all four subcarriers.
 The run is zero-delay and keeps the identity matrix, so it shows the
 pipeline's latency, not its timing.

@@ -145,3 +145,11 @@ estimator-route-5,estimator,5_2_route,not measured,not measured,not measured,0,2
 make_signoff_3,all,make signoff,not measured,not measured,not measured,0,2 (estimator),not measured,not measured,not measured,"release build of 30371b7 from an empty folder on the replacement machine, then continued at 0834b70; lane signs off; stopped in the estimator's route repair; the estimator's final stage, the top and their sign-off did not run"
 estimator-route-6,estimator,5_route (trial),not measured,not measured,not measured,0,1440 (first iteration; stopped),not measured,not measured,not measured,"repair round on estimator-route-5's database with the wires of the 604 nets that carry the tree's non-default rules taken off too: no supply spacing left, but 1,440 violations on M2 to M5 after the first iteration"
 estimator-route-7,estimator,5_route (trial),not measured,not measured,not measured,0,0,not measured,54,not measured,"repair round on estimator-route-5's database with the tree's non-default rules taken off the nets first: 2 violations to none in four iterations, 24 minutes at 4 threads"
+estimator-grt-16,estimator,5_1_grt,-195.7,-2783.2,-1.0,0,not routed,6933.8,54.3,44798,"global route of make_signoff_4 (release 1.0, commit 72edc0e, 10 threads): estimator-grt-15's figures with one cell more, so the estimator did not repeat exactly on the same machine either"
+estimator-route-8,estimator,5_2_route,not measured,not measured,not measured,0,0,not measured,not measured,not measured,"detailed route of estimator-grt-16 in 73 minutes: 0 violations after 15 iterations (estimator-route-5 on make_signoff_3 ended with 2), so no repair round ran"
+lane_full_15,lane,signoff,30.1,not recorded,4.7,0,0,3362.7,55.1,26172,"SIGNOFF PASS (27 passed) on release 1.0's lane (make_signoff_4, commit 72edc0e); the lane repeated lane-final-9 exactly"
+lane_release_3,lane,signoff --release,30.1,not recorded,4.7,0,0,3362.7,55.1,26172,"SIGNOFF PASS (28 passed), release 1.0's lane"
+estimator_full_8,estimator,signoff,-254.7,-1189.0,-0.017,0,0,6933.8,54.3,44798,"SIGNOFF FAIL on release 1.0's estimator: open on slack (the memory read path; one memory write input misses hold by 0.017 ps) and electrical (30 slew pins at SS, worst 560.2 ps); routing fails only because the release still carried a pending row for it, while its six items pass; drc, lvs, IR (0.44%), port skew (26.2 ps) and clock slew (33.0 ps) pass"
+estimator_release_1,estimator,signoff --release,-254.7,-1189.0,-0.017,0,0,6933.8,54.3,44798,"SIGNOFF FAIL (25 passed; failed: routing, slack, electrical), release 1.0's estimator"
+top_full_7,top,signoff,3.4,not recorded,-8.1,0,0,1200.2,61.0,8422,"SIGNOFF FAIL on release 1.0's top: open on slack (hold -8.1 ps at FF, east status inputs), clocks (port skew 53.8 ps, clock slew 62.1 ps at TT), electrical (10 slew pins at SS) and levels (the estimator's release run); macros fails only on a stale pending row (the views compare equal); drc, lvs, routing, IR (1.92%) and goals (586.2 x 243.8 um, 2.404:1) pass"
+own_checks_7,all,own checks,-243.8,not measured,-22.6,0,0,not measured,not measured,not measured,"own checks on make_signoff_4: targets pass for the lane (55.1%) and the top and fail for the estimator (54.3%); scan shift, four-state and gate-level latency (10 cycles on all four subcarriers) pass; flat timing fails inside the estimator (-243.8 ps SS), inside the top (-0.9 ps FF hold) and on the input ports' hold at FF (west -10.5, east -22.6 ps), while every bus segment passes"

@@ -3,18 +3,18 @@ eq_estimator,bench_latency_cycles,10
 eq_estimator,bench_latency_spread_cycles,0
 eq_estimator,bench_multipliers,2
 eq_estimator,bench_refresh_cycles,18570
-eq_estimator,cell_area_um2,6927.5
+eq_estimator,cell_area_um2,6933.81
 eq_estimator,core_area_um2,27202.8
 eq_estimator,die_area_um2,27948.8
 eq_estimator,excepted_endpoints,0
 eq_estimator,exceptions,1
-eq_estimator,hold_slack_ns,0.001625
+eq_estimator,hold_slack_ns,-1.7e-05
 eq_estimator,period_ns,1
-eq_estimator,power_mw,45.2592
-eq_estimator,setup_slack_ns,-0.2927
+eq_estimator,power_mw,45.2688
+eq_estimator,setup_slack_ns,-0.254696
 eq_estimator,synth_cells,34956
 eq_estimator,timed_endpoints,31226
-eq_estimator,wire_length_um,369061
+eq_estimator,wire_length_um,369245
 eq_lane,bench_latency_cycles,10
 eq_lane,bench_latency_spread_cycles,0
 eq_lane,bench_multipliers,2
@@ -35,18 +35,18 @@ eq_top,bench_latency_cycles,10
 eq_top,bench_latency_spread_cycles,0
 eq_top,bench_multipliers,2
 eq_top,bench_refresh_cycles,18570
-eq_top,cell_area_um2,1189.52
+eq_top,cell_area_um2,1200.17
 eq_top,core_area_um2,139360
 eq_top,die_area_um2,142927
 eq_top,die_aspect,2.40443
 eq_top,excepted_endpoints,226
 eq_top,exceptions,7
-eq_top,hold_slack_ns,0.007663
+eq_top,hold_slack_ns,-0.008096
 eq_top,max_delays_ns,1
 eq_top,period_ns,1
-eq_top,power_mw,223.728
+eq_top,power_mw,223.596
 eq_top,refresh_work,37140
-eq_top,setup_slack_ns,-0.036815
+eq_top,setup_slack_ns,0.003359
 eq_top,synth_cells,3749
 eq_top,timed_endpoints,9780
-eq_top,wire_length_um,149969
+eq_top,wire_length_um,149755
