@@ -47,7 +47,7 @@ The ``--release`` runs were started by hand on the same build folder, each
 as soon as its level's recorded run had ended, with the commands of ``make
 release-signoff`` but their own core counts: lane_release_3 (``-j 3``,
 17:34 to 18:01), estimator_release_1 (``-j 4``, 18:52 to 19:21) and
-top_release_1 (``-j 8``, from 19:48).
+top_release_1 (``-j 8``, 19:48 to 20:27).
 
 Figures:
 
@@ -86,7 +86,8 @@ Figures:
   Macros failed only because the release carried the pending row
   ``eq_top:macros`` while the views compared equal. drc, lvs, routing, IR
   (1.92% VSS, 1.51% VDD) and goals (586.2 x 243.8 um, 2.404:1) pass; the
-  whole die 223.6 mW. top_release_1: TOPREL_RESULT.
+  whole die 223.6 mW. top_release_1: SIGNOFF FAIL, 25 passed; failed macros (the same
+  pending row), slack, clocks, electrical and levels.
 * own_checks_7: targets pass for the lane (55.1%) and the top (channels,
   SLVT 3.7%) and fail for the estimator (54.3% against the band 50 to
   54%); scan shift passes on every chain at every level; the four-state

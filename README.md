@@ -11,7 +11,7 @@ closed form and writes new matrices that all lanes switch to on the same
 symbol. The design is about 118,000 cells and 26 SRAMs, built as a lane
 partition placed four times, an estimator partition and a top.
 
-![Routed top level of the first release build on its 586.2 x 243.8 um die (make_signoff_2, commit 30371b7) with the lanes and the estimator drawn from their GDS, which the top's GDS holds: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/top_final.png)
+![Routed top level of release 1.0 on its 586.2 x 243.8 um die (make_signoff_4, commit 72edc0e) with the lanes and the estimator drawn from their GDS, which the top's GDS holds: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/top_final.png)
 
 ## Documents
 
@@ -64,16 +64,18 @@ own checks (targets on the final databases, scan shift
 through every chain, the four-state run, the gate-level latency, flat
 timing). It runs outside
 CI; from an empty build folder it took 4 h 30 min on commit 10abee4
-(make_signoff_1) and 3 h 0 min on commit 30371b7 (make_signoff_2). Single stages are `make synth-LEVEL`, `floorplan-LEVEL`,
+(make_signoff_1), 3 h 0 min on commit 30371b7 (make_signoff_2) and 3 h 44
+min on commit 72edc0e, release 1.0 (make_signoff_4). Single stages are `make synth-LEVEL`, `floorplan-LEVEL`,
 `place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `final-LEVEL` and
 `views-LEVEL` (LEVEL is `lane`, `estimator` or `top`); `make
 picture-LEVEL` draws the final GDS. Each stage runs again only when the
 content of its inputs changes. The detailed route keeps the router's
 result (`5_2_route.odb`) and a stage of its own (`flow/lib/route_eco.tcl`)
-reroutes the nets of any violations it left, and fails while one stays,
-unless the level allows a number of them unrepaired
-(`ROUTE_VIOLATIONS_ALLOWED_LEVEL`: 1 for the estimator, whose last route
-ended with none, 0 elsewhere). A level with an `eco.tcl` of its own would repair its routed
+reroutes the nets of any violations it left, with the clock tree's
+non-default rules taken off first (estimator-route-7), and fails while one
+stays, unless the level allows a number of them unrepaired
+(`ROUTE_VIOLATIONS_ALLOWED_LEVEL`: 0 at every level; release 1.0's commit
+let the estimator take 2, and its route ended with none). A level with an `eco.tcl` of its own would repair its routed
 database in the final stage (`flow/lib/eco.tcl`); no level has one yet.
 Each level runs at a pinned thread count (`THREADS_lane` 4,
 `THREADS_estimator` 10 and `THREADS_top` 8), which is part of every stage's
@@ -114,100 +116,102 @@ top_full_6).
 
 Every figure names its run: rows of `runs/runs.csv` with a note in `runs/`,
 or sign-off runs, each with a note in `runs/`. The figures below come from
-the first release build, `make signoff` from an empty build folder on a
-clean checkout of commit 30371b7 (make_signoff_2), and its sign-off runs
-(lane_full_12, lane_release_1, estimator_full_7, own_checks_6). The top's
-sign-off of that build was lost with the machine, so the top's sign-off
-figures are still those of top_full_6 (commit a616bad), beside the
-release build's own final-stage figures. The memories have only a typical
+release 1.0: `make signoff SIGNOFF_ARGS=--record` from an empty build
+folder on a clean checkout of commit 72edc0e (make_signoff_4), its
+sign-off runs (lane_full_15, estimator_full_8, top_full_7), its own checks
+(own_checks_7) and the `--release` runs on the same build (lane_release_3,
+estimator_release_1, top_release_1). The memories have only a typical
 timing view, so every figure on a memory pin is an estimate. What is open
 stands in `signoff/pending`, one row each with its figure and run. **The
 design is not signed off.**
 
 | target | specification | result | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | PASS, recorded and with `--release` (28 passed) | lane_full_12, lane_release_1; repeated in lane_full_13, lane_release_2 |
-| estimator sign-off | SIGNOFF PASS | OPEN on slack and electrical | estimator_full_7 |
-| top sign-off | SIGNOFF PASS | not signed off: open on slack, clocks (clock slew), electrical, macros (LEF obstructions) and levels | top_full_6 (the release build's top was not signed off) |
-| outline | 2.4 to 2.6:1, at most 145,000 um2 | 586.2 x 243.8 um = 142,927 um2, 2.404:1 (goals check passes) | top_full_6 |
-| main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +30.1 ps | lane_full_12 |
-| hold, lane | FF, 10 ps uncertainty | +4.7 ps | lane_full_12 |
-| main clock, estimator | as above | -292.7 ps at SS on 23 endpoints and -68.5 ps at TT (a memory's read data through the smoother into the store entries) | estimator_full_7 |
-| hold, estimator | as above | +1.6 ps | estimator_full_7 |
-| main clock, top | as above | -36.8 ps at SS (top_full_6); the release build's final stage read -0.3 ps | top_full_6, make_signoff_2 |
-| hold, top | as above | +7.7 ps (top_full_6); the release build's final stage read +8.6 ps | top_full_6, make_signoff_2 |
-| slew | 320 ps | lane 290.7 ps, no pin over; estimator 44 pins over at SS, worst 453.3 ps; top 6 pins over at SS, worst 364.3 ps | lane_full_12, estimator_full_7, top_full_6 |
-| port skew | port registers within 30 ps of the mean (sign-off's bar 50 ps) | lane 16.5 ps; estimator 25.0 ps; top 40.4 ps | lane_full_12, estimator_full_7, top_full_6 |
-| clock slew | 60 ps at TT | lane 22.0 ps, estimator 40.7 ps, top 60.6 ps on 4 of 1,399 pins | lane_full_12, estimator_full_7, top_full_6 |
-| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 (bench); 10 cycles on all four subcarriers on the release build's netlists | lane_full_12 bench, own_checks_6 |
-| full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | estimator_full_7 bench |
-| size | about 118,000 cells | 115,305 after synthesis (4 x 19,221 + 35,015 + 3,760) | h_rtl synthesis, ff5ed03 |
-| lane utilisation | 54% | 55.1% after routing (targets check band 52 to 56%, pass) | own_checks_6 |
-| estimator utilisation | 52% | 54.2% at 4,056 sites (band 50 to 54%, fails by 0.2 points) | own_checks_6 |
-| channels between partitions | at most 12 um | pass (lane channels 11.95 um) | own_checks_6 |
-| SLVT share | at most 32% of cells | top 3.6%; lane and estimator pass | own_checks_6 |
-| routing layers | partitions M1 to M5, top M1 to M7 | every level on its layers; sign-off's routing and drc checks pass | lane_full_12, estimator_full_7, top_full_6 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.83% VDD, 0.88% VSS; estimator 0.43% VDD, 0.45% VSS; top 1.87% | lane_full_12, estimator_full_7, top_full_6 |
-| power | none | lane 43.5 mW, estimator 45.3 mW, whole die 223.7 mW (TT, workload run) | lane_full_12, estimator_full_7, top_full_6 |
-| flat timing | every bus segment positive at SS and FF | FAIL: inside the estimator -281.8 ps setup at SS; west and east input ports -10.5 and -9.4 ps hold at FF; lane 3 to the first top station +14.0 ps | own_checks_6 |
-| four-state run | no unknown control output after reset | pass | own_checks_6 |
-| coverage | 90% of lines and branches | pass at every level | lane_full_12, estimator_full_7, top_full_6 |
-| mutants | 85% of all, 70% of control | pass at every level | lane_full_12, estimator_full_7, top_full_6 |
-| scan shift | every chain | pass at every level | own_checks_6 |
-| gate-level runs | every test on the final netlists | lane and estimator pass; top 16 of 16 | lane_full_12, estimator_full_7, top_gatesim_1 |
-| CI | green within about 20 minutes | 32 passed, 0 failed, 11.6 minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of 5dcab30 (the later commits change only documents) |
+| lane sign-off | SIGNOFF PASS | PASS, recorded (27 passed) and with `--release` (28 passed) | lane_full_15, lane_release_3 |
+| estimator sign-off | SIGNOFF PASS | FAIL: open on slack and electrical; routing fails only on a pending row that the release still carried, while its six items pass | estimator_full_8, estimator_release_1 |
+| top sign-off | SIGNOFF PASS | FAIL: open on slack (input hold), clocks (port skew, clock slew), electrical and levels; macros fails only on a pending row that the release still carried, while the views compare equal | top_full_7, top_release_1 |
+| outline | 2.4 to 2.6:1, at most 145,000 um2 | 586.2 x 243.8 um = 142,927 um2, 2.404:1 (goals check passes) | top_full_7 |
+| main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +30.1 ps | lane_full_15 |
+| hold, lane | FF, 10 ps uncertainty | +4.7 ps | lane_full_15 |
+| main clock, estimator | as above | -254.7 ps at SS on 50 endpoints and -49.9 ps at TT on 3 (a memory's read data through the smoother into the store entries) | estimator_full_8 |
+| hold, estimator | as above | -0.017 ps at FF on one memory write-data input | estimator_full_8 |
+| main clock, top | as above | +3.4 ps | top_full_7 |
+| hold, top | as above | -8.1 ps at FF on 9 endpoints (the east status inputs) | top_full_7 |
+| slew | 320 ps | lane 290.7 ps, no pin over; estimator 30 pins over at SS, worst 560.2 ps; top 10 pins over at SS, worst 394.8 ps | lane_full_15, estimator_full_8, top_full_7 |
+| port skew | port registers within 30 ps of the mean (sign-off's bar 50 ps) | lane 16.5 ps; estimator 26.2 ps; top 53.8 ps (160 of 316 registers, the east `cr_data_o` late) | lane_full_15, estimator_full_8, top_full_7 |
+| clock slew | 60 ps at TT | lane 22.0 ps, estimator 33.0 ps, top 62.1 ps on 5 of 1,399 pins | lane_full_15, estimator_full_8, top_full_7 |
+| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 (bench); 10 cycles on all four subcarriers on the release's netlists (1,405 inputs each) | lane_full_15 bench, own_checks_7 |
+| full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | estimator_full_8 bench |
+| size | about 118,000 cells | 115,305 after synthesis (4 x 19,221 + 35,015 + 3,760); after routing 4 x 26,172 + 44,798 + 8,422 = 157,908 placed cells with buffers, tree and scan | h_rtl synthesis, ff5ed03; lane_full_15, estimator_full_8, top_full_7 |
+| lane utilisation | 54% | 55.1% after routing (targets check band 52 to 56%, pass) | own_checks_7 |
+| estimator utilisation | 52% | 54.3% at 4,056 sites (band 50 to 54%, fails by 0.3 points) | own_checks_7 |
+| channels between partitions | at most 12 um | pass | own_checks_7 |
+| SLVT share | at most 32% of cells | lane 20.1%, estimator 12.3%, top 3.7% | own_checks_7 |
+| routing layers | partitions M1 to M5, top M1 to M7 | every level on its layers; the router left no violation at any level; sign-off's drc passes at every level | own_checks_7, lane_full_15, estimator_full_8, top_full_7 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.83% VDD, 0.88% VSS; estimator 0.43% VDD, 0.44% VSS; top 1.51% VDD, 1.92% VSS | lane_full_15, estimator_full_8, top_full_7 |
+| power | none | lane 43.5 mW, estimator 45.3 mW, whole die 223.6 mW (TT, workload run) | lane_full_15, estimator_full_8, top_full_7 |
+| flat timing | every bus segment positive at SS and FF | every bus segment passes (closest: lane 3's result bus into the east station, +4.7 ps hold at FF); the check fails inside the estimator (-243.8 ps setup at SS), inside the top (-0.9 ps hold at FF) and on the input ports' hold at FF (west -10.5, east -22.6 ps) | own_checks_7 |
+| four-state run | no unknown control output after reset | pass | own_checks_7 |
+| coverage | 90% of lines and branches | pass at every level | lane_full_15, estimator_full_8, top_full_7 |
+| mutants | 85% of all, 70% of control | pass at every level | lane_full_15, estimator_full_8, top_full_7 |
+| scan shift | every chain | pass at every level | own_checks_7 |
+| gate-level runs | every test on the final netlists | pass at every level (16 of 16 each) | lane_full_15, estimator_full_8, top_full_7 |
+| CI | green within about 20 minutes | 32 passed, 0 failed, 15.6 minutes (beside the top's release run) | `bash .ci/run checks` with an empty HOME on a clean worktree of 9f1981c (the later commit changes only the README and a run record) |
 
 ## Release 1.0
 
-Release 1.0 is not made. Its first build (make_signoff_2, commit 30371b7,
-3 h 0 min from an empty build folder) built every level to GDS, the
-partitions' and the top's hand-off views (`make handoff`) and the own
-checks, and the lane signed off with `--release` (lane_release_1); the
-top's sign-off run was lost with the machine before it ended. The second
-build (make_signoff_3) stopped in the estimator's repair of its last two
-router violations; see the Status below. A release needs one `make
-signoff SIGNOFF_ARGS=--record` from an empty build folder on the release
-commit and then `make release-signoff`.
+Release 1.0 is commit 72edc0e, built by make_signoff_4: `make -k -j3
+signoff handoff SIGNOFF_ARGS=--record` on a clean checkout of that commit,
+with `build` linked to an empty folder, from 16:09 to 19:53 UTC on
+2026-12-24 (3 h 44 min). It built every level from synthesis to GDS, the
+partitions' views, the hand-off views of the top and both partitions
+(`make handoff`), the three recorded sign-off runs and the own checks. The
+`--release` run of each level ran on the same build folder, each into
+`build/signoff/eq_LEVEL_release`, started by hand as soon as that level's
+recorded run had ended (the commands of `make release-signoff`, with 3, 4
+and 8 cores). The lane signs off; the estimator and the top do not, and
+what is open stands in `signoff/pending` and in the Status below. **The
+design is not signed off.** Commits after 72edc0e change the flow's route
+repair (estimator-route-7) and the pending rows, and document the release;
+they were not built from an empty folder.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made.
+The design is not signed off. Release 1.0 is made and not signed off.
 
-* Release build, first try (make_signoff_2, commit 30371b7, 3 h 0 min
-  from an empty build folder). Every level was built to GDS and views, the
-  own checks and the hand-off ran, and the lane signed off with and
-  without `--release`. `signoff` refused `--release` together with
-  `--record`, so the sign-off runs were started by hand; the estimator's
-  is open on slack and electrical (estimator_full_7), and the top's was
-  running when the machine was replaced and its build folder lost. The
-  estimator's synthesis of this commit differs from estimator-final-5's
-  (the assertion-only commit 325a1a5 changed the mapped netlist), and its
-  setup miss grew from -57.8 to -292.7 ps on a new path class: a memory's
-  read data through the smoother's carry chain into the store entries.
-  The release build's top read -0.3 ps setup and +8.6 ps hold at its
-  final stage; lane 3's accumulation valid, the top's miss in top_full_6,
-  no longer limits it.
-* Release build, second try (make_signoff_3). On the replacement machine
-  the lane repeated exactly (lane_full_13, lane_release_2 and lane_full_14
-  pass, with lane-final-9's figures), but the estimator did not: at global
-  route it read -195.7 ps against make_signoff_2's -253.5 ps, on the same
-  path class (estimator-grt-15), and its detailed route left 2 violations
-  at memory pins, one of them a short (estimator-route-5). The repair
-  stage stopped on DRT-1231; since commit 0834b70 it takes the named pins'
-  nets off and goes on, but its round is a full re-route of the estimator
-  that ended 64 iterations with 1,663 violations, so the build stopped
-  before the estimator's final stage, and the top was not built.
-* The trial flow changes made after 30371b7 (a fixed buffer at lane 3's
-  accumulation valid, 30 um leaves, slew repair at 25% at every level, the
-  estimator's slot counter on an earlier branch) were judged only at
-  global route (top-grt-10, top-grt-11, estimator-grt-13) and are taken
-  out again, so that `make` builds the release's flow.
+* Lane. Signs off, recorded and with `--release`, with the figures it has
+  had since lane-final-9 (lane_full_15, lane_release_3).
+* Estimator. Open on slack: the memory read path into the store entries
+  misses setup by 254.7 ps at SS (estimator_full_8). Read on the same
+  path at global route (estimator-grt-15), the memory is clocked 78 ps
+  after the capturing gated leaf, since its clock lead is taken against
+  its own channel's registers, and the 19-cell carry chain behind its read
+  data is placed in three clusters 50 to 100 um apart. Open on electrical
+  (30 slew pins at SS, worst a scan input at 560.2 ps) and on utilisation
+  (54.3% against the band's 54%). Its route ended with no violation in
+  this build; in make_signoff_3 it ended with 2, which the repair stage
+  could not mend until the tree's non-default rules were taken off ahead
+  of the round (estimator-route-5 to -7; the change came after the
+  release's commit).
+* Top. Setup passes at +3.4 ps; hold misses by 8.1 ps at FF on the east
+  status inputs, port skew is 53.8 ps with the east `cr_data_o` registers
+  late, clock slew is 62.1 ps on 5 pins, and 10 pins exceed the slew
+  limit on the long nets from lane 3's accumulation pins (top_full_7).
+  The top's levels check fails while the estimator's release run fails.
+* Flat timing. Every bus segment passes at SS and FF; the check fails on
+  the estimator's own path, a 0.9 ps hold miss inside the top and the
+  input ports' hold at FF (own_checks_7).
 * Hand-off. The bus plan's layer and pin tables, its flat timing table and
   the integration notes' clock latency table are generated from
-  make_signoff_2's databases and runs. `make handoff` built every view of
+  make_signoff_4's databases and runs (`make bus-layout`, `make
+  flat-table`, `make latency-table`). `make handoff` built every view of
   the top and both partitions there.
+* Runs are not repeatable across machines, or fully on one: the
+  estimator's global route in make_signoff_4 had one cell more than in
+  make_signoff_3 on the same machine and commit content, and its router
+  ended with 0 violations where make_signoff_3's ended with 2.
 
-Open, with what limits each, in `signoff/pending`: the estimator's slack,
-slew and utilisation, the top's slack, clock slew, slew, LEF comparison and
-levels, flat timing, and the seven surviving mutants, whose reasons are in
-the test plan.
+Open, with what limits each, in `signoff/pending`: the estimator's slack
+and slew and its utilisation, the top's slack, clocks, slew and levels,
+flat timing, and the seven surviving mutants, whose reasons are in the
+test plan.
