@@ -419,7 +419,7 @@ proc extend_chain {root count} {
 
 set corner slow
 refresh_timing
-attach_memories_by_region $memory_clocks 140.0 BUFx8_ASAP7_75t_L $corner
+attach_memories_by_region $memory_clocks 60.0 BUFx8_ASAP7_75t_L $corner
 refresh_timing
 
 # A BUFx4 stage beside a root adds about 24 ps at the slow corner (estimator-tree-1).
