@@ -154,3 +154,4 @@ estimator_release_1,estimator,signoff --release,-254.7,-1189.0,-0.017,0,0,6933.8
 top_full_7,top,signoff,3.4,not recorded,-8.1,0,0,1200.2,61.0,8422,"SIGNOFF FAIL on release 1.0's top: open on slack (hold -8.1 ps at FF, east status inputs), clocks (port skew 53.8 ps, clock slew 62.1 ps at TT), electrical (10 slew pins at SS) and levels (the estimator's release run); macros fails only on a stale pending row (the views compare equal); drc, lvs, routing, IR (1.92%) and goals (586.2 x 243.8 um, 2.404:1) pass"
 own_checks_7,all,own checks,-243.8,not measured,-22.6,0,0,not measured,not measured,not measured,"own checks on make_signoff_4: targets pass for the lane (55.1%) and the top and fail for the estimator (54.3%); scan shift, four-state and gate-level latency (10 cycles on all four subcarriers) pass; flat timing fails inside the estimator (-243.8 ps SS), inside the top (-0.9 ps FF hold) and on the input ports' hold at FF (west -10.5, east -22.6 ps), while every bus segment passes"
 top_release_1,top,signoff --release,3.4,not recorded,-8.1,0,0,1200.2,61.0,8422,"SIGNOFF FAIL (25 passed; failed: macros on the stale pending row, slack, clocks, electrical, levels), release 1.0's top"
+estimator-grt-17,estimator,5_1_grt,-93.4,-6146.3,4.3,0,not routed,6812.9,53.8,43058,"trial on make_signoff_4's placement: the memories' clock lead 140 ps in place of 60, so they hang on their channel's region root (g_store[1] clocked 118 ps earlier at global route); the read path rises by 102 ps and the slot counter's path into the store entries limits TNS (200 endpoints, -56.6 ps)"
