@@ -156,7 +156,7 @@ design is not signed off.**
 | mutants | 85% of all, 70% of control | pass at every level | lane_full_15, estimator_full_8, top_full_7 |
 | scan shift | every chain | pass at every level | own_checks_7 |
 | gate-level runs | every test on the final netlists | pass at every level (16 of 16 each) | lane_full_15, estimator_full_8, top_full_7 |
-| CI | green within about 20 minutes | 32 passed, 0 failed, 15.6 minutes (beside the top's release run) | `bash .ci/run checks` with an empty HOME on a clean worktree of 9f1981c (the later commit changes only the README and a run record) |
+| CI | green within about 20 minutes | 32 passed, 0 failed, 12.8 minutes; 15.6 minutes on 9f1981c beside the top's release run | `bash .ci/run checks` with an empty HOME on a clean worktree of a0548b5 (the later commit changes only the README) |
 
 ## Release 1.0
 
