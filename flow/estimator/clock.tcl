@@ -417,9 +417,15 @@ proc extend_chain {root count} {
   }
 }
 
+# The lead is 140 ps. At 60 ps the averager's memory g_store[1] was hung at 232 ps at the tree stage,
+# 86 ps before its channel's mean, but at global route it was clocked at 507 ps, 78 ps after the gated
+# leaf that captures its read data (429 ps), and that read path set the estimator's worst slack
+# (-195.7 ps at global route, make_signoff_4). At 140 ps the memories hang on their channels' region
+# roots: on the same placement global route read -93.4 ps, with hold at +4.3 ps and about 1,700
+# fewer hold buffers on the memories' inputs (estimator-grt-17).
 set corner slow
 refresh_timing
-attach_memories_by_region $memory_clocks 60.0 BUFx8_ASAP7_75t_L $corner
+attach_memories_by_region $memory_clocks 140.0 BUFx8_ASAP7_75t_L $corner
 refresh_timing
 
 # A BUFx4 stage beside a root adds about 24 ps at the slow corner (estimator-tree-1).

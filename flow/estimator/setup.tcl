@@ -55,3 +55,16 @@ if {[info commands repair_timing] ne "" && [info commands repair_timing_tool] eq
     repair_timing_tool {*}$args -max_buffer_percent 40
   }
 }
+
+# TIMING-DRIVEN PLACEMENT
+# The worst path of release 1.0 runs from a memory's read data through the smoother's 18-bit sum, a
+# chain of 19 cells whose cells the placer left in clusters 50 to 100 um apart (x = 34, 84, 37 and
+# 140 um), so that three of its nets carry 25 to 32 fF and 130 to 160 ps each at SS (estimator_full_8).
+# Timing repair then buffers such nets but does not move the cells. Global placement weights the
+# critical nets here, so that the chain is placed together.
+if {[info commands global_placement] ne "" && [info commands global_placement_tool] eq ""} {
+  rename global_placement global_placement_tool
+  proc global_placement {args} {
+    global_placement_tool {*}$args -timing_driven
+  }
+}

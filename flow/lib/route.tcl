@@ -53,6 +53,25 @@ if {$stage eq "global"} {
       break
     }
   }
+
+  # SLEW AFTER TIMING REPAIR
+  # The slew repair above left no pin over its limit, but setup repair then took out 18 buffers, and
+  # the hold rounds, legalisation and each new global route moved wires: the estimator left this stage
+  # with the same 30 pins over 320 ps that sign-off found (561 ps at a scan input, estimator_full_8 on
+  # make_signoff_4), and the top with 10. The slew repair runs again once timing repair is done, and
+  # one more hold round follows it where hold is short.
+  estimate_parasitics -global_routing
+  routed_repair {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  estimate_parasitics -global_routing
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+    routed_repair {
+      repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+    }
+    estimate_parasitics -global_routing
+  }
+  puts [format "figure: hold_wns_after_slew_repair_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   check_placement -verbose
 
   # ANTENNAS
