@@ -237,6 +237,17 @@ detailed router began with 20,701 violations, most on M2 and M3
 (estimator-grt-7), and the router began with 16,531 violations
 (estimator-route-3).
 
+Global placement of the estimator is timing-driven (from commit 9da884c).
+Release 1.0's worst path ran from a memory's read data through the
+smoother's 18-bit sum, 19 cells whose cells the placer had left in
+clusters 50 to 100 um apart, so that three of its nets carried 25 to 32
+fF and 130 to 160 ps each at SS (estimator_full_8). Timing repair buffers
+such nets but does not move their cells. With the placer weighting the
+critical nets, the placed estimator read setup -5.3 ps against -8.1 ps and
+a route overflow of 754 against 1,126 at placement, and global route read
+-46.8 ps against -195.7 ps, the memory lead below included (make_signoff_5
+against make_signoff_4).
+
 The receiver's cells are held in a region of the band above the south
 pins (x = 94 to 184 um, y = 4 to 30 um). Each of its beat registers feeds
 one bit of the sample register, which stands at the averager that reads
@@ -379,7 +390,13 @@ on a macro tree of their own.
   and branches west and east, and BUFx4 chains at the roots balance the
   regions' mean arrival at SS. Each memory hangs on its own channel's
   subtree, at the latest ungated net that leads the channel's registers
-  by 60 ps. No clock net has pins on both sides of a memory, where the
+  by 140 ps. At a lead of 60 ps the memory that limited release 1.0 was
+  hung 86 ps before its channel's mean at the tree stage, but clocked 78
+  ps after the gated leaf that captures its read data at global route
+  (507 against 429 ps at SS, make_signoff_4). At 140 ps each memory hangs
+  on its channel's region root; on release 1.0's placement that took
+  global route from -195.7 to -93.4 ps, with hold at +4.3 ps and about
+  1,700 fewer hold buffers (estimator-grt-17). No clock net has pins on both sides of a memory, where the
   single tree on the same placement had seven (estimator-tree-1A). From
   the tree stage to global route the registers' arrival grew by 57 to
   70 ps across the regions, against 71 to 124 ps in the single tree, and

@@ -131,7 +131,10 @@ proc pin_arrival {pin corner} {
   return [sta::time_sta_ui [dict get $arrival core_clk $corner]]
 }
 
+# The branches are balanced on legal locations: the chains' buffers are placed where they are planned,
+# often on other cells, and make_signoff_4's tree balanced them there, before legalisation moved them.
 proc refresh_timing {} {
+  detailed_placement
   estimate_parasitics -placement
   set ::clock_tree_built 1
   read_constraints
@@ -153,12 +156,70 @@ proc pin_driver {pin} {
   return [get_full_name [get_cells -of_objects $driver]]
 }
 
-proc insert_chain {net_name loads count from to prefix {cell BUFx4_ASAP7_75t_L}} {
+# A branch runs in the channels: from the port straight down to the channel between the lanes and
+# the estimator, along it, and then to its loads. Placed on the straight line from the port, the east
+# branch's repeaters fell inside the estimator and lane 3, and legalisation moved four of its six, so
+# that one of its nets ran 181 um and another 119 um, partly on M2 (top-final of make_signoff_4). The
+# east registers were then clocked 74 ps after the west ones at SS in sign-off (731.5 against 657.8
+# ps, top_full_7), where the tree stage had them 3 ps apart. A buffer that lies more than 2 um inside a
+# partition stops the flow (the one nearest the loads stands at the partition's pin).
+proc branch_path {from to} {
   lassign $from x0 y0
   lassign $to x1 y1
+  if {$x0 == $x1 && $y0 == $y1} {
+    return [list $from]
+  }
+  if {$y1 < $::channel_y} {
+    return [list $from [list $x0 $::channel_y] [list $x1 $::channel_y] $to]
+  }
+  return [list $from [list $x0 $y1] $to]
+}
+
+proc path_length {points} {
+  set length 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] xa ya
+    lassign [lindex $points $i] xb yb
+    set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
+  }
+  return $length
+}
+
+# The point at a distance along the path from its start.
+proc path_point {points distance} {
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] xa ya
+    lassign [lindex $points $i] xb yb
+    set leg [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    if {$distance <= $leg || $i == [llength $points] - 1} {
+      set fraction [expr {$leg > 0 ? min(1.0, $distance / $leg) : 0.0}]
+      return [list [expr {$xa + ($xb - $xa) * $fraction}] [expr {$ya + ($yb - $ya) * $fraction}]]
+    }
+    set distance [expr {$distance - $leg}]
+  }
+  return [lindex $points end]
+}
+
+proc inside_partition {location} {
+  lassign $location x y
+  foreach box $::partition_boxes {
+    lassign $box left bottom right top
+    if {$x > $left + 2.0 && $x < $right - 2.0 && $y > $bottom + 2.0 && $y < $top - 2.0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc insert_chain {net_name loads count from to prefix {cell BUFx4_ASAP7_75t_L}} {
+  set points [branch_path $from $to]
+  set length [path_length $points]
   for {set index 0} {$index < $count} {incr index} {
     set fraction [expr {$count > 1 ? double($index) / ($count - 1) : 0.0}]
-    set location [list [expr {$x1 + ($x0 - $x1) * $fraction}] [expr {$y1 + ($y0 - $y1) * $fraction}]]
+    set location [path_point $points [expr {(1.0 - $fraction) * $length}]]
+    if {[inside_partition $location]} {
+      error "clock: ${prefix}'s buffer at [format {%.1f %.1f} {*}$location] lies inside a partition"
+    }
     set name ${prefix}_[llength [lindex [array get ::chains $prefix] 1]]
     insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins [get_pins $loads] \
       -location $location -buffer_name $name -net_name ${name}_net
@@ -186,6 +247,22 @@ set port_box [[lindex [$port getBPins] 0] getBBox]
 set unit [$block getDbUnitsPerMicron]
 set port_location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $unit}] \
   [expr {[$port_box yMin] / double($unit) - 2.0}]]
+# The partitions' outlines, and the channel between the lanes' top edge and the estimator's bottom edge.
+set partition_boxes {}
+set lanes_top 0.0
+set estimator_bottom 1e9
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend partition_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $unit}}]
+  if {[dict get $partitions [[$inst getMaster] getName]] eq "lane"} {
+    set lanes_top [expr {max($lanes_top, [$box yMax] / double($unit))}]
+  } else {
+    set estimator_bottom [expr {min($estimator_bottom, [$box yMin] / double($unit))}]
+  }
+}
+set channel_y [expr {($lanes_top + $estimator_bottom) / 2.0}]
+puts [format "clock: branches run down from the port to the channel at y = %.1f um" $channel_y]
 set tree_loads {}
 foreach iterm [$port_net getITerms] {
   lappend tree_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
