@@ -105,6 +105,46 @@ clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_bu
 # split by location.
 split_long_leaves 40.0
 
+# split_long_leaves takes only nets with register clock pins. The builder's leaf clkbuf_leaf_12 drove
+# four clock gates and one of its own dummy loads from x = 393 to 581 um, and the wire to the
+# accumulation station's gate 141 um west of it cost 52 ps at FF (make_signoff_4's top) and 72 ps in a
+# trial of the channel branches below (top-final-12), where that station's capture from the accumulation
+# registers missed hold by 12.8 ps. A leaf of the builder's whose net drives only clock gates and dummy
+# loads and is wider than 40 um is split by location the same way. On the same placement, global route
+# then read hold +5.0 ps against +2.6 ps and setup TNS -807 ps against -1,501 ps (top-grt-13).
+proc split_gate_leaves {max_span_um} {
+  set block [ord::get_db_block]
+  set limit [expr {round($max_span_um * [$block getDbUnitsPerMicron])}]
+  set split 0
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    set gates 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sink [$iterm getInst]
+      if {[string match ICG* [[$sink getMaster] getName]]} {
+        incr gates
+      } elseif {![string match clkload* [$sink getName]]} {
+        set gates 0
+        break
+      }
+      lappend sinks [sink_location $iterm]
+    }
+    if {!$gates} continue
+    set groups [bisect_sinks $sinks inf $limit]
+    if {[llength $groups] < 2} continue
+    incr copies [place_copies $inst $groups A Y gate]
+    incr split
+  }
+  global_connect
+  puts "clock: $split gate leaves wider than $max_span_um um split into $copies more copies"
+}
+split_gate_leaves 40.0
+
 # A view's insertion delay is the midpoint of its shortest and longest clock tree path at the rising edge.
 proc view_insertion_delay {lib_file} {
   set handle [open $lib_file]
