@@ -155,3 +155,5 @@ top_full_7,top,signoff,3.4,not recorded,-8.1,0,0,1200.2,61.0,8422,"SIGNOFF FAIL 
 own_checks_7,all,own checks,-243.8,not measured,-22.6,0,0,not measured,not measured,not measured,"own checks on make_signoff_4: targets pass for the lane (55.1%) and the top and fail for the estimator (54.3%); scan shift, four-state and gate-level latency (10 cycles on all four subcarriers) pass; flat timing fails inside the estimator (-243.8 ps SS), inside the top (-0.9 ps FF hold) and on the input ports' hold at FF (west -10.5, east -22.6 ps), while every bus segment passes"
 top_release_1,top,signoff --release,3.4,not recorded,-8.1,0,0,1200.2,61.0,8422,"SIGNOFF FAIL (25 passed; failed: macros on the stale pending row, slack, clocks, electrical, levels), release 1.0's top"
 estimator-grt-17,estimator,5_1_grt,-93.4,-6146.3,4.3,0,not routed,6812.9,53.8,43058,"trial on make_signoff_4's placement: the memories' clock lead 140 ps in place of 60, so they hang on their channel's region root (g_store[1] clocked 118 ps earlier at global route); the read path rises by 102 ps and the slot counter's path into the store entries limits TNS (200 endpoints, -56.6 ps)"
+top-final-12,top,6_final,2.8,0.0,-12.8,0,0,1195.8,61.0,8391,"trial on make_signoff_4's top placement: clock branches through the channels and balanced on legal locations (commit 4b6c60a's tree); routed clean; east port registers 32.7 ps and west 8.5 ps from the port registers' mean at SS by the flow's extraction (make_signoff_4: +50.0 and -23.7 ps in sign-off); hold misses inside the top on the accumulation station behind a 141 um gate leaf"
+top-grt-13,top,5_1_grt,-69.6,-807.2,5.0,0,not routed,1205.7,61.0,8498,"trial: top-final-12's flow with the builder's gate-only leaves split by location (commit 03a66bf); hold +5.0 against +2.6 ps and TNS -807 against -1,501 ps at global route"
