@@ -423,6 +423,27 @@ on a macro tree of their own.
   clusters ran 228 um and reached 120 ps (top_full_1). The stations' mean
   is taken again in each of three balancing rounds, since the port
   registers' branches move it (top-final-3).
+
+  The branches reach the west and east columns through the channels.
+  From ``clk_i`` each branch runs straight down to the channel between
+  the lanes and the estimator (y = 110.9 um), along it, and then to its
+  loads: to a lane's clock pin on the lane's north edge, and down the west
+  or east column to the centre of that side's port registers. Its BUFx12
+  repeaters stand at equal distances along that path, at most 80 um
+  apart. Placed on the straight line from the port, as up to release 1.0,
+  the east branch's repeaters fell inside the estimator and lane 3;
+  legalisation moved four of the six, one net ran 181 um, and the east
+  port registers were clocked 74 ps after the west ones at SS in
+  sign-off (top_full_7), where the tree stage, which balanced the
+  unlegalised buffers, had them 3 ps apart. The tree stage now legalises
+  before every timing update of its balancing rounds. Routed on release
+  1.0's placement, the east group then stood 32.7 ps and the west group
+  8.5 ps from the port registers' mean at SS (top-final-12, the flow's own
+  extraction). A leaf of the builder's that drives only clock gates is
+  split by location like the register leaves when it is wider than 40 um:
+  one such leaf drove four gates from x = 393 to 581 um, and its wire to
+  the accumulation station's gate cost 72 ps at FF (top-final-12,
+  top-grt-13).
 * Top latency. Every port budget counts from the mean arrival at the
   port registers, and the chip shares no clock path with the block below
   ``clk_i``, so the latency L from ``clk_i`` to those registers costs every
