@@ -157,3 +157,13 @@ top_release_1,top,signoff --release,3.4,not recorded,-8.1,0,0,1200.2,61.0,8422,"
 estimator-grt-17,estimator,5_1_grt,-93.4,-6146.3,4.3,0,not routed,6812.9,53.8,43058,"trial on make_signoff_4's placement: the memories' clock lead 140 ps in place of 60, so they hang on their channel's region root (g_store[1] clocked 118 ps earlier at global route); the read path rises by 102 ps and the slot counter's path into the store entries limits TNS (200 endpoints, -56.6 ps)"
 top-final-12,top,6_final,2.8,0.0,-12.8,0,0,1195.8,61.0,8391,"trial on make_signoff_4's top placement: clock branches through the channels and balanced on legal locations (commit 4b6c60a's tree); routed clean; east port registers 32.7 ps and west 8.5 ps from the port registers' mean at SS by the flow's extraction (make_signoff_4: +50.0 and -23.7 ps in sign-off); hold misses inside the top on the accumulation station behind a 141 um gate leaf"
 top-grt-13,top,5_1_grt,-69.6,-807.2,5.0,0,not routed,1205.7,61.0,8498,"trial: top-final-12's flow with the builder's gate-only leaves split by location (commit 03a66bf); hold +5.0 against +2.6 ps and TNS -807 against -1,501 ps at global route"
+lane-final-10,lane,6_final,30.2,0.0,13.6,0,0,3374.1,55.2,26304,"lane of make_signoff_5 (4 threads): global route now repairs slew a second time after timing repair (19 slew misses, 34 buffers), hold 19.6 to 15.7 ps at global route; 132 cells more than lane-final-9"
+estimator-grt-18,estimator,5_1_grt,-46.8,-10535.4,1.6,0,not routed,6635.9,53.2,42673,"global route of make_signoff_5 (10 threads): timing-driven global placement and the memories' clock lead at 140 ps; setup repair ended at -82.3 ps where make_signoff_4's ended at -184.2 ps; the memory read path no longer limits, the input ports and the slot counter into the store entries do (implement mode)"
+estimator-route-9,estimator,5_2_route,not measured,not measured,not measured,0,6,not measured,not measured,not measured,"detailed route of estimator-grt-18: 2,474 violations after the first iteration, 6 after the 20th (22:53 to 00:32 UTC at 10 threads, beside trials of the top); the repair round stood at 7 from its sixth to its twelfth iteration and was stopped; the final stage takes the 6 (commit 60bf8aa)"
+estimator-final-6,estimator,6_final,-38.8,-6422.5,-7.0,0,6,6635.9,53.2,42673,"final stage of make_signoff_5's estimator with 6 router violations at u_average.g_store[3]'s read-data pins; no slew or capacitance miss in the flow's report"
+lane_full_16,lane,signoff,39.7,not recorded,4.7,0,0,3374.1,55.2,26304,"SIGNOFF PASS (27 passed) on make_signoff_5's lane: setup +39.7 ps, hold +4.7 ps at FF, port skew 18.2 ps, clock slew 21.7 ps, IR 0.94% VDD and 0.88% VSS, 43.5 mW"
+estimator_full_9,estimator,signoff,-37.6,-1528.0,-7.0,0,6,6635.9,53.2,42673,"SIGNOFF FAIL on make_signoff_5's estimator (23 passed; failed: routing and lvs on the 6 router violations and one short, electrical only on a pending row with nothing under it; open: slack): setup -37.6 ps at SS on 130 endpoints (slot counter into the store entries), +86.9 TT, +142.8 FF; hold -7.0 ps at FF on 4, -5.9 SS; no slew pin over; port skew 35.4 ps, clock slew 34.3 ps, IR 0.43%, 45.4 mW, drc pass"
+top-grt-14,top,5_1_grt,-75.2,-348.2,3.6,0,not routed,1196.2,61.0,8385,"global route of make_signoff_5's top (8 threads) on lane-final-10's and estimator-final-6's views: clock branches through the channels, gate-only leaves split (five leaves, six copies); stations' mean 580.7 ps at SS at the tree stage (make_signoff_4: 642.3 ps)"
+top-final-13,top,6_final,-8.4,-8.4,9.7,0,0,1196.2,61.0,8385,"final stage of make_signoff_5's top: routed clean; 9 slew pins over the flow's 310 ps on lane 3's accumulation nets"
+top_full_8,top,signoff,-8.4,-8.4,6.3,0,0,1196.2,61.0,8385,"SIGNOFF FAIL on make_signoff_5's top (24 passed; failed: gatesim at seed 2 on the lane's stream check, clocks only on release 1.0's pending row; open: slack, electrical, levels): setup -8.4 ps at SS on one gate enable from lane 3's accumulation valid; hold +6.3 ps at FF; port skew 40.3 ps (cfg_addr[27] early; top_full_7 53.8 ps), clock slew 58.1 ps at TT, 8 slew pins at SS, IR 1.88% VSS and 1.48% VDD, 223.8 mW; drc, lvs, routing and goals pass"
+own_checks_8,all,own checks,-37.6,not measured,-7.0,0,6,not measured,not measured,not measured,"own checks on make_signoff_5: targets pass at every level (lane 55.2%, estimator 53.2%, SLVT 20.0%, 13.7% and 3.2%); scan shift, four-state and gate-level latency (10 cycles on all four subcarriers, 1,405 inputs) pass; flat timing passes every bus segment and port path at SS and FF with and without credit below clk_i and fails only inside the estimator (-37.6 ps setup at SS, -7.0 ps hold at FF)"

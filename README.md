@@ -11,7 +11,7 @@ closed form and writes new matrices that all lanes switch to on the same
 symbol. The design is about 118,000 cells and 26 SRAMs, built as a lane
 partition placed four times, an estimator partition and a top.
 
-![Routed top level of release 1.0 on its 586.2 x 243.8 um die (make_signoff_4, commit 72edc0e) with the lanes and the estimator drawn from their GDS, which the top's GDS holds: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/top_final.png)
+![Routed top level on its 586.2 x 243.8 um die (make_signoff_5, the stages of commit 60bf8aa) with the lanes and the estimator drawn from their GDS, which the top's GDS holds: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/top_final.png)
 
 ## Documents
 
@@ -65,7 +65,8 @@ through every chain, the four-state run, the gate-level latency, flat
 timing). It runs outside
 CI; from an empty build folder it took 4 h 30 min on commit 10abee4
 (make_signoff_1), 3 h 0 min on commit 30371b7 (make_signoff_2) and 3 h 44
-min on commit 72edc0e, release 1.0 (make_signoff_4). Single stages are `make synth-LEVEL`, `floorplan-LEVEL`,
+min on commit 72edc0e, release 1.0 (make_signoff_4); make_signoff_5 (the
+stages of commit 60bf8aa) took 4 h 28 min with one restart. Single stages are `make synth-LEVEL`, `floorplan-LEVEL`,
 `place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `final-LEVEL` and
 `views-LEVEL` (LEVEL is `lane`, `estimator` or `top`); `make
 picture-LEVEL` draws the final GDS. Each stage runs again only when the
@@ -116,47 +117,49 @@ top_full_6).
 
 Every figure names its run: rows of `runs/runs.csv` with a note in `runs/`,
 or sign-off runs, each with a note in `runs/`. The figures below come from
-release 1.0: `make signoff SIGNOFF_ARGS=--record` from an empty build
-folder on a clean checkout of commit 72edc0e (make_signoff_4), its
-sign-off runs (lane_full_15, estimator_full_8, top_full_7), its own checks
-(own_checks_7) and the `--release` runs on the same build (lane_release_3,
-estimator_release_1, top_release_1). The memories have only a typical
-timing view, so every figure on a memory pin is an estimate. What is open
-stands in `signoff/pending`, one row each with its figure and run. **The
-design is not signed off.**
+make_signoff_5, the latest full build: `make signoff
+SIGNOFF_ARGS=--record` from an empty build folder, whose every stage ran
+on the content of commit 60bf8aa, though the build was restarted once and
+moved over three commits while it ran (`runs/make_signoff_5.rst`), its
+sign-off runs (lane_full_16, estimator_full_9, top_full_8) and its own
+checks (own_checks_8). `runs/signoff.csv` holds its recorded figures. No
+`--release` run was made on it; release 1.0 (below) is still the
+release. The memories have only a typical timing view, so every figure
+on a memory pin is an estimate. What is open stands in `signoff/pending`,
+one row each with its figure and run. **The design is not signed off.**
 
 | target | specification | result | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | PASS, recorded (27 passed) and with `--release` (28 passed) | lane_full_15, lane_release_3 |
-| estimator sign-off | SIGNOFF PASS | FAIL: open on slack and electrical; routing fails only on a pending row that the release still carried, while its six items pass | estimator_full_8, estimator_release_1 |
-| top sign-off | SIGNOFF PASS | FAIL: open on slack (input hold), clocks (port skew, clock slew), electrical and levels; macros fails only on a pending row that the release still carried, while the views compare equal | top_full_7, top_release_1 |
-| outline | 2.4 to 2.6:1, at most 145,000 um2 | 586.2 x 243.8 um = 142,927 um2, 2.404:1 (goals check passes) | top_full_7 |
-| main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +30.1 ps | lane_full_15 |
-| hold, lane | FF, 10 ps uncertainty | +4.7 ps | lane_full_15 |
-| main clock, estimator | as above | -254.7 ps at SS on 50 endpoints and -49.9 ps at TT on 3 (a memory's read data through the smoother into the store entries) | estimator_full_8 |
-| hold, estimator | as above | -0.017 ps at FF on one memory write-data input | estimator_full_8 |
-| main clock, top | as above | +3.4 ps | top_full_7 |
-| hold, top | as above | -8.1 ps at FF on 9 endpoints (the east status inputs) | top_full_7 |
-| slew | 320 ps | lane 290.7 ps, no pin over; estimator 30 pins over at SS, worst 560.2 ps; top 10 pins over at SS, worst 394.8 ps | lane_full_15, estimator_full_8, top_full_7 |
-| port skew | port registers within 30 ps of the mean (sign-off's bar 50 ps) | lane 16.5 ps; estimator 26.2 ps; top 53.8 ps (160 of 316 registers, the east `cr_data_o` late) | lane_full_15, estimator_full_8, top_full_7 |
-| clock slew | 60 ps at TT | lane 22.0 ps, estimator 33.0 ps, top 62.1 ps on 5 of 1,399 pins | lane_full_15, estimator_full_8, top_full_7 |
-| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 (bench); 10 cycles on all four subcarriers on the release's netlists (1,405 inputs each) | lane_full_15 bench, own_checks_7 |
-| full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | estimator_full_8 bench |
-| size | about 118,000 cells | 115,305 after synthesis (4 x 19,221 + 35,015 + 3,760); after routing 4 x 26,172 + 44,798 + 8,422 = 157,908 placed cells with buffers, tree and scan | h_rtl synthesis, ff5ed03; lane_full_15, estimator_full_8, top_full_7 |
-| lane utilisation | 54% | 55.1% after routing (targets check band 52 to 56%, pass) | own_checks_7 |
-| estimator utilisation | 52% | 54.3% at 4,056 sites (band 50 to 54%, fails by 0.3 points) | own_checks_7 |
-| channels between partitions | at most 12 um | pass | own_checks_7 |
-| SLVT share | at most 32% of cells | lane 20.1%, estimator 12.3%, top 3.7% | own_checks_7 |
-| routing layers | partitions M1 to M5, top M1 to M7 | every level on its layers; the router left no violation at any level; sign-off's drc passes at every level | own_checks_7, lane_full_15, estimator_full_8, top_full_7 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.83% VDD, 0.88% VSS; estimator 0.43% VDD, 0.44% VSS; top 1.51% VDD, 1.92% VSS | lane_full_15, estimator_full_8, top_full_7 |
-| power | none | lane 43.5 mW, estimator 45.3 mW, whole die 223.6 mW (TT, workload run) | lane_full_15, estimator_full_8, top_full_7 |
-| flat timing | every bus segment positive at SS and FF | every bus segment passes (closest: lane 3's result bus into the east station, +4.7 ps hold at FF); the check fails inside the estimator (-243.8 ps setup at SS), inside the top (-0.9 ps hold at FF) and on the input ports' hold at FF (west -10.5, east -22.6 ps) | own_checks_7 |
-| four-state run | no unknown control output after reset | pass | own_checks_7 |
-| coverage | 90% of lines and branches | pass at every level | lane_full_15, estimator_full_8, top_full_7 |
-| mutants | 85% of all, 70% of control | pass at every level | lane_full_15, estimator_full_8, top_full_7 |
-| scan shift | every chain | pass at every level | own_checks_7 |
-| gate-level runs | every test on the final netlists | pass at every level (16 of 16 each) | lane_full_15, estimator_full_8, top_full_7 |
-| CI | green within about 20 minutes | 32 passed, 0 failed, 12.8 minutes; 15.6 minutes on 9f1981c beside the top's release run | `bash .ci/run checks` with an empty HOME on a clean worktree of a0548b5 (the later commit changes only the README) |
+| lane sign-off | SIGNOFF PASS | PASS (27 passed) | lane_full_16 |
+| estimator sign-off | SIGNOFF PASS | FAIL: routing and lvs on 6 router violations at one memory's pins (one short); open on slack; electrical passes on every item and fails only on release 1.0's pending row | estimator_full_9 |
+| top sign-off | SIGNOFF PASS | FAIL: gatesim at one random-state seed; open on slack (one endpoint), electrical and levels; clocks passes on every item and fails only on release 1.0's pending row | top_full_8 |
+| outline | 2.4 to 2.6:1, at most 145,000 um2 | 586.2 x 243.8 um = 142,927 um2, 2.404:1 (goals check passes) | top_full_8 |
+| main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +39.7 ps | lane_full_16 |
+| hold, lane | FF, 10 ps uncertainty | +4.7 ps | lane_full_16 |
+| main clock, estimator | as above | -37.6 ps at SS on 130 endpoints (the slot counter into the store entries); +86.9 ps at TT | estimator_full_9 |
+| hold, estimator | as above | -7.0 ps at FF on 4 endpoints, -5.9 ps at SS on one register-bus input | estimator_full_9 |
+| main clock, top | as above | -8.4 ps at SS on one gate enable from lane 3's accumulation valid | top_full_8 |
+| hold, top | as above | +6.3 ps | top_full_8 |
+| slew | 320 ps | lane and estimator no pin over; top 8 pins over at SS, worst 376.9 ps | lane_full_16, estimator_full_9, top_full_8 |
+| port skew | port registers within 30 ps of the mean (sign-off's bar 50 ps) | lane 18.2 ps; estimator 35.4 ps; top 40.3 ps | lane_full_16, estimator_full_9, top_full_8 |
+| clock slew | 60 ps at TT | lane 21.7 ps, estimator 34.3 ps, top 58.1 ps | lane_full_16, estimator_full_9, top_full_8 |
+| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 (bench); 10 cycles on all four subcarriers on the final netlists (1,405 inputs each) | lane_full_16 bench, own_checks_8 |
+| full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | estimator_full_9 bench |
+| size | about 118,000 cells | 115,305 after synthesis (4 x 19,221 + 35,015 + 3,760, commit ff5ed03); after routing 4 x 26,304 + 42,673 + 8,385 = 156,274 placed cells with buffers, tree and scan | h_rtl synthesis; lane_full_16, estimator_full_9, top_full_8 |
+| lane utilisation | 54% | 55.2% after routing (targets check band 52 to 56%, pass) | own_checks_8 |
+| estimator utilisation | 52% | 53.2% at 4,056 sites (band 50 to 54%, pass) | own_checks_8 |
+| channels between partitions | at most 12 um | pass | own_checks_8 |
+| SLVT share | at most 32% of cells | lane 20.0%, estimator 13.7%, top 3.2% | own_checks_8 |
+| routing layers | partitions M1 to M5, top M1 to M7 | every level on its layers; the lane and the top routed with no violation, the estimator with 6 (sign-off's drc passes at every level) | own_checks_8, lane_full_16, estimator_full_9, top_full_8 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.94% VDD, 0.88% VSS; estimator 0.43%; top 1.48% VDD, 1.88% VSS | lane_full_16, estimator_full_9, top_full_8 |
+| power | none | lane 43.5 mW, estimator 45.4 mW, whole die 223.8 mW (TT, workload run) | lane_full_16, estimator_full_9, top_full_8 |
+| flat timing | every bus segment positive at SS and FF | every bus segment and port path passes, with and without credit below `clk_i` (closest: lane 3's accumulation bus into the first top station, +4.1 ps setup at SS; the east inputs, +3.5 ps hold at FF); the check fails inside the estimator (-37.6 ps setup at SS, -7.0 ps hold at FF) | own_checks_8 |
+| four-state run | no unknown control output after reset | pass | own_checks_8 |
+| coverage | 90% of lines and branches | pass at every level | lane_full_16, estimator_full_9, top_full_8 |
+| mutants | 85% of all, 70% of control | pass at every level | lane_full_16, estimator_full_9, top_full_8 |
+| scan shift | every chain | pass at every level | own_checks_8 |
+| gate-level runs | every test on the final netlists | lane and estimator 16 of 16; top 8 of 16, every test failing at random-state seed 2 on the lane's stream check | lane_full_16, estimator_full_9, top_full_8 |
+| CI | green within about 20 minutes | 32 passed, 0 failed, CI_MIN minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of CI_COMMIT |
 
 ## Release 1.0
 
@@ -171,47 +174,45 @@ partitions' views, the hand-off views of the top and both partitions
 recorded run had ended (the commands of `make release-signoff`, with 3, 4
 and 8 cores). The lane signs off; the estimator and the top do not, and
 what is open stands in `signoff/pending` and in the Status below. **The
-design is not signed off.** Commits after 72edc0e change the flow's route
-repair (estimator-route-7) and the pending rows, and document the release;
-they were not built from an empty folder.
+design is not signed off.** Its figures are in `runs/make_signoff_4.rst`:
+the lane passed (lane_full_15, lane_release_3), the estimator missed setup
+by 254.7 ps (estimator_full_8) and the top missed hold by 8.1 ps with 53.8
+ps of port skew (top_full_7). The commits after 72edc0e were built by
+make_signoff_5, whose figures the table above gives.
 
 ## Status
 
-The design is not signed off. Release 1.0 is made and not signed off.
+The design is not signed off. Release 1.0 is made and not signed off;
+make_signoff_5, a later full build that is not a release, comes closer.
 
-* Lane. Signs off, recorded and with `--release`, with the figures it has
-  had since lane-final-9 (lane_full_15, lane_release_3).
-* Estimator. Open on slack: the memory read path into the store entries
-  misses setup by 254.7 ps at SS (estimator_full_8). Read on the same
-  path at global route (estimator-grt-15), the memory is clocked 78 ps
-  after the capturing gated leaf, since its clock lead is taken against
-  its own channel's registers, and the 19-cell carry chain behind its read
-  data is placed in three clusters 50 to 100 um apart. Open on electrical
-  (30 slew pins at SS, worst a scan input at 560.2 ps) and on utilisation
-  (54.3% against the band's 54%). Its route ended with no violation in
-  this build; in make_signoff_3 it ended with 2, which the repair stage
-  could not mend until the tree's non-default rules were taken off ahead
-  of the round (estimator-route-5 to -7; the change came after the
-  release's commit).
-* Top. Setup passes at +3.4 ps; hold misses by 8.1 ps at FF on the east
-  status inputs, port skew is 53.8 ps with the east `cr_data_o` registers
-  late, clock slew is 62.1 ps on 5 pins, and 10 pins exceed the slew
-  limit on the long nets from lane 3's accumulation pins (top_full_7).
-  The top's levels check fails while the estimator's release run fails.
-* Flat timing. Every bus segment passes at SS and FF; the check fails on
-  the estimator's own path, a 0.9 ps hold miss inside the top and the
-  input ports' hold at FF (own_checks_7).
+* Lane. Signs off (lane_full_16), as it has since lane-final-9.
+* Estimator. The memory read path that missed setup by 254.7 ps in
+  release 1.0 no longer limits: with the memories clocked 140 ps ahead of
+  their channel's registers and timing-driven global placement, setup is
+  -37.6 ps at SS on the slot counter's path into the store entries, and
+  slew, utilisation (53.2%) and port skew pass (estimator_full_9). Hold
+  misses by 7.0 ps at FF on 4 endpoints. The detailed route ended with 6
+  violations at one memory's read-data pins, which the repair round did
+  not mend, so routing and lvs fail (one short); release 1.0's placement
+  routed clean.
+* Top. Hold, port skew (40.3 ps) and clock slew now pass; setup misses by
+  8.4 ps on one gate enable fed from lane 3's accumulation valid, 8 pins
+  exceed the slew limit on lane 3's accumulation nets, and the gate-level
+  runs fail at one random-state seed on the lane's stream check, whose
+  arming after a single reset cycle is the likely cause (not traced;
+  top_full_8). The levels check fails while the estimator fails.
+* Flat timing. Every bus segment and every port path passes at SS and FF,
+  with and without credit below `clk_i`; the check fails only inside the
+  estimator (own_checks_8).
 * Hand-off. The bus plan's layer and pin tables, its flat timing table and
-  the integration notes' clock latency table are generated from
-  make_signoff_4's databases and runs (`make bus-layout`, `make
-  flat-table`, `make latency-table`). `make handoff` built every view of
-  the top and both partitions there.
+  the integration notes' clock latency table are generated from release
+  1.0's databases and runs (make_signoff_4) and were not regenerated from
+  make_signoff_5.
 * Runs are not repeatable across machines, or fully on one: the
   estimator's global route in make_signoff_4 had one cell more than in
-  make_signoff_3 on the same machine and commit content, and its router
-  ended with 0 violations where make_signoff_3's ended with 2.
+  make_signoff_3 on the same machine and commit content.
 
-Open, with what limits each, in `signoff/pending`: the estimator's slack
-and slew and its utilisation, the top's slack, clocks, slew and levels,
-flat timing, and the seven surviving mutants, whose reasons are in the
-test plan.
+Open, with what limits each, in `signoff/pending`: the estimator's slack,
+routing and lvs, the top's slack, slew, gate-level runs and levels, flat
+timing inside the estimator, and the seven surviving mutants, whose
+reasons are in the test plan.
