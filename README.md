@@ -159,7 +159,7 @@ one row each with its figure and run. **The design is not signed off.**
 | mutants | 85% of all, 70% of control | pass at every level | lane_full_16, estimator_full_9, top_full_8 |
 | scan shift | every chain | pass at every level | own_checks_8 |
 | gate-level runs | every test on the final netlists | lane and estimator 16 of 16; top 8 of 16, every test failing at random-state seed 2 on the lane's stream check | lane_full_16, estimator_full_9, top_full_8 |
-| CI | green within about 20 minutes | 32 passed, 0 failed, CI_MIN minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of CI_COMMIT |
+| CI | green within about 20 minutes | 32 passed, 0 failed, 12.5 minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of 35c4346 (the later commit changes only the README) |
 
 ## Release 1.0
 
