@@ -202,12 +202,17 @@ module eq_lane_pilot_buffer
   assign own_data_o = {tag, beat_data};
 
   // PROTOCOL
-  // Checks wait for the first reset, because a gate-level run starts from
-  // random states. A bit variable starts at 0.
+  // Checks wait for the first reset, because a gate-level run starts from random
+  // states. A bit variable starts at 0. The reset counts once it has been low
+  // for two cycles, because the lane's reset comes from a register of the top's
+  // reset distribution, and a random first state can hold it low for a single
+  // cycle while the registers that feed the lane run on.
+  bit reset_low_q;
   bit reset_seen;
 
   always @(posedge clk_i) begin
-    if (!rst_ni) begin
+    reset_low_q <= !rst_ni;
+    if (!rst_ni && reset_low_q) begin
       reset_seen <= 1'b1;
     end
     if (rst_ni && reset_seen) begin

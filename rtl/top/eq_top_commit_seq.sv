@@ -57,12 +57,17 @@ module eq_top_commit_seq import eq_pkg::*; (
   assign commit_count_o = count_q;
 
   // PROTOCOL CHECKS
-  // Checks wait for the first reset, because a gate-level run starts from
-  // random states. A bit variable starts at 0.
+  // Checks wait for the first reset, because a gate-level run starts from random
+  // states. A bit variable starts at 0. The reset counts once it has been low
+  // for two cycles, because the top's reset comes from registered copies, and a
+  // random first state can hold one copy low for a single cycle while the
+  // registers that feed this unit run on.
+  bit reset_low_q;
   bit reset_seen;
 
   always @(posedge clk_i) begin
-    if (!rst_ni) begin
+    reset_low_q <= !rst_ni;
+    if (!rst_ni && reset_low_q) begin
       reset_seen <= 1'b1;
     end
     if (rst_ni && reset_seen) begin
