@@ -459,6 +459,73 @@ for {set round 0} {$round < 3} {incr round} {
   set step [expr {max(5.0, $moved / $count)}]
 }
 
+# SLOT COUNTER LEAD
+# The slot counter's seven registers launch the slot decode into the store entries of every slot,
+# which stand behind the slot gates. The tree builder put the counter at the end of its region's
+# ungated branch, behind six of its own delay buffers, and the store entries it feeds on gated
+# branches that leave the region root ahead of them: at sign-off the counter was clocked at 479 ps and
+# the entries of g_store[16] at 370 ps (late and early at SS), and that path missed setup by 37.6 ps on
+# 130 endpoints (estimator_full_9). An earlier trial gave the counter a buffer of its own on a leaf of
+# another region, and routing took the lead away (estimator-grt-13). Here each counter register moves,
+# without a buffer, onto the latest net of its own branch, between its leaf and the region root, that
+# leads its present arrival by the given lead at the slow corner, so its clock keeps the route it has.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc lead_registers {pattern lead corner} {
+  set block [ord::get_db_block]
+  set moves {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    set arrival [pin_arrival [$inst getName]/CLK $corner]
+    set limit [expr {$arrival - $lead}]
+    set net [$clock getNet]
+    set chosen ""
+    while {$chosen eq ""} {
+      set output [clock_driver $net]
+      if {$output eq "" || ![regexp {^BUF} [[[$output getInst] getMaster] getName]]} {
+        error "clock: no net on [$inst getName]'s branch leads its $arrival ps by $lead ps"
+      }
+      set driver [$output getInst]
+      set driver_arrival [pin_arrival [$driver getName]/Y $corner]
+      if {$driver_arrival <= $limit} {
+        set chosen $net
+      } else {
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+    lappend moves [list $inst $chosen $arrival $driver_arrival]
+  }
+  if {![llength $moves]} {
+    error "clock: no register matches $pattern"
+  }
+  # Every register is moved once the nets are chosen, since timing is stale after the first move.
+  foreach move $moves {
+    lassign $move inst net arrival driver_arrival
+    set clock [$inst findITerm CLK]
+    set old [[$clock getNet] getName]
+    $clock disconnect
+    $clock connect $net
+    puts [format "clock: %s from %s (%.1f ps) to %s (driver output at %.1f ps)" [$inst getName] $old \
+      $arrival [$net getName] $driver_arrival]
+  }
+  return [llength $moves]
+}
+
+# The path needs 37.6 ps. From the tree stage to the final database the counter's clock grew by 29 ps
+# and that of the entries behind g_slot_gate[4] by 34 ps (make_signoff_5's databases at SS), so a lead
+# taken at the tree stage holds; 60 ps leaves room for the derates on the longer branch.
+set moved [lead_registers {u_core.slot_q*} 60.0 $corner]
+puts "figure: slot_counter_registers_moved $moved"
+refresh_timing
+
 # BALANCE REPORT
 set handle [open $report_dir/4_cts_regions.txt w]
 foreach corner [dict keys $corner_process] {
