@@ -26,3 +26,29 @@ if {[info commands repair_timing_tool] eq ""} {
     repair_timing_tool {*}$args -max_buffer_percent 40
   }
 }
+
+# The lane's global route stopped on GRT-0183 (heap underflow during 3D maze routing, on net7593) in
+# the route after the second slew repair (make_signoff_6). The kit's notes cure that error by taking
+# the tree's non-default rules off, which only steer the router. They come off here only when the
+# router stops on it, and the route is then run again.
+if {[info commands global_route_tool] eq ""} {
+  rename global_route global_route_tool
+  proc global_route {args} {
+    if {![catch {global_route_tool {*}$args} message]} {
+      return
+    }
+    if {$message ne "GRT-0183"} {
+      error $message
+    }
+    set ruled 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+      }
+    }
+    puts "route: global route stopped on GRT-0183; non-default rules taken off $ruled nets, and it runs again"
+    puts "figure: grt_0183_ndr_nets $ruled"
+    global_route_tool {*}$args
+  }
+}
