@@ -9,8 +9,42 @@ if {[info commands repair_design_tool] eq ""} {
     if {$index >= 0} {
       set args [lreplace $args [expr {$index + 1}] [expr {$index + 1}] 25]
     }
-    repair_design_tool {*}$args
+    if {![catch {repair_design_tool {*}$args} message]} {
+      return
+    }
+    if {$message ne "GRT-0183"} {
+      error $message
+    }
+    lane_route_after_grt_0183
+    if {![catch {repair_design_tool {*}$args} message]} {
+      return
+    }
+    if {$message ne "GRT-0183"} {
+      error $message
+    }
+    lane_route_after_grt_0183
+    puts "route: this slew repair stopped on GRT-0183 twice and is left out; the stage's own checks follow"
+    puts "figure: slew_repair_left_out 1"
   }
+}
+
+# The lane's slew repair after timing repair stopped on GRT-0183 (heap underflow during 3D maze
+# routing, on net7593) in the router's incremental route inside the repair, on the lane rebuilt from
+# the netlist that the changed checks gave (make_signoff_6). The kit's notes cure that error by taking
+# the tree's non-default rules off, which only steer the router. They come off only when the repair
+# stops on it; the route is then run again in full and the repair once more.
+proc lane_route_after_grt_0183 {} {
+  set ruled 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ruled
+    }
+  }
+  puts "route: repair stopped on GRT-0183; non-default rules taken off $ruled nets, global route runs again"
+  puts "figure: grt_0183_ndr_nets $ruled"
+  global_route -congestion_iterations 30 {*}$::route_options
+  estimate_parasitics -global_routing
 }
 
 # The stream stations' input paths lost 19 ps of their hold margin between global and detailed route
@@ -27,28 +61,3 @@ if {[info commands repair_timing_tool] eq ""} {
   }
 }
 
-# The lane's global route stopped on GRT-0183 (heap underflow during 3D maze routing, on net7593) in
-# the route after the second slew repair (make_signoff_6). The kit's notes cure that error by taking
-# the tree's non-default rules off, which only steer the router. They come off here only when the
-# router stops on it, and the route is then run again.
-if {[info commands global_route_tool] eq ""} {
-  rename global_route global_route_tool
-  proc global_route {args} {
-    if {![catch {global_route_tool {*}$args} message]} {
-      return
-    }
-    if {$message ne "GRT-0183"} {
-      error $message
-    }
-    set ruled 0
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr ruled
-      }
-    }
-    puts "route: global route stopped on GRT-0183; non-default rules taken off $ruled nets, and it runs again"
-    puts "figure: grt_0183_ndr_nets $ruled"
-    global_route_tool {*}$args
-  }
-}
