@@ -178,7 +178,8 @@ proc split_wide_tree_nets {max_span_um} {
       if {!$buffers || [llength $sinks] < 2} continue
       set groups [bisect_sinks $sinks inf $limit]
       if {[llength $groups] < 2} continue
-      incr copies [place_copies $inst $groups A Y up]
+      # A driver split in an earlier pass can be split again, so each pass names its copies apart.
+      incr copies [place_copies $inst $groups A Y up$pass]
       incr split
       incr found
     }
