@@ -145,54 +145,6 @@ proc split_gate_leaves {max_span_um} {
 }
 split_gate_leaves 40.0
 
-# Each copy of a split leaf hangs on the leaf's input net, next to its own sinks. In a trial of the top
-# on four threads (top-final-14), 28 copies of 10 leaves along the channel left the builder's net
-# clknet_1_1_0_clk_i_regs spanning x = 72 to 507 um with 13 BUFx24 loads, and those inputs reached
-# 555 ps of slew at SS, six pins over sign-off's 320 ps. A net of the builder's tree (a clkbuf_*
-# driver other than the branches, the root chain and the port chains) that drives only buffers and
-# spans more than 80 um is then split by location the same way, from the leaves upward, until no such
-# net is left, so that every copy drives the copies near it and each sink keeps its number of stages.
-proc split_wide_tree_nets {max_span_um} {
-  set block [ord::get_db_block]
-  set limit [expr {round($max_span_um * [$block getDbUnitsPerMicron])}]
-  set copies 0
-  set split 0
-  for {set pass 1} {$pass <= 8} {incr pass} {
-    set found 0
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![string match clkbuf_* $name] || [regexp {^clkbuf_(branch|root|port|trunk)} $name]} continue
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
-      set output [$inst findITerm Y]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-      set sinks {}
-      set buffers 1
-      foreach iterm [[$output getNet] getITerms] {
-        if {$iterm eq $output} continue
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          set buffers 0
-          break
-        }
-        lappend sinks [sink_location $iterm]
-      }
-      if {!$buffers || [llength $sinks] < 2} continue
-      set groups [bisect_sinks $sinks inf $limit]
-      if {[llength $groups] < 2} continue
-      # A driver split in an earlier pass can be split again, so each pass names its copies apart.
-      incr copies [place_copies $inst $groups A Y up$pass]
-      incr split
-      incr found
-    }
-    if {!$found} {
-      break
-    }
-  }
-  global_connect
-  puts "clock: $split tree nets wider than $max_span_um um split into $copies more copies in $pass passes"
-  puts "figure: tree_net_copies $copies"
-}
-split_wide_tree_nets 80.0
-
 # A view's insertion delay is the midpoint of its shortest and longest clock tree path at the rising edge.
 proc view_insertion_delay {lib_file} {
   set handle [open $lib_file]

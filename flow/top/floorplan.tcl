@@ -164,37 +164,6 @@ proc level_fixed_cells {} {
   }
   puts "floorplan: $count scan inputs under the estimator get channel repeaters"
 
-  # LANE 3'S ACCUMULATION VALID
-  # Lane 3 drives its accumulation bus from its east edge into the first accumulation station in the
-  # channel, whose load gate copies spread along it. Loaded with 28.3 fF, the lane's own output cell
-  # took 527 ps from its clock pin to accum_east_valid_o, and the valid reached a copy of the gate
-  # 8.4 ps late at SS (top_full_8; -36.8 ps in top_full_6). The valid gets a fixed BUFx4 in the east
-  # column beside its pin, which then drives the net's loads; that took the path off the failing list
-  # at global route before (top-grt-11). The 144 data bits stay unbuffered: a buffer on each made their
-  # paths into the station's skid registers too short for hold, and the column could not take the hold
-  # buffers (top-grt-10).
-  set lane_3 [lindex [instances_of eq_lane] end]
-  # The rows in the column begin 2 um east of the lane, past the tap cells' halo.
-  set column_x [expr {[[$lane_3 getBBox] xMax] / double($unit) + 2.016}]
-  set iterm [$lane_3 findITerm accum_east_valid_o]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "floorplan: [$lane_3 getName] has no connected accum_east_valid_o"
-  }
-  set loads {}
-  foreach load [[$iterm getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
-    }
-  }
-  if {![llength $loads]} {
-    error "floorplan: [$lane_3 getName]/accum_east_valid_o drives no input"
-  }
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set inst [fixed_repeater [[$iterm getNet] getName] $loads pin_buf_[$lane_3 getName]_accum_east_valid_o \
-    $column_x [expr {$pin_y / double($unit)}]]
-  puts [format "floorplan: %s/accum_east_valid_o drives %d loads through %s at (%.2f, %.2f) um" \
-    [$lane_3 getName] [llength $loads] [$inst getName] {*}[lmap v [$inst getLocation] {expr {$v / double($unit)}}]]
-
   # STATION START POSITIONS
   # The placer starts every free cell at the core's centre, above the lanes. With the top's cells
   # covering 2% of the core, the lanes' density held the stations there, in the north-west region,
