@@ -102,12 +102,13 @@ rows count it. The last table sets each planned figure beside the measured
 one.
 
 The tables of this revision come from the three final databases of
-release 1.0 (make_signoff_4, commit 72edc0e).
+make_signoff_6 (lane-final-11, estimator-final-7 and top-final-16).
 
 At the top the long hops differ from the plan. The accumulation and
-coefficient hops between lane 3 and the estimator run 16% on M6 and M7
-and the rest on M2 to M5, the register bus and the core reset
-distribution almost all on M2 to M4. The flow gives these nets no layer
+coefficient hops between lane 3 and the estimator run 21% on M6 and M7
+and the rest on M2 to M5, the register bus all on M2 to M4 and the core
+reset distribution 95% on M2 to M5 (release 1.0 had 16% of the hops on M6
+and M7). The flow gives these nets no layer
 range of their own, and above the top's own region the lower layers are
 free, so the router kept them low. Their segments still meet timing in
 the flat run (Flat timing by segment), except lane 3's accumulation bus
@@ -388,7 +389,10 @@ register in one level to its capturing register in the next. The table
 below is generated from that run (``make flat-table RUN=<run>``). Every
 segment between two lanes, and every segment into or out of the
 estimator, holds positive slack at SS and FF, so the budgets above keep
-margin on those, except where the table marks a miss. In release 1.0
+margin on those, except where the table marks a miss. The table is from
+own_checks_9 (make_signoff_6), where lane 3's accumulation bus into the
+first top station misses hold at FF by 4.3 ps and the estimator's
+coefficient bus into its top station by 0.5 ps. In release 1.0
 (own_checks_7, inside make_signoff_4) every bus segment passes at SS and
 FF; the closest are lane 3's result bus into the east station (+4.7 ps
 hold at FF) and lane 3's accumulation bus into the first top station

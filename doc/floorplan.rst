@@ -408,6 +408,24 @@ on a macro tree of their own.
   region above the south pins (Estimator, above) those paths left the
   worst list, and global route read setup -28.4 ps on the slot counter
   against the store entries and hold +0.7 ps (estimator-grt-12).
+
+  Inside a region the builder balances its own branches, and it put the
+  slot counter at the end of the region's ungated branch, behind six of
+  its delay buffers, while the store entries that the counter's decode
+  feeds stand behind slot gates on branches that leave the region root
+  ahead of that chain. At sign-off the counter was clocked at 479 ps and
+  the entries of ``g_store[16]`` at 370 ps (late and early at SS), and
+  the path missed setup by 37.6 ps on 130 endpoints (estimator_full_9).
+  The counter now leads the entries by construction: after the region
+  balance, each of its seven registers moves, without a buffer, onto the
+  latest net of its own branch, between its leaf and the region root,
+  that leads its arrival by 60 ps at SS. Bits 0 to 2 moved 79 ps earlier
+  and bits 3 to 6 64 ps earlier (the nets of ``clkbuf_regs_4_core_clk``
+  and ``clkbuf_regs_2_core_clk``), and the path's miss fell to 7.2 ps on
+  four endpoints of bits 4 and 5, with the estimator's setup TNS from
+  -1,528 to -39.9 ps (estimator_full_10). A buffer of its own on another
+  region's leaf had lost its lead in routing (estimator-grt-13); on its
+  own branch the counter keeps the route it had.
 * Top: the partitions' clock pins and the registers at the FFT and
   carrier-recovery ports stay off the builder's tree. Each partition pin
   and each port side gets a branch of BUFx12 repeaters from ``clk_i``, the

@@ -184,11 +184,12 @@ derates.
 
 .. include:: clock_latency.rst
 
-These figures come from release 1.0 (make_signoff_4, commit 72edc0e).
-On top-final-9, the pass before the first release build, the means were
-581.2 ps (west) and 636.8 ps (east) at SS; the release's top tree is
-about 80 ps (west) and 95 ps (east) longer at SS, which is not yet
-explained. Common-path credit ends at
+These figures come from the hand-off of make_signoff_6 (its final
+databases, commit d5e140a for the top's stages), which is not a release;
+release 1.0 (make_signoff_4, commit 72edc0e) read means about 80 ps
+(west) and 95 ps (east) longer at SS than top-final-9, its pass before,
+which was not explained. In make_signoff_6 the west and east means at SS
+stand 33.7 ps apart (591.9 and 625.6 ps). Common-path credit ends at
 ``clk_i``: the chip's clock path and the block's are not shared below that
 pin, so the chip's timing of a port path takes no pessimism credit inside
 the block. The chip's clock must arrive at the FFT's and carrier recovery's
@@ -198,8 +199,9 @@ Gate-level latency
 ------------------
 
 The gate-level simulation of the top on the final netlists of the release
-build (``make gate-latency`` inside ``make signoff``, own_checks_7 in
-make_signoff_4 on commit 72edc0e, release 1.0) accepted 1,405 bin pairs on each subcarrier and
+build (``make gate-latency`` inside ``make signoff``; own_checks_7 in
+make_signoff_4 on commit 72edc0e, release 1.0, and again own_checks_9 on
+make_signoff_6's netlists) accepted 1,405 bin pairs on each subcarrier and
 returned every result exactly 10 cycles later on all four subcarriers.
 The run is zero-delay and keeps the identity matrix, so it shows the
 pipeline's latency, not its timing.

@@ -167,3 +167,16 @@ top-grt-14,top,5_1_grt,-75.2,-348.2,3.6,0,not routed,1196.2,61.0,8385,"global ro
 top-final-13,top,6_final,-8.4,-8.4,9.7,0,0,1196.2,61.0,8385,"final stage of make_signoff_5's top: routed clean; 9 slew pins over the flow's 310 ps on lane 3's accumulation nets"
 top_full_8,top,signoff,-8.4,-8.4,6.3,0,0,1196.2,61.0,8385,"SIGNOFF FAIL on make_signoff_5's top (24 passed; failed: gatesim at seed 2 on the lane's stream check, clocks only on release 1.0's pending row; open: slack, electrical, levels): setup -8.4 ps at SS on one gate enable from lane 3's accumulation valid; hold +6.3 ps at FF; port skew 40.3 ps (cfg_addr[27] early; top_full_7 53.8 ps), clock slew 58.1 ps at TT, 8 slew pins at SS, IR 1.88% VSS and 1.48% VDD, 223.8 mW; drc, lvs, routing and goals pass"
 own_checks_8,all,own checks,-37.6,not measured,-7.0,0,6,not measured,not measured,not measured,"own checks on make_signoff_5: targets pass at every level (lane 55.2%, estimator 53.2%, SLVT 20.0%, 13.7% and 3.2%); scan shift, four-state and gate-level latency (10 cycles on all four subcarriers, 1,405 inputs) pass; flat timing passes every bus segment and port path at SS and FF with and without credit below clk_i and fails only inside the estimator (-37.6 ps setup at SS, -7.0 ps hold at FF)"
+lane-final-11,lane,6_final,5.1,0.0,6.1,0,0,3467.2,55.9,27433,"lane of make_signoff_6 (4 threads) on the netlist of the changed checks (19,309 cells after synthesis against 19,221): global route stopped on GRT-0183 inside the second slew repair and ran again with the tree's non-default rules off (24 nets); routed clean"
+lane_full_17,lane,signoff,3.0,0.0,9.8,0,0,3467.2,55.9,27433,"SIGNOFF PASS on make_signoff_6's lane (27 passed): setup +3.0 ps at SS, +97.0 ps at TT, hold +9.8 ps at FF; port skew 21.6 ps, clock pin slew 58.8 ps at TT, IR 0.88%, 43.9 mW"
+estimator-grt-19,estimator,5_1_grt,-46.0,-3599.4,0.6,0,not routed,6640.0,53.2,42785,"global route of make_signoff_6 (10 threads) on make_signoff_5's placement: the slot counter's registers on an earlier net of their own branch (79 and 64 ps lead at the tree stage); slot counter group -24.1 ps on 62 endpoints (make_signoff_5: -30.8 ps on 80)"
+estimator-final-7,estimator,6_final,-30.6,-2584.6,-7.9,0,6,6640.0,53.2,42785,"final stage of make_signoff_6's estimator: 6 router violations after 20 iterations, at the south-west corner of u_average.g_store[3] as in make_signoff_5; slot counter group -7.2 ps on 8 endpoints in the flow's report"
+estimator_full_10,estimator,signoff,-17.8,-39.9,-7.9,0,6,6640.0,53.2,42785,"SIGNOFF OPEN on make_signoff_6's estimator (24 passed; open: routing, lvs, slack): setup -17.8 ps at SS on 10 endpoints (accum_valid_i into a receiver gate copy, the slot counter at most -7.2 ps), +82.3 TT, +137.3 FF; hold -6.6 ps SS, -7.9 ps FF on 6; port skew 29.9 ps, clock slew 31.3 ps, IR 0.43%, 45.4 mW; drc, electrical, gatesim pass"
+top-final-14,top,6_final,-14.3,-127.5,3.5,0,0,1236.3,61.0,8760,"trial on make_signoff_5's partitions and top netlist (4 threads): lane 3's accumulation valid buffered at its pin, slew repaired to 40% at global route; sign-off --only: setup -14.3 ps at SS on 18 gate enables (two hold buffers on the valid's common path), no data pin over the slew limit, six clock pins over (555.5 ps at split leaves' inputs)"
+top-final-15,top,6_final,-37.3,-3909.0,-0.4,0,0,not recorded,61.1,10023,"top-final-14 again from the tree stage with the builder's wide tree nets split upwards (7 nets, 18 copies); sign-off --only: no pin over the slew limit, setup -37.3 ps at SS on 134 west inputs, port skew 66.3 ps, hold -0.4 ps at FF"
+top-grt-15,top,5_1_grt,not measured,not measured,-19.9,GRT-0116,not routed,not recorded,not recorded,not recorded,"make_signoff_6's top (8 threads) with the 40% slew margin, the valid's pin buffer and the tree-net split: hold rounds -6.0, -12.6, -19.9 ps on the first station's skid registers; the second slew repair buffered 116 nets and global route stopped on congestion"
+top-grt-16,top,5_1_grt,-165.5,-2414.5,-45.3,0,not routed,not recorded,not recorded,8869,"top-grt-15 without the tree-net split: hold +6.3 ps after one round, then the second slew repair at 40% (130 buffers on 66 nets) took setup to -165.5 ps and hold to -45.3 ps; stopped"
+top-grt-17,top,5_1_grt,-125.1,-507.7,6.9,0,not routed,1153.3,61.0,8064,"global route of make_signoff_6's top (8 threads) on make_signoff_5's top flow (commit d5e140a), lane-final-11's and estimator-final-7's views and the top netlist of the changed checks; worst groups the implement mode's scan inputs into lane 3 (-125.1 ps) and commit into the estimator (-82.3 ps)"
+top-final-16,top,6_final,21.9,0.0,-11.6,0,0,1153.3,61.0,8064,"final stage of make_signoff_6's top: routed clean; hold -11.6 ps in the flow's report"
+top_full_9,top,signoff,16.7,0.0,-11.6,0,0,1153.3,61.0,8064,"SIGNOFF FAIL on make_signoff_6's top (25 passed; failed: gatesim only on the pending row of top_full_8, the 16 runs pass; open: slack, electrical, levels): setup +16.7 ps SS, +112.5 TT, +156.9 FF; hold -11.6 ps at FF on 2 (coef_middle[30] to east_coef[30]); 3 clock tree pins over the slew limit (384.9 ps); port skew 33.1 ps, clock pin slew 56.2 ps, IR 1.95%, 224.9 mW; drc, lvs, clocks and goals pass"
+own_checks_9,all,own checks,-7.2,not measured,-11.6,0,6,not measured,not measured,not measured,"own checks on make_signoff_6: targets pass at every level (lane 55.9%, estimator 53.2%, SLVT 19.3%, 13.0% and 4.2%); scan shift, four-state and gate-level latency (10 cycles, 1,405 inputs) pass; flat timing fails hold at FF on lane 3's accumulation bus into the top station (-4.3 ps) and the estimator's coefficient bus into its top station (-0.5 ps), inside the top (-11.6 ps) and inside the estimator (-7.2 ps setup, -7.9 ps hold); port paths pass with and without credit below clk_i"

@@ -11,7 +11,7 @@ closed form and writes new matrices that all lanes switch to on the same
 symbol. The design is about 118,000 cells and 26 SRAMs, built as a lane
 partition placed four times, an estimator partition and a top.
 
-![Routed top level on its 586.2 x 243.8 um die (make_signoff_5, the stages of commit 60bf8aa) with the lanes and the estimator drawn from their GDS, which the top's GDS holds: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/top_final.png)
+![Routed top level on its 586.2 x 243.8 um die (make_signoff_6, the top's stages on commit d5e140a) with the lanes and the estimator drawn from their GDS, which the top's GDS holds: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/top_final.png)
 
 ## Documents
 
@@ -75,8 +75,9 @@ result (`5_2_route.odb`) and a stage of its own (`flow/lib/route_eco.tcl`)
 reroutes the nets of any violations it left, with the clock tree's
 non-default rules taken off first (estimator-route-7), and fails while one
 stays, unless the level allows a number of them unrepaired
-(`ROUTE_VIOLATIONS_ALLOWED_LEVEL`: 0 at every level; release 1.0's commit
-let the estimator take 2, and its route ended with none). A level with an `eco.tcl` of its own would repair its routed
+(`ROUTE_VIOLATIONS_ALLOWED_LEVEL`: 6 for the estimator since commit
+60bf8aa, 0 elsewhere; release 1.0's commit let the estimator take 2, and
+its route ended with none). A level with an `eco.tcl` of its own would repair its routed
 database in the final stage (`flow/lib/eco.tcl`); no level has one yet.
 Each level runs at a pinned thread count (`THREADS_lane` 4,
 `THREADS_estimator` 10 and `THREADS_top` 8), which is part of every stage's
@@ -111,55 +112,60 @@ estimator and the top hands it over unregistered (commits 4f25d5a,
 1ceee25 and 6485e32, for the reset tree of estimator_full_4). The
 estimator's protocol checks arm only after a reset held two cycles (commit
 325a1a5, assertion code only, for the top's gate-level runs of
-top_full_6).
+top_full_6), and the lane's and the top's since commit cf6fbdb (for the
+top's gate-level runs of top_full_8, which stopped on lane 3's stream
+check at random-state seed 2). That change is assertion code only, but
+Yosys gave the lane 88 more cells and the top a different netlist from it,
+so both were built again (make_signoff_6).
 
 ## Targets and results
 
 Every figure names its run: rows of `runs/runs.csv` with a note in `runs/`,
 or sign-off runs, each with a note in `runs/`. The figures below come from
-make_signoff_5, the latest full build: `make signoff
-SIGNOFF_ARGS=--record` from an empty build folder, whose every stage ran
-on the content of commit 60bf8aa, though the build was restarted once and
-moved over three commits while it ran (`runs/make_signoff_5.rst`), its
-sign-off runs (lane_full_16, estimator_full_9, top_full_8) and its own
-checks (own_checks_8). `runs/signoff.csv` holds its recorded figures. No
-`--release` run was made on it; release 1.0 (below) is still the
-release. The memories have only a typical timing view, so every figure
+make_signoff_6 (`runs/make_signoff_6.rst`): not a build from an empty
+folder but `make` on a copy of make_signoff_5's build folder, where each
+stage ran again only where its inputs' content had changed (the lane and
+the top from their floorplans, the estimator from its tree stage on
+make_signoff_5's placement), its sign-off runs (lane_full_17,
+estimator_full_10, top_full_9) and its own checks (own_checks_9); the top's
+stages ran on commit d5e140a. `runs/signoff.csv` holds its recorded
+figures. No `--release` run was made on it; release 1.0 (below) is still
+the release. The memories have only a typical timing view, so every figure
 on a memory pin is an estimate. What is open stands in `signoff/pending`,
 one row each with its figure and run. **The design is not signed off.**
 
 | target | specification | result | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | PASS (27 passed) | lane_full_16 |
-| estimator sign-off | SIGNOFF PASS | FAIL: routing and lvs on 6 router violations at one memory's pins (one short); open on slack; electrical passes on every item and fails only on release 1.0's pending row | estimator_full_9 |
-| top sign-off | SIGNOFF PASS | FAIL: gatesim at one random-state seed; open on slack (one endpoint), electrical and levels; clocks passes on every item and fails only on release 1.0's pending row | top_full_8 |
-| outline | 2.4 to 2.6:1, at most 145,000 um2 | 586.2 x 243.8 um = 142,927 um2, 2.404:1 (goals check passes) | top_full_8 |
-| main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +39.7 ps | lane_full_16 |
-| hold, lane | FF, 10 ps uncertainty | +4.7 ps | lane_full_16 |
-| main clock, estimator | as above | -37.6 ps at SS on 130 endpoints (the slot counter into the store entries); +86.9 ps at TT | estimator_full_9 |
-| hold, estimator | as above | -7.0 ps at FF on 4 endpoints, -5.9 ps at SS on one register-bus input | estimator_full_9 |
-| main clock, top | as above | -8.4 ps at SS on one gate enable from lane 3's accumulation valid | top_full_8 |
-| hold, top | as above | +6.3 ps | top_full_8 |
-| slew | 320 ps | lane and estimator no pin over; top 8 pins over at SS, worst 376.9 ps | lane_full_16, estimator_full_9, top_full_8 |
-| port skew | port registers within 30 ps of the mean (sign-off's bar 50 ps) | lane 18.2 ps; estimator 35.4 ps; top 40.3 ps | lane_full_16, estimator_full_9, top_full_8 |
-| clock slew | 60 ps at TT | lane 21.7 ps, estimator 34.3 ps, top 58.1 ps | lane_full_16, estimator_full_9, top_full_8 |
-| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 (bench); 10 cycles on all four subcarriers on the final netlists (1,405 inputs each) | lane_full_16 bench, own_checks_8 |
-| full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | estimator_full_9 bench |
-| size | about 118,000 cells | 115,305 after synthesis (4 x 19,221 + 35,015 + 3,760, commit ff5ed03); after routing 4 x 26,304 + 42,673 + 8,385 = 156,274 placed cells with buffers, tree and scan | h_rtl synthesis; lane_full_16, estimator_full_9, top_full_8 |
-| lane utilisation | 54% | 55.2% after routing (targets check band 52 to 56%, pass) | own_checks_8 |
-| estimator utilisation | 52% | 53.2% at 4,056 sites (band 50 to 54%, pass) | own_checks_8 |
-| channels between partitions | at most 12 um | pass | own_checks_8 |
-| SLVT share | at most 32% of cells | lane 20.0%, estimator 13.7%, top 3.2% | own_checks_8 |
-| routing layers | partitions M1 to M5, top M1 to M7 | every level on its layers; the lane and the top routed with no violation, the estimator with 6 (sign-off's drc passes at every level) | own_checks_8, lane_full_16, estimator_full_9, top_full_8 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.94% VDD, 0.88% VSS; estimator 0.43%; top 1.48% VDD, 1.88% VSS | lane_full_16, estimator_full_9, top_full_8 |
-| power | none | lane 43.5 mW, estimator 45.4 mW, whole die 223.8 mW (TT, workload run) | lane_full_16, estimator_full_9, top_full_8 |
-| flat timing | every bus segment positive at SS and FF | every bus segment and port path passes, with and without credit below `clk_i` (closest: lane 3's accumulation bus into the first top station, +4.1 ps setup at SS; the east inputs, +3.5 ps hold at FF); the check fails inside the estimator (-37.6 ps setup at SS, -7.0 ps hold at FF) | own_checks_8 |
-| four-state run | no unknown control output after reset | pass | own_checks_8 |
-| coverage | 90% of lines and branches | pass at every level | lane_full_16, estimator_full_9, top_full_8 |
-| mutants | 85% of all, 70% of control | pass at every level | lane_full_16, estimator_full_9, top_full_8 |
-| scan shift | every chain | pass at every level | own_checks_8 |
-| gate-level runs | every test on the final netlists | lane and estimator 16 of 16; top 8 of 16, every test failing at random-state seed 2 on the lane's stream check | lane_full_16, estimator_full_9, top_full_8 |
-| CI | green within about 20 minutes | 32 passed, 0 failed, 12.5 minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of 35c4346 (the later commit changes only the README) |
+| lane sign-off | SIGNOFF PASS | PASS (27 passed) | lane_full_17 |
+| estimator sign-off | SIGNOFF PASS | OPEN: routing and lvs on 6 router violations at one memory corner (two shorts), slack | estimator_full_10 |
+| top sign-off | SIGNOFF PASS | FAIL only on the gate-level row of top_full_8, whose runs now pass (the row is removed); open on slack (hold), electrical and levels | top_full_9 |
+| outline | 2.4 to 2.6:1, at most 145,000 um2 | 586.2 x 243.8 um = 142,927 um2, 2.404:1 (goals check passes) | top_full_9 |
+| main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +3.0 ps | lane_full_17 |
+| hold, lane | FF, 10 ps uncertainty | +9.8 ps | lane_full_17 |
+| main clock, estimator | as above | -17.8 ps at SS on 10 endpoints (accum_valid_i into a receiver gate copy; the slot counter at most -7.2 ps); +82.3 ps at TT | estimator_full_10 |
+| hold, estimator | as above | -7.9 ps at FF on 6 endpoints, -6.6 ps at SS on one register-bus input | estimator_full_10 |
+| main clock, top | as above | +16.7 ps | top_full_9 |
+| hold, top | as above | -11.6 ps at FF on 2 endpoints (the coefficient bus between two top stations) | top_full_9 |
+| slew | 320 ps | lane and estimator no pin over; top 3 clock tree pins over, worst 384.9 ps | lane_full_17, estimator_full_10, top_full_9 |
+| port skew | port registers within 30 ps of the mean (sign-off's bar 50 ps) | lane 21.6 ps; estimator 29.9 ps; top 33.1 ps | lane_full_17, estimator_full_10, top_full_9 |
+| clock slew | 60 ps at TT | lane 58.8 ps, estimator 31.3 ps, top 56.2 ps | lane_full_17, estimator_full_10, top_full_9 |
+| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 (bench); 10 cycles on all four subcarriers on the final netlists (1,405 inputs each) | lane_full_17 bench, own_checks_9 |
+| full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | estimator_full_10 bench |
+| size | about 118,000 cells | after synthesis (sign-off's count) 4 x 19,304 + 34,956 + 3,776 = 115,948; after routing 4 x 27,433 + 42,785 + 8,064 = 160,581 placed cells with buffers, tree and scan | lane_full_17, estimator_full_10, top_full_9 |
+| lane utilisation | 54% | 55.9% after routing (targets check band 52 to 56%, pass) | own_checks_9 |
+| estimator utilisation | 52% | 53.2% (band 50 to 54%, pass) | own_checks_9 |
+| channels between partitions | at most 12 um | pass | own_checks_9 |
+| SLVT share | at most 32% of cells | lane 19.3%, estimator 13.0%, top 4.2% | own_checks_9 |
+| routing layers | partitions M1 to M5, top M1 to M7 | every level on its layers; the lane and the top routed with no violation, the estimator with 6 (sign-off's drc passes at every level) | own_checks_9, lane_full_17, estimator_full_10, top_full_9 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.88%, estimator 0.43%, top 1.95% | lane_full_17, estimator_full_10, top_full_9 |
+| power | none | lane 43.9 mW, estimator 45.4 mW, whole die 224.9 mW (TT, workload run) | lane_full_17, estimator_full_10, top_full_9 |
+| flat timing | every bus segment positive at SS and FF | fails hold at FF on two bus segments (lane 3's accumulation bus into the first top station -4.3 ps, the estimator's coefficient bus into its top station -0.5 ps) and inside the top and the estimator; every other segment and every port path passes, with and without credit below `clk_i` | own_checks_9 |
+| four-state run | no unknown control output after reset | pass | own_checks_9 |
+| coverage | 90% of lines and branches | pass at every level | lane_full_17, estimator_full_10, top_full_9 |
+| mutants | 85% of all, 70% of control | pass at every level | lane_full_17, estimator_full_10, top_full_9 |
+| scan shift | every chain | pass at every level | own_checks_9 |
+| gate-level runs | every test on the final netlists | 16 of 16 at every level | lane_full_17, estimator_full_10, top_full_9 |
+| CI | green within about 20 minutes | CIROW | `bash .ci/run checks` with an empty HOME on a clean worktree |
 
 ## Release 1.0
 
@@ -183,36 +189,37 @@ make_signoff_5, whose figures the table above gives.
 ## Status
 
 The design is not signed off. Release 1.0 is made and not signed off;
-make_signoff_5, a later full build that is not a release, comes closer.
+make_signoff_6, a later build that is not a release, comes closer.
 
-* Lane. Signs off (lane_full_16), as it has since lane-final-9.
-* Estimator. The memory read path that missed setup by 254.7 ps in
-  release 1.0 no longer limits: with the memories clocked 140 ps ahead of
-  their channel's registers and timing-driven global placement, setup is
-  -37.6 ps at SS on the slot counter's path into the store entries, and
-  slew, utilisation (53.2%) and port skew pass (estimator_full_9). Hold
-  misses by 7.0 ps at FF on 4 endpoints. The detailed route ended with 6
-  violations at one memory's read-data pins, which the repair round did
-  not mend, so routing and lvs fail (one short); release 1.0's placement
-  routed clean.
-* Top. Hold, port skew (40.3 ps) and clock slew now pass; setup misses by
-  8.4 ps on one gate enable fed from lane 3's accumulation valid, 8 pins
-  exceed the slew limit on lane 3's accumulation nets, and the gate-level
-  runs fail at one random-state seed on the lane's stream check, whose
-  arming after a single reset cycle is the likely cause (not traced;
-  top_full_8). The levels check fails while the estimator fails.
-* Flat timing. Every bus segment and every port path passes at SS and FF,
-  with and without credit below `clk_i`; the check fails only inside the
-  estimator (own_checks_8).
+* Lane. Signs off (lane_full_17) on the netlist of the changed checks,
+  with setup +3.0 ps at SS and clock pin slew 58.8 ps, both close to
+  their limits.
+* Estimator. With the slot counter on an earlier net of its own clock
+  branch, setup at SS is -17.8 ps on 10 endpoints (from -37.6 ps on 130),
+  the worst now accum_valid_i into a receiver gate copy; hold misses by
+  7.9 ps at FF on a scan link and by 6.6 ps at SS on a register-bus
+  input; port skew is 29.9 ps. The detailed route ended with 6 violations
+  at the corner where one memory channel opens into the band, on the
+  same placement as make_signoff_5, so routing and lvs stay open
+  (estimator_full_10).
+* Top. Setup passes (+16.7 ps) and the gate-level runs pass 16 of 16;
+  hold misses by 11.6 ps at FF on two coefficient-bus registers between
+  top stations, and 3 clock tree pins exceed the slew limit (top_full_9).
+  The trials of a 40% slew margin, a buffer at lane 3's accumulation
+  valid and an upward split of the builder's wide tree nets were
+  reverted (top-final-14, top-final-15, top-grt-15, top-grt-16). The
+  levels check stays open while the estimator is open.
+* Flat timing. Two bus segments miss hold at FF by 4.3 and 0.5 ps; every
+  port path passes with and without credit below `clk_i` (own_checks_9).
 * Hand-off. The bus plan's layer and pin tables, its flat timing table and
-  the integration notes' clock latency table are generated from release
-  1.0's databases and runs (make_signoff_4) and were not regenerated from
-  make_signoff_5.
+  the integration notes' clock latency table are generated from
+  make_signoff_6's databases and runs.
 * Runs are not repeatable across machines, or fully on one: the
   estimator's global route in make_signoff_4 had one cell more than in
-  make_signoff_3 on the same machine and commit content.
+  make_signoff_3 on the same machine and commit content, and a change of
+  assertion code alone changed the lane's and the top's netlists.
 
 Open, with what limits each, in `signoff/pending`: the estimator's slack,
-routing and lvs, the top's slack, slew, gate-level runs and levels, flat
-timing inside the estimator, and the seven surviving mutants, whose
+routing and lvs, the top's slack, slew and levels, flat timing, and the
+seven surviving mutants, whose
 reasons are in the test plan.
