@@ -165,7 +165,7 @@ one row each with its figure and run. **The design is not signed off.**
 | mutants | 85% of all, 70% of control | pass at every level | lane_full_17, estimator_full_10, top_full_9 |
 | scan shift | every chain | pass at every level | own_checks_9 |
 | gate-level runs | every test on the final netlists | 16 of 16 at every level | lane_full_17, estimator_full_10, top_full_9 |
-| CI | green within about 20 minutes | CIROW | `bash .ci/run checks` with an empty HOME on a clean worktree |
+| CI | green within about 20 minutes | 32 passed, 0 failed, 9.6 minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of 9981265 (the later commit changes only the README) |
 
 ## Release 1.0
 
