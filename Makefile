@@ -69,6 +69,9 @@ test:
 # PARTITION VIEWS
 # The top is built on the partitions' hand-off views from their final databases. Their LEF is written
 # in the same session as the netlist, so it is hashed into the top's floorplan stamp but is no target.
+# Every stage that times the top reads the views, so each of their stamps holds them: with only the
+# floorplan's, the estimator's new timing views left the top's floorplan unchanged and no later stage
+# ran again (make_signoff_7).
 # abstract-LEVEL writes early views from the placed database (or from ABSTRACT_SOURCE = 4_cts, the
 # tree stage's) into the same folder, for a top that starts before its partitions are routed
 # (make place-top ABSTRACTS_top=).
@@ -108,13 +111,14 @@ $$(dir_$(1))/stamps/floorplan: $$(dir_$(1))/1_synth.v $$(SDC_$(1)) $(FLOW_LIB) $
 $$(dir_$(1))/2_floorplan.odb: $$(dir_$(1))/stamps/floorplan
 	@$$(call logged,$$(openroad_$(1)) flow/lib/floorplan.tcl,$$(dir_$(1))/logs/2_floorplan.log)
 
-$$(dir_$(1))/stamps/gp: $$(dir_$(1))/2_floorplan.odb $$(SDC_$(1)) $(FLOW_LIB) $$(block_$(1)) FORCE
+$$(dir_$(1))/stamps/gp: $$(dir_$(1))/2_floorplan.odb $$(SDC_$(1)) $(FLOW_LIB) $$(block_$(1)) $$(ABSTRACTS_$(1)) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE))
 
 $$(dir_$(1))/3_1_place_gp.odb: $$(dir_$(1))/stamps/gp
 	@$$(call logged,$$(openroad_$(1)) flow/lib/global_place.tcl,$$(dir_$(1))/logs/3_1_place_gp.log)
 
-$$(dir_$(1))/stamps/place: $$(dir_$(1))/3_1_place_gp.odb $$(SDC_$(1)) $(FLOW_LIB) $$(block_$(1)) FORCE
+$$(dir_$(1))/stamps/place: $$(dir_$(1))/3_1_place_gp.odb $$(SDC_$(1)) $(FLOW_LIB) $$(block_$(1)) $$(ABSTRACTS_$(1)) \
+    FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE))
 
 $$(dir_$(1))/3_place.odb: $$(dir_$(1))/stamps/place

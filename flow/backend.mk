@@ -23,6 +23,8 @@ HOLD_MARGIN_PS_top ?= 20
 # pins, and the repair round stood at 7 from its sixth to its twelfth iteration (make_signoff_5), so
 # the estimator takes those 6 into its final stage; sign-off's drc and routing checks then fail on
 # them, and the pending list names them.
+# The routed ECO procedures that a level's own eco.tcl sources (flow/LEVEL/eco.tcl).
+ECO_LIB_estimator := flow/lib/eco_round.tcl
 ROUTE_VIOLATIONS_ALLOWED_lane ?= 0
 ROUTE_VIOLATIONS_ALLOWED_estimator ?= 6
 ROUTE_VIOLATIONS_ALLOWED_top ?= 0
@@ -43,7 +45,7 @@ final-$(1): $$(dir_$(1))/6_final.gds
 
 # CLOCK TREE
 $$(dir_$(1))/stamps/cts: $$(dir_$(1))/3_place.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/cts.tcl flow/$(1)/setup.tcl \
-    flow/$(1)/clock.tcl flow/lib/clock_gates.tcl FORCE
+    flow/$(1)/clock.tcl flow/lib/clock_gates.tcl $$(ABSTRACTS_$(1)) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE) $(HOLD_MARGIN_PS_$(1)))
 
 $$(dir_$(1))/4_cts.odb: $$(dir_$(1))/stamps/cts
@@ -52,7 +54,7 @@ $$(dir_$(1))/4_cts.odb: $$(dir_$(1))/stamps/cts
 
 # ROUTING
 $$(dir_$(1))/stamps/grt: $$(dir_$(1))/4_cts.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl \
-    $$(wildcard flow/$(1)/route.tcl) FORCE
+    $$(wildcard flow/$(1)/route.tcl) $$(ABSTRACTS_$(1)) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE) $(HOLD_MARGIN_PS_$(1)))
 
 $$(dir_$(1))/5_1_grt.odb: $$(dir_$(1))/stamps/grt
@@ -73,8 +75,9 @@ $$(dir_$(1))/5_route.odb: $$(dir_$(1))/stamps/route_eco
 	@$$(call logged,ROUTE_VIOLATIONS_ALLOWED=$(ROUTE_VIOLATIONS_ALLOWED_$(1)) $$(backend_$(1)) flow/lib/route_eco.tcl,$$(dir_$(1))/logs/5_route.log)
 
 # FILL, FINAL DATABASE AND GDS
+# A level's own eco.tcl sources the routed ECO procedures listed in ECO_LIB_level.
 $$(dir_$(1))/stamps/final: $$(dir_$(1))/5_route.odb $$(SDC_$(1)) $(BACKEND_LIB) flow/lib/finish.tcl flow/lib/eco.tcl \
-    $$(wildcard flow/$(1)/eco.tcl) FORCE
+    $$(wildcard flow/$(1)/eco.tcl) $(ECO_LIB_$(1)) $$(ABSTRACTS_$(1)) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$(THREADS_$(1)) $(MODE))
 
 $$(dir_$(1))/6_final.gds: $$(dir_$(1))/stamps/final
