@@ -102,18 +102,17 @@ rows count it. The last table sets each planned figure beside the measured
 one.
 
 The tables of this revision come from the three final databases of
-make_signoff_6 (lane-final-11, estimator-final-7 and top-final-16).
+make_signoff_7 (lane-final-11, estimator-final-8 and top-final-17).
 
 At the top the long hops differ from the plan. The accumulation and
-coefficient hops between lane 3 and the estimator run 21% on M6 and M7
+coefficient hops between lane 3 and the estimator run 19% on M6 and M7
 and the rest on M2 to M5, the register bus all on M2 to M4 and the core
 reset distribution 95% on M2 to M5 (release 1.0 had 16% of the hops on M6
-and M7). The flow gives these nets no layer
+and M7, make_signoff_6 21%). The flow gives these nets no layer
 range of their own, and above the top's own region the lower layers are
-free, so the router kept them low. Their segments still meet timing in
-the flat run (Flat timing by segment), except lane 3's accumulation bus
-into the first station, whose cost is in the top's gate enables rather
-than in the wire layers.
+free, so the router kept them low. Their segments meet timing in the flat
+run (Flat timing by segment), except lane 3's result bus into the east
+station, which misses hold rather than setup.
 
 .. include:: bus_layout.rst
 
@@ -390,8 +389,10 @@ below is generated from that run (``make flat-table RUN=<run>``). Every
 segment between two lanes, and every segment into or out of the
 estimator, holds positive slack at SS and FF, so the budgets above keep
 margin on those, except where the table marks a miss. The table is from
-own_checks_9 (make_signoff_6), where lane 3's accumulation bus into the
-first top station misses hold at FF by 4.3 ps and the estimator's
+own_checks_10 (make_signoff_7), where lane 3's result bus into the east
+station misses hold at FF by 4.9 ps and the west inputs miss setup at SS
+by 0.2 ps; in own_checks_9 (make_signoff_6) lane 3's accumulation bus into
+the first top station missed hold at FF by 4.3 ps and the estimator's
 coefficient bus into its top station by 0.5 ps. In release 1.0
 (own_checks_7, inside make_signoff_4) every bus segment passes at SS and
 FF; the closest are lane 3's result bus into the east station (+4.7 ps

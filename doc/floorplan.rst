@@ -263,6 +263,19 @@ every other cell out of the region, so the box of 2,340 um2 holds only the
 receiver's 312 cells (``runs/estimator_place.png``). A box sized to the
 receiver would give about 2,000 um2 back to the band.
 
+The region does not hold the copies of the receiver's sample gate, which
+the tree stage makes next to the sample registers that they clock. One
+copy, ``u_cell_split_8``, stands at the west end of the band, about 170 um
+of wire from ``accum_valid_i``, on a branch that reaches it 173 ps before
+the port registers, and its enable missed setup by 17.8 ps at SS
+(estimator_full_10). The final stage's routed ECO (``flow/estimator/eco.tcl``)
+swaps that copy to SLVT, whose enable setup at SS is 34 ps against the
+RVT's 57 ps, and the RVT and LVT cells of the slot counter's failing paths
+one flavour faster; no wire changes. Sign-off's setup at SS went from
+-17.8 ps to +3.3 ps, still on that enable (estimator_full_12, make_signoff_7). Hold buffers and a
+wider repair of the router's last violations were tried on the routed
+database and did not converge (``runs/routed-eco-1.rst``).
+
 Top
 ---
 

@@ -184,12 +184,13 @@ derates.
 
 .. include:: clock_latency.rst
 
-These figures come from the hand-off of make_signoff_6 (its final
-databases, commit d5e140a for the top's stages), which is not a release;
-release 1.0 (make_signoff_4, commit 72edc0e) read means about 80 ps
-(west) and 95 ps (east) longer at SS than top-final-9, its pass before,
-which was not explained. In make_signoff_6 the west and east means at SS
-stand 33.7 ps apart (591.9 and 625.6 ps). Common-path credit ends at
+These figures come from the hand-off of make_signoff_7 (its final
+databases; the top placed and routed again on the estimator's new views),
+which is not a release; release 1.0 (make_signoff_4, commit 72edc0e) read
+means about 80 ps (west) and 95 ps (east) longer at SS than top-final-9,
+its pass before, which was not explained. In make_signoff_7 the west and
+east means at SS stand 48.0 ps apart (590.2 and 638.2 ps), against 33.7 ps
+in make_signoff_6. Common-path credit ends at
 ``clk_i``: the chip's clock path and the block's are not shared below that
 pin, so the chip's timing of a port path takes no pessimism credit inside
 the block. The chip's clock must arrive at the FFT's and carrier recovery's
@@ -200,8 +201,8 @@ Gate-level latency
 
 The gate-level simulation of the top on the final netlists of the release
 build (``make gate-latency`` inside ``make signoff``; own_checks_7 in
-make_signoff_4 on commit 72edc0e, release 1.0, and again own_checks_9 on
-make_signoff_6's netlists) accepted 1,405 bin pairs on each subcarrier and
+make_signoff_4 on commit 72edc0e, release 1.0, own_checks_9 on
+make_signoff_6's netlists and own_checks_10 on make_signoff_7's) accepted 1,405 bin pairs on each subcarrier and
 returned every result exactly 10 cycles later on all four subcarriers.
 The run is zero-delay and keeps the identity matrix, so it shows the
 pipeline's latency, not its timing.

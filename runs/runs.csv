@@ -180,3 +180,19 @@ top-grt-17,top,5_1_grt,-125.1,-507.7,6.9,0,not routed,1153.3,61.0,8064,"global r
 top-final-16,top,6_final,21.9,0.0,-11.6,0,0,1153.3,61.0,8064,"final stage of make_signoff_6's top: routed clean; hold -11.6 ps in the flow's report"
 top_full_9,top,signoff,16.7,0.0,-11.6,0,0,1153.3,61.0,8064,"SIGNOFF FAIL on make_signoff_6's top (25 passed; failed: gatesim only on the pending row of top_full_8, the 16 runs pass; open: slack, electrical, levels): setup +16.7 ps SS, +112.5 TT, +156.9 FF; hold -11.6 ps at FF on 2 (coef_middle[30] to east_coef[30]); 3 clock tree pins over the slew limit (384.9 ps); port skew 33.1 ps, clock pin slew 56.2 ps, IR 1.95%, 224.9 mW; drc, lvs, clocks and goals pass"
 own_checks_9,all,own checks,-7.2,not measured,-11.6,0,6,not measured,not measured,not measured,"own checks on make_signoff_6: targets pass at every level (lane 55.9%, estimator 53.2%, SLVT 19.3%, 13.0% and 4.2%); scan shift, four-state and gate-level latency (10 cycles, 1,405 inputs) pass; flat timing fails hold at FF on lane 3's accumulation bus into the top station (-4.3 ps) and the estimator's coefficient bus into its top station (-0.5 ps), inside the top (-11.6 ps) and inside the estimator (-7.2 ps setup, -7.9 ps hold); port paths pass with and without credit below clk_i"
+estimator-eco-1,estimator,5_3_eco,-23.2,not measured,not measured,not run,not routed,not recorded,not recorded,not recorded,"trial on make_signoff_6's routed estimator (4 threads): routed_eco of flow/lib/eco.tcl with a setup repair at 10 ps and hold repair at 15 ps, func mode; setup -27.2 to -23.2 ps in the flow's timing (RSZ-0075 on the accumulation valid's drivers), 2,002 hold buffers for 2,017 endpoints; stopped before routing (runs/routed-eco-1.rst)"
+estimator-eco-2,estimator,5_3_eco,not measured,not measured,not measured,not run,"700,117 at 30% of the first iteration",not recorded,not recorded,not recorded,"the same at a 4 ps hold margin with global_route -start_incremental and -end_incremental: 11 hold buffers on 22 nets, and the router routed every net again; stopped (runs/routed-eco-1.rst)"
+estimator-eco-3,estimator,5_3_eco,-23.2,not measured,not measured,not run,47,not recorded,not recorded,not recorded,"no global router, each changed net with a guide over its pins; 79 threshold swaps (implement mode), 12 hold buffers on 24 nets; DRT-1231 on two scan enable pins took their nets off, and 6 router iterations ended at 47 violations, 16 on one of those nets (runs/routed-eco-1.rst)"
+estimator-eco-4,estimator,5_3_eco,not measured,not measured,not measured,not run,crashed,not recorded,not recorded,not recorded,"estimator-eco-3 with detailed_route -no_pin_access: the router aborted in GuideProcessor::coverPins (runs/routed-eco-1.rst)"
+estimator-route-8,estimator,5_route,not measured,not measured,not measured,not run,"3,651 at 40% of the first iteration",not recorded,not recorded,not recorded,"route repair on make_signoff_6's 5_2_route.odb taking off every net within 2 um (208) and 5 um (578) of the 6 violations, side by side: both met DRT-1231 on two scan enable pins; the 2 um run was stopped for memory and the 5 um run killed by the kernel for memory in its third start (runs/routed-eco-1.rst)"
+estimator-route-9,estimator,5_route,not measured,not measured,not measured,not run,"7,286",not recorded,not recorded,not recorded,"route repair taking off the 334 nets within 3 um, each with guides on M2 to M5 over the window: after two DRT-1231 starts 12,777 violations after the first iteration, 7,286 after the fifth; stopped (runs/routed-eco-1.rst)"
+estimator-route-10,estimator,5_route,not measured,not measured,not measured,not run,not routed,not recorded,not recorded,not recorded,"estimator-route-9 with detailed_route -no_pin_access: DRT-1231 in the first start; stopped (runs/routed-eco-1.rst)"
+top-eco-1,top,5_3_eco,25.9,not measured,-11.6,not run,"132 after the first iteration",not recorded,not recorded,not recorded,"trial on make_signoff_6's routed top (4 threads): the hold repair of estimator-eco-3 at 4 ps, 8 hold buffers on 16 nets; the router's second iteration had 95 violations at 30% after about 15 minutes; stopped (runs/routed-eco-1.rst)"
+estimator-final-8,estimator,6_final,-30.6,-2527.7,-7.9,0,6,6640.0,53.2,42785,"final stage of make_signoff_7's estimator on make_signoff_6's route (10 threads): the routed ECO swaps 26 cells one flavour faster (the receiver's gate copy u_cell_split_8 to SLVT, the slot counter's failing paths); the flow's worst setup is the implement mode's scan enable paths, which sign-off times in shift mode"
+estimator_full_11,estimator,signoff,3.3,0.0,-7.9,0,6,6640.0,53.2,42785,"SIGNOFF OPEN on make_signoff_7's estimator (24 passed; open: routing, lvs, slack): setup +3.3 ps at SS (accum_valid_i into the SLVT gate copy), +92.9 TT, +142.0 FF; hold -5.6 ps SS (cfg_wdata_i[6]), +0.4 TT, -7.9 ps FF on 8 endpoints (-19.1 ps in all); port skew 28.9 ps, clock slew 31.3 ps, IR 0.43%, 45.4 mW; drc, electrical, gatesim pass"
+top-grt-18,top,5_1_grt,-127.7,-1592.5,6.0,0,not routed,1145.4,61.0,7959,"global route of make_signoff_7's top (8 threads), placed again from global placement on estimator-final-8's views (make_signoff_6's top flow and netlist); worst group the implement mode's scan inputs into lane 3, as in top-grt-17"
+top-final-17,top,6_final,18.5,0.0,1.5,0,0,1145.4,61.0,7959,"final stage of make_signoff_7's top: routed clean, hold +1.5 ps in the flow's report"
+estimator_full_12,estimator,signoff,3.3,0.0,-7.9,0,6,6640.0,53.2,42785,"SIGNOFF OPEN, estimator_full_11 again (recorded) after the final stage ran again for a comment change in its ECO script and wrote a byte-equal database and a new GDS: the same figures, 24 passed; open: routing, lvs, slack"
+own_checks_10,all,own checks,-0.2,not measured,-7.9,0,6,not measured,not measured,not measured,"own checks on make_signoff_7: targets pass at every level (lane 55.9%, estimator 53.2%, SLVT 19.3%, 13.0% and 4.1%); scan shift, four-state and gate-level latency (10 cycles, 1,405 inputs) pass; flat timing fails setup at SS on the west inputs (-0.2 ps over 129 paths, with and without credit below clk_i), hold at FF on lane 3's result bus into the east station (-4.9 ps over 169 paths) and inside the estimator (-7.9 ps); the top's inside and every other bus segment pass"
+top_full_10,top,signoff,11.9,0.0,4.9,0,0,1145.4,61.0,7959,"SIGNOFF FAIL on make_signoff_7's top (26 passed; failed: slack only because its pending row had nothing left to hold; open: electrical, levels): setup +11.9 ps SS, +110.7 TT, +158.2 FF; hold +14.8 SS, +11.1 TT, +4.9 ps FF; 3 clock tree pins over the slew limit (382.8 ps at SS); port skew 36.2 ps, clock pin slew 56.6 ps, IR 1.93%, 224.8 mW; drc, lvs, routing, clocks, gatesim and goals pass"
+top_full_11,top,signoff,11.9,0.0,4.9,0,0,1145.4,61.0,7959,"SIGNOFF OPEN on make_signoff_7's top with the eq_top:slack row removed (27 passed; open: electrical, levels): the figures of top_full_10"

@@ -10,8 +10,8 @@ eq_estimator,excepted_endpoints,0
 eq_estimator,exceptions,1
 eq_estimator,hold_slack_ns,-0.007876
 eq_estimator,period_ns,1
-eq_estimator,power_mw,45.3617
-eq_estimator,setup_slack_ns,-0.017831
+eq_estimator,power_mw,45.3629
+eq_estimator,setup_slack_ns,0.003297
 eq_estimator,synth_cells,34956
 eq_estimator,timed_endpoints,31226
 eq_estimator,wire_length_um,379207
@@ -35,18 +35,18 @@ eq_top,bench_latency_cycles,10
 eq_top,bench_latency_spread_cycles,0
 eq_top,bench_multipliers,2
 eq_top,bench_refresh_cycles,18570
-eq_top,cell_area_um2,1153.28
+eq_top,cell_area_um2,1145.39
 eq_top,core_area_um2,139360
 eq_top,die_area_um2,142927
 eq_top,die_aspect,2.40443
 eq_top,excepted_endpoints,226
 eq_top,exceptions,7
-eq_top,hold_slack_ns,-0.011615
+eq_top,hold_slack_ns,0.004892
 eq_top,max_delays_ns,1
 eq_top,period_ns,1
-eq_top,power_mw,224.87
+eq_top,power_mw,224.85
 eq_top,refresh_work,37140
-eq_top,setup_slack_ns,0.016669
+eq_top,setup_slack_ns,0.011936
 eq_top,synth_cells,3776
 eq_top,timed_endpoints,9780
-eq_top,wire_length_um,143804
+eq_top,wire_length_um,143114
