@@ -166,7 +166,7 @@ one row each with its figure and run. **The design is not signed off.**
 | mutants | 85% of all, 70% of control | pass at every level | lane_full_17, estimator_full_12, top_full_11 |
 | scan shift | every chain | pass at every level | own_checks_10 |
 | gate-level runs | every test on the final netlists | 16 of 16 at every level | lane_full_17, estimator_full_12, top_full_11 |
-| CI | green within about 20 minutes | 32 passed, 0 failed, 9.6 minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of 9981265 (the later commit changes only the README) |
+| CI | green within about 20 minutes | 32 passed, 0 failed, 11.6 minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of d44a7b8 (the later commit changes only the README) |
 
 ## Release 1.0
 
