@@ -31,9 +31,10 @@ set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
 # TEST MODE
-if {$mode ne "implement"} {
-  # Shift holds the scan enable at 1 and operation at 0.
-  set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en_i]
+# Operation holds the scan enable at 0. Shift leaves it free, so that its paths to every scan
+# enable and clock gate test enable are timed against half the shift period (north edge).
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en_i]
 }
 
 # DRIVERS AND LOADS
@@ -89,8 +90,8 @@ set_output_delay {*}$core -min 0 $east_outputs
 set_input_delay {*}$core -max $reset_input [get_ports {rst_ni scan_en_i}]
 set_input_delay {*}$core -min 0 [get_ports {rst_ni scan_en_i}]
 
-# Implement mode times the scan enable at the core period only to build its
-# tree; it changes only at shift speed, where shift mode gives it half of 10 ns.
+# The scan enable changes only at shift speed: shift mode times it with half of 10 ns, the budget
+# above. Implement mode times it at the core period, only so that the flow builds its tree.
 if {$mode eq "implement"} {
   set_input_delay {*}$core -max 0 [get_ports scan_en_i]
 }
