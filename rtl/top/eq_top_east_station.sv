@@ -10,19 +10,19 @@ module eq_top_east_station import eq_pkg::*; (
 );
 
   // RESULTS
+  // The data loads only with the valid, so it holds through a core reset.
   logic [159:0] data_q;
   logic         valid_q;
+  logic         load;
+
+  assign load = rst_ni && result_i[RESULT_VALID];
 
   always_ff @(posedge clk_i) begin
-    if (!rst_ni) begin
-      valid_q <= 1'b0;
-    end else begin
-      valid_q <= result_i[RESULT_VALID];
-    end
+    valid_q <= load;
   end
 
   always_ff @(posedge clk_i) begin
-    if (result_i[RESULT_VALID]) begin
+    if (load) begin
       data_q <= result_i[RESULT_VALID-1:0];
     end
   end
@@ -34,7 +34,11 @@ module eq_top_east_station import eq_pkg::*; (
   logic [STATUS_WIDTH-1:0] status_q;
 
   always_ff @(posedge clk_i) begin
-    status_q <= cr_status_i;
+    if (!rst_ni) begin
+      status_q <= '0;
+    end else begin
+      status_q <= cr_status_i;
+    end
   end
 
   assign status_o = status_q;

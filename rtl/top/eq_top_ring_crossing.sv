@@ -35,10 +35,12 @@ module eq_top_ring_crossing import eq_pkg::*; (
   logic                      core_ack_q;
   logic [CFG_DATA_WIDTH-1:0] core_rdata_q;
 
-  // The acknowledge reads as high while its synchroniser is in reset, so no
-  // request starts before the old handshake is seen closed.
+  // The acknowledge reads as low out of a ring reset. The request stays low
+  // through the reset, one ring cycle at least, and the core drops its
+  // acknowledge within 4 core cycles of seeing that, so an access can start
+  // in the first ring cycle out of reset.
   eq_sync #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_ack_sync (
     .clk_i  (ring_clk_i),
     .rst_ni (ring_rst_ni),
@@ -75,7 +77,8 @@ module eq_top_ring_crossing import eq_pkg::*; (
   // CORE SIDE
   // The request reads as high while its synchroniser is in reset, and a
   // request must be seen low once after the core reset before one is taken.
-  // A request left open across a core reset is so never served.
+  // A request left open across a core reset is never served, and the ring
+  // node withdraws it by the status word or the early end of its frame.
   logic core_req;
   logic armed_q;
   logic busy_q;

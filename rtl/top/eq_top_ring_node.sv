@@ -93,9 +93,12 @@ module eq_top_ring_node import eq_pkg::*; (
 
   // TARGET ACCESS
   // The access starts with the write data word and has to be acknowledged
-  // by the status word. An access still open then is withdrawn.
+  // by the status word. An access still open then, or when its frame ends
+  // before the status word, is withdrawn, since the core does not serve a
+  // request that was open across a core reset.
   logic target_word;
   logic done_now;
+  logic ends_early;
 
   assign target_word = in_frame && target_q;
   assign start_o     = target_word && (word_q == WORD_WDATA);
@@ -103,7 +106,9 @@ module eq_top_ring_node import eq_pkg::*; (
   assign addr_o      = addr_q;
   assign wdata_o     = ring_data_i;
   assign done_now    = done_q || (issued_q && done_i);
-  assign cancel_o    = target_word && (word_q == WORD_STATUS) && issued_q && !done_now;
+  assign ends_early  = !ring_valid_i && (word_q < WORD_STATUS);
+  assign cancel_o    = active_q && target_q && issued_q && !done_now &&
+                       ((word_q == WORD_STATUS) || ends_early);
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin

@@ -56,7 +56,6 @@ module eq_top_west_station import eq_pkg::*; (
   end
 
   // ALIGNMENT RETURN
-  // The status half has no reset: it always shows the relayed status.
   logic [4:0]              align_q;
   logic [STATUS_WIDTH-1:0] status_q;
 
@@ -69,7 +68,11 @@ module eq_top_west_station import eq_pkg::*; (
   end
 
   always_ff @(posedge clk_i) begin
-    status_q <= status_i;
+    if (!rst_ni) begin
+      status_q <= '0;
+    end else begin
+      status_q <= status_i;
+    end
   end
 
   assign fft_align_o = {align_q[4], 3'd0, align_q[3:0], status_q};
