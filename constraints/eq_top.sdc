@@ -35,9 +35,13 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # TEST MODE
-if {$mode ne "implement"} {
-  # Shift holds both test pins at 1 and operation at 0. Test mode bypasses the reset synchronisers.
-  set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en_i test_mode_i}]
+if {$mode eq "func"} {
+  # Operation holds both test pins at 0.
+  set_case_analysis 0 [get_ports {scan_en_i test_mode_i}]
+} elseif {$mode eq "shift"} {
+  # Shift holds test mode at 1, which bypasses the reset synchronisers. The scan enable stays free, so
+  # its paths to every scan enable and clock gate test enable are timed (north, test).
+  set_case_analysis 1 [get_ports test_mode_i]
 }
 
 # DRIVERS AND LOADS
@@ -145,8 +149,18 @@ for {set chain 0} {$chain < $ring_chain} {incr chain} {
 
 set_input_delay {*}$core -max $core_half [get_ports {scan_en_i test_mode_i}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en_i test_mode_i}]
+# The scan enable also reaches the ring node's scan flops, so shift times it against each clock with
+# half of that clock's period.
+if {$mode eq "shift"} {
+  set_input_delay {*}$ring -max $ring_half -add_delay [get_ports scan_en_i]
+  set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en_i]
+  # Each clock's copy of the scan enable is timed only into that clock's registers. The other pairing
+  # is no crossing, since the enable is one tester signal timed against both shift clocks.
+  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en_i] -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en_i] -to [get_clocks core_clk]
+}
 # Implement mode leaves both test pins free only so that placement and repair build their trees and
-# see the shift paths for hold. Func and shift hold them constant, and they change only at shift speed.
+# see the shift paths for hold. Func holds them at 0, and they change only at shift speed.
 if {$mode eq "implement"} {
   set_input_delay {*}$core -max 0 [get_ports {scan_en_i test_mode_i}]
   # Setup is checked one 10 ns shift period after launch, and hold stays at the launch edge.

@@ -292,7 +292,8 @@ the first and last flop of each chain near its scan pins. In functional
 mode the scan input still has a setup check at the first flop's scan
 input, so these budgets hold at 1.0 GHz. In the flow's implementation mode
 the scan enable and test mode pins get the whole core period, because
-they change only at shift speed, where shift mode times them at 10 ns.
+they change only at shift speed, where shift mode times the scan enable
+with half of 10 ns.
 
 The estimator's inputs pass a few gates before their first register (the
 receiver's beat count and the commit flag), which fits in 400 ps only with
@@ -419,8 +420,14 @@ Constraint modes
 
 One constraint file per level serves both sign-off modes, selected by
 ``SIGNOFF_MODE``. ``func`` holds ``scan_en_i`` (and at the top
-``test_mode_i``) at 0 and ``shift`` holds them at 1, with both clocks at
-10 ns. The flow may also read the file with ``implement``, which times
+``test_mode_i``) at 0. ``shift`` runs both clocks at 10 ns, holds
+``test_mode_i`` at 1 at the top and leaves ``scan_en_i`` free, so the paths
+from ``scan_en_i`` to every scan flop's scan enable and every clock gate's
+test enable are timed, setup at SS and hold at FF, with half the 10 ns
+period as the input budget and a minimum delay of 0. At the top the scan
+enable also reaches the ring node's scan flops, so shift gives it a second
+input delay against ``ring_clk``, and each clock's delay is timed only into
+that clock's registers. The flow may also read the file with ``implement``, which times
 functional mode with the scan enable left free, so that placement and
 repair also fix hold on the shift paths. After the clock tree is built,
 the flow sets ``clock_tree_built`` to 1 and reads the file again, and the
@@ -443,7 +450,9 @@ edge. The argument that no real path is hidden: both pins are held
 constant in operation (func, by case analysis), and in test they change
 only between the shift and capture windows, which both run on the 10 ns
 scan clock, so a change always has a whole 10 ns period before the next
-active edge. Shift mode times exactly that. The top-level testbench
+active edge. Shift mode times exactly that for ``scan_en_i``. It holds
+``test_mode_i`` at 1, so a change of test mode, made only when the chip
+enters or leaves test, is timed in neither sign-off mode. The top-level testbench
 asserts in every run that a change of either pin lies in a clock period of
 at least 10 ns (Top-level testbench, section Checks made in each cycle).
 Implement mode is read only by the flow and never by sign-off.

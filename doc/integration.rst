@@ -44,8 +44,10 @@ Clocks and resets
 
 The block has two modes for timing. ``func`` holds ``scan_en_i`` and
 ``test_mode_i`` at 0 by case analysis and runs ``clk_i`` at 1.0 GHz and
-``ring_clk_i`` at 125 MHz. ``shift`` holds both test pins at 1 and runs
-both clocks at 100 MHz. The hand-off has one constraint file for each.
+``ring_clk_i`` at 125 MHz. ``shift`` runs both clocks at 100 MHz, holds
+``test_mode_i`` at 1 and times ``scan_en_i`` against each clock with half
+the period as its input budget, into every scan enable and clock gate test
+enable. The hand-off has one constraint file for each.
 
 Register ring
 -------------
@@ -72,7 +74,8 @@ Test
 ----
 
 ``test_mode_i`` and ``scan_en_i`` are static in operation (0). In scan
-shift both are 1 and both clocks run at 100 MHz. Each partition's chains
+shift both are 1 and both clocks run at 100 MHz. ``scan_en_i`` may change
+with up to 5 ns of input delay against either clock. Each partition's chains
 come out at the top's ``scan_in_i`` and ``scan_out_o`` pins without being
 joined, and the chains invert (the ASAP7 scan flop has only an inverting
 output).
