@@ -142,7 +142,8 @@ was in progress. The cycle t+1 may hold a valid bin pair of the old symbol.
 Without a frame sync, symbol 15 is followed by symbol 0 of the next frame.
 ``frame_sync_i`` is never 1 in two cycles less than three apart.
 
-The frame is locked from the first frame sync after a core reset. Symbols
+The frame is locked from the first frame sync after a core reset. Until
+then, the first valid bin pair after the reset is bin 0 of symbol 0. Symbols
 0, 4, 8 and 12 of a locked frame are pilot symbols. No symbol is a pilot
 symbol before the first frame sync after a core reset. A symbol cut short
 by a frame sync ends there.
@@ -311,8 +312,9 @@ Refresh rounds
 
 The estimator reads the lanes in rounds, lane 0 to lane 3, one read command
 outstanding at a time. A round is a refresh round when, at its start,
-``CONTROL.REFRESH_ENABLE`` is 1 and every n_k is at least 4. A refresh round
-does not start until the commit of the previous refresh has taken effect.
+``CONTROL.REFRESH_ENABLE`` is 1 and every n_k is at least 4. A round
+starts, and sends its read command to lane 0, when the previous round ends,
+a refresh round not before the previous commit has taken effect.
 
 * In a round that is not a refresh round, each readout is averaged and the
   next read command follows.
@@ -328,11 +330,12 @@ does not start until the commit of the previous refresh has taken effect.
   command and is not counted.
 
 With the multiplier bank of ``eq_pkg::MULTIPLIERS`` (M) multipliers, a full
-refresh takes at most 42,000 / M cycles, from the cycle after the last bin
-pair of the pilot symbol that lane 0 reads at the start of the round, to the
-first output with the new coefficients at ``cr_data_o``. This assumes that
-every lane holds a FULL buffer when its read command arrives, that the
-accumulation bus is not held, and that symbols keep arriving.
+refresh takes at most 42,000 / M cycles, from the later of the cycle after
+the last bin pair of the pilot symbol that lane 0 reads at the start of the
+round and the commit of the previous refresh, to the first output with the
+new coefficients at ``cr_data_o``. This assumes that every lane holds a
+FULL buffer when its read command arrives, that the accumulation bus is not
+held, and that symbols keep arriving.
 
 Commit
 ~~~~~~
@@ -340,10 +343,12 @@ Commit
 After refresh done, the top marks the end of the symbol in progress (bin 63
 or a frame-sync cut). Every lane switches from its live to its next bank
 between that symbol and the next, so bin 0 of the commit symbol is the first
-to use the new W in all four lanes. A bin pair that got a keep command in
-the refresh keeps its live W, or the identity. The estimator writes nothing
-of the next refresh before that commit has taken effect in every lane. If
-``fft_valid_i`` stays low, the commit waits.
+to use the new W in all four lanes. When refresh done comes between two
+symbols, the commit symbol is the next symbol or the one after it. A bin
+pair that got a keep command in the refresh keeps its live W, or the
+identity. The estimator writes nothing of the next refresh before that
+commit has taken effect in every lane. If ``fft_valid_i`` stays low, the
+commit waits.
 
 Status relay and alignment
 --------------------------
@@ -354,7 +359,8 @@ registers are cleared by a core reset, so the relayed status reads 0 until
 ``fft_align_o[15:8]`` is the alignment word of the bin pair accepted 2
 cycles earlier, or of the last valid one before it: bit 15 is the frame
 lock, bits 14 to 12 are 0 and bits 11 to 8 are the symbol index within the
-frame. Both halves change in the same cycle.
+frame. A core reset clears ``fft_align_o[15:8]`` to 0. Both halves change
+in the same cycle.
 
 Register ring
 -------------
@@ -376,14 +382,16 @@ the words the block fills in. A frame is 8 consecutive words with
    * - 2 to 5
      - passed unchanged
    * - 6
-     - status, filled by the target: ``[1:0]`` = 1 done, 2 not ready
+     - status, filled by the target: ``[1:0]`` = 1 done, 2 not ready,
+       ``[15:2]`` 0
    * - 7
      - read data, filled by the target on a done read
 
-Every node decrements the hop count of each frame it passes. The node that
-receives a hop count of 0 is the target. A write is done once, in whole. A
-read returns the register's value. An address that no register has returns
-done with read data 0, and a write to it does nothing.
+Every node, the target included, decrements the hop count of each frame it
+passes (0 becomes 15). The node that receives a hop count of 0 is the
+target. A write is done once, in whole. A read returns the register's
+value. An address that no register has returns done with read data 0, and
+not ready while the core domain is in reset. A write to it does nothing.
 
 The target starts the access when word 1 arrives, so that its status and
 read data can ride in words 6 and 7 of the same frame. A frame that ends
@@ -394,7 +402,9 @@ dropped whole: nothing of it is forwarded or done.
 
 While the core domain is in reset, or when the access cannot complete
 before word 6, the target returns not ready and the access is not done.
-The ring never stalls.
+An access whose word 1 arrives less than 2 cycles after the core domain
+leaves reset may also return not ready, and is then not done. The ring
+never stalls.
 
 Registers
 ---------
@@ -442,7 +452,8 @@ refresh or one readout.
      - ``STATUS``
      - RO
      - 0
-     - [0] full refresh done since reset, [1] refresh round in progress, [2] every n_k >= 4
+     - [0] full refresh done since reset, [1] refresh round in progress
+       (from its start to refresh done), [2] every n_k >= 4
    * - 0x06
      - ``FLOOR_COUNT``
      - RO
@@ -467,7 +478,8 @@ refresh or one readout.
      - ``READBACK``
      - RW
      - 0
-     - [7:6] subcarrier, [5:0] bin; a write copies that inverse entry into the snapshot
+     - [7:6] subcarrier, [5:0] bin; a write copies that inverse entry into the
+       snapshot, and the copy of an entry whose valid bit is clear reads 0
    * - 0x11 to 0x1C
      - ``SNAPSHOT_0`` to ``SNAPSHOT_11``
      - RO
@@ -482,7 +494,8 @@ refresh or one readout.
      - ``TOP_STATUS``
      - RO
      - 0
-     - [15] frame lock, [3:0] symbol index
+     - [15] frame lock, [3:0] symbol index of the symbol in progress, the
+       next one once its bin 63 has been accepted
    * - 0x21
      - ``PILOT_SEED``
      - RW
@@ -520,6 +533,8 @@ Where requests meet
      - the copy sees the entry before or after the write, whole
    * - frame sync and pilot capture
      - a capture cut short is dropped
+   * - ``PILOT_SEED`` write and frame start
+     - the frame takes the old or the new seed, whole
    * - ring access and core reset
      - not ready, and nothing is done
    * - ring reset and a write in flight
@@ -529,11 +544,14 @@ Resets
 ------
 
 ``rst_ni`` and ``ring_rst_ni`` are asynchronous inputs, each synchronised
-in its own domain. In test mode the synchronisers are bypassed.
+in its own domain. In test mode the synchronisers are bypassed, and the
+core domain enters and leaves reset 1 cycle after ``rst_ni`` changes, the
+ring domain in the cycle in which ``ring_rst_ni`` changes.
 
 The core domain leaves reset 3 cycles after ``rst_ni`` rises, and the ring
 domain 2 ring cycles after ``ring_rst_ni`` rises. Each domain enters
-reset the same number of its cycles after its pin falls.
+reset the same number of its cycles after its pin falls. Outputs show a
+reset from the cycle after their domain enters it.
 
 A core reset alone: the west port is ignored and ``cr_valid_o`` is 0 while
 it lasts, the pilot buffers are EMPTY, every bin pair uses the identity
@@ -544,8 +562,9 @@ stalling the ring. All lanes and the estimator leave reset in the same
 cycle. The first input cycle after the reset ends is accepted.
 
 A ring reset alone: the ring node drops the frame in progress and forwards
-nothing until ``ring_valid_i`` has been 0, a core register write in flight
-is done whole or not at all, and equalisation goes on.
+nothing until ``ring_valid_i`` has been 0 (a 0 during the reset included),
+a core register write in flight is done whole or not at all, and
+equalisation goes on.
 
 Partition ports
 ---------------

@@ -118,15 +118,16 @@ Levels, units and memories
 That is 26 memories. Every memory, clock gate (``ICGx1`` with its test
 enable) and synchroniser sits behind a wrapper module.
 
-The sizing parameter ``eq_pkg::MULTIPLIERS`` may be set from 2 to 6. A
-full refresh of one bin pair needs 138 multiplies (24 for the minors, 6
-for the determinant, 4 for the reciprocal, 30 for the adjugate, 10 to
-scale and 64 for C R^-1). The schedule starts one bin pair every
-ceil(138 / M) cycles and overlaps consecutive bin pairs, so 256 bin pairs
-take 64 x 4 x 35 = 8,960 cycles at M = 4 plus the pipeline fill of each
-subcarrier, the readout of lane 0 and the wait for the commit. The bound is
-42,000 / M cycles. The schedule is described in the estimator schedule
-note.
+The sizing parameter ``eq_pkg::MULTIPLIERS`` may be set from 2 to 6. The
+block is built with ``MULTIPLIERS`` = 2. A full refresh of one bin pair
+needs 138 multiplies (24 for the minors, 6 for the determinant, 4 for the
+reciprocal, 30 for the adjugate, 10 to scale and 64 for C R^-1). The
+schedule starts one bin pair every ceil(138 / M) cycles and overlaps
+consecutive bin pairs, so 256 bin pairs take 64 x 4 x 35 = 8,960 cycles at
+M = 4 plus the pipeline fill of each subcarrier, the readout of lane 0 and
+the wait for the commit. The bound of 42,000 / M cycles, and the cycles
+between which it is counted, are given in the interface, section Refresh
+rounds. The schedule is described in the estimator schedule note.
 
 Clocks, resets and modes
 ------------------------
