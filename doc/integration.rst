@@ -64,9 +64,8 @@ scaled to the 10-bit output (y = 4 r). It locks to the first frame sync,
 captures and averages pilot symbols, and commits the first coefficients
 after every subcarrier has averaged four pilot symbols and one full refresh
 has completed. Software may change ``LAMBDA``, ``AVG_SHIFT``,
-``DET_FLOOR`` and ``CONTROL`` at any time. ``LAMBDA``, ``DET_FLOOR`` and
-``CONTROL`` take effect at the next round, and ``AVG_SHIFT`` at the next
-read command.
+``DET_FLOOR`` and ``CONTROL`` at any time. When each takes effect is given
+in the interface, section Registers.
 
 Test
 ----

@@ -118,9 +118,10 @@ and the ports do not show that. The cases use two ways around it.
   timing, and each refresh of the run is known in advance.
 
 The interface takes ``LAMBDA``, ``DET_FLOOR`` and ``CONTROL`` at the start
-of a round. A case writes them either before the first pilot after a reset
-or while a refresh is computing, which is after the start of that round and
-before the start of the next one, so they take effect in the next round.
+of a round (sections Registers and Refresh rounds). A case writes them
+either before the first pilot after a reset or while a refresh is
+computing, which is after the start of that round and before the start of
+the next one, so they take effect in the next round.
 ``AVG_SHIFT`` is only written before the first pilot after a reset.
 
 Bounds that the interface does not give
@@ -132,11 +133,6 @@ Bounds that the interface does not give
    * - quantity
      - value used
      - derivation
-   * - relay and alignment after a core reset
-     - not judged until 9 cycles plus the relay or alignment delay after
-       ``rst_ni`` rises, nor during the reset
-     - the status relay registers have no reset, and the interface does not
-       say when the relay is valid again
    * - averaging round
      - 8,192 cycles
      - four readouts of 256 beats at one beat in four cycles, doubled
@@ -555,10 +551,6 @@ Readings of the interface
   as: the input of the third cycle after the one in which the pin rises is
   the first one accepted. The ring domain is read the same way with 2 ring
   cycles, and entry into reset with the same counts.
-* When refresh done falls between two symbols, the commit symbol may be
-  the next symbol or the one after it. Both pass, except in
-  ``refresh_timing``, where refresh done falls inside a symbol.
-* The target's outgoing hop count may be 0 or 15.
 * A short frame's first words have already left the node when it ends, so
   only its effect is checked, not its output.
 
@@ -576,11 +568,25 @@ Not checked
   41, 42, 44 and 45), and ring clock ratios other than 8.
 * The exact cycle of refresh done, which the interface does not give, so
   the survivor that moves it stays.
+* Which symbol is the commit symbol (the interface, section Commit), except
+  at the first commit of ``refresh_timing``. Elsewhere the bench does not
+  see the cycle of refresh done, and takes the new set from whichever
+  symbol first shows it within the wait of its case.
+* The refresh bound counted from the commit of the previous refresh (the
+  interface, section Refresh rounds). ``refresh_cycles`` is taken only for
+  the first refresh of ``workload``, which no refresh precedes. Later
+  refreshes only have to end within the bench's own bounds.
 * The accumulation and coefficient buses, back-pressure and the transfers
   in flight at a core reset, which are not visible at the ports. Their
   effect is checked through the coefficients.
-* When a ring access during or right after a core reset is served. Those
-  accesses may read done or not ready.
+* The status of a ring access in flight at an edge of the core reset, for
+  which the bench accepts done or not ready (the rule is the interface's,
+  section Register ring).
+* The hop count that the target forwards, which the interface gives as 15
+  (section Register ring). The bench accepts 0 there as well.
+* The status relay and the alignment word during a core reset and until 9
+  cycles plus the relay or alignment delay after ``rst_ni`` rises, where
+  the interface gives their values (section Status relay and alignment).
 * Scan and test mode, which the bench holds at 0.
 
 Gate-level latency
