@@ -21,7 +21,8 @@ four_state = $(PYTHON_EXE) scripts/four_state.py $(own_check_tools)
 
 .PHONY: scan-shift-lane scan-shift-estimator scan-shift-top four-state own-checks own-check-faults
 
-own-checks: scan-shift-lane scan-shift-estimator scan-shift-top four-state
+own-checks: scan-shift-lane scan-shift-estimator scan-shift-top four-state \
+  scan-enable-lane scan-enable-estimator scan-enable-top
 
 scan-shift-lane:
 	$(scan_shift) --level lane --lane $(NETLIST_lane) --work $(CHECKS)/scan_shift_lane \
@@ -39,11 +40,27 @@ four-state:
 	$(four_state) --lane $(NETLIST_lane) --estimator $(NETLIST_estimator) --top $(NETLIST_top) \
 	  --work $(CHECKS)/four_state --report $(CHECKS)/four_state.txt
 
+# SCAN ENABLE TIMING
+# Shift mode on each final database: every pin that the scan enable's buffer tree reaches is timed from
+# scan_en_i against its own clock, setup at the slow corner and hold at the fast one. It stands in for
+# sign-off's crossing rule at the top, which asks for a bound on the other clock's pairing.
+OPENROAD ?= openroad
+scan_enable = FLOW_DIR=flow LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(2) CHECK_CORNER=$(3) \
+  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/scan_enable_timing.tcl
+
+.PHONY: scan-enable-lane scan-enable-estimator scan-enable-top
+scan-enable-lane scan-enable-estimator scan-enable-top: scan-enable-%:
+	@mkdir -p $(CHECKS)
+	$(call scan_enable,$*,constraints/eq_$*.sdc,slow) > $(CHECKS)/scan_enable_$*_slow.txt 2>&1
+	$(call scan_enable,$*,constraints/eq_$*.sdc,fast) > $(CHECKS)/scan_enable_$*_fast.txt 2>&1
+	@grep -h "^scan enable, \|worst\|SCAN ENABLE" $(CHECKS)/scan_enable_$*_slow.txt $(CHECKS)/scan_enable_$*_fast.txt
+
 # FAULTS
 # Each fault damages a copy of a netlist, or takes one away, and passes only when its check fails with
 # the expected words. The copies and logs stay in $(CHECKS)/faults.
 FAULTS := $(CHECKS)/faults
-FAULT_CASES := scan-link-lane scan-enable-estimator scan-link-top scan-missing-lane four-state-undriven
+FAULT_CASES := scan-link-lane scan-enable-estimator scan-link-top scan-missing-lane four-state-undriven \
+  scan-enable-cased-lane
 
 own-check-faults: $(addprefix fault-,$(FAULT_CASES))
 	@echo "PASS  own-check-faults: $(words $(FAULT_CASES)) faults caught"
@@ -84,6 +101,14 @@ fault-scan-link-top:
 fault-scan-missing-lane:
 	$(call expect_failure,scan-missing-lane,$(scan_shift) --level lane --lane $(FAULTS)/absent.v \
 	  --work $(FAULTS)/scan_missing_lane --report $(FAULTS)/scan_missing_lane.txt,missing lane netlist)
+
+fault-scan-enable-cased-lane:
+	@mkdir -p $(FAULTS)
+	@sed -f tests/faults/scan_enable_cased.sed constraints/eq_lane.sdc > $(FAULTS)/eq_lane_cased.sdc
+	@! cmp -s constraints/eq_lane.sdc $(FAULTS)/eq_lane_cased.sdc || \
+	  { echo "FAIL  fault scan-enable-cased-lane: scan_enable_cased.sed changed nothing"; exit 1; }
+	$(call expect_failure,scan-enable-cased-lane,$(call scan_enable,lane,$(FAULTS)/eq_lane_cased.sdc,fast),\
+	  is not timed from scan_en_i)
 
 fault-four-state-undriven:
 	$(call damage,four_state_undriven,$(NETLIST_top),top_undriven)
