@@ -46,6 +46,15 @@ each has been seen to fail on a damaged input, listed under its faults.
        each partition, and the port paths of each side (west and east,
        inputs and outputs) with and without common-path credit below
        ``clk_i``
+   * - scan enable timing
+     - ``make scan-enable-lane``, ``scan-enable-estimator``,
+       ``scan-enable-top``
+     - each final database in shift mode with its own constraints and
+       SPEF: every pin past the buffer tree of ``scan_en_i`` (scan enables,
+       clock gate test enables, partition pins) is timed from ``scan_en_i``
+       against its own clock, setup at SS and hold at FF, with no negative
+       slack. At the top it stands in for sign-off's crossing rule, which
+       asks for a bound on the scan enable's pairing with the other clock
 
 The targets check runs in CI on the placed lane. The others read final
 netlists and parasitics, so they run in ``make signoff``, after the
@@ -78,6 +87,10 @@ Faults
    * - gate-level latency
      - lane 2 fed its bins a cycle early in the top's netlist
      - the latency differs between subcarriers (``make own-check-faults``)
+   * - scan enable timing
+     - the lane's constraints with the scan enable held at 0 by case
+       analysis in shift mode too
+     - endpoints not timed from ``scan_en_i`` (``make own-check-faults``)
    * - flat timing
      - the estimator instance bound to a module that does not exist; the
        lane SPEF cut to its first net
