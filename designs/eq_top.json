@@ -93,7 +93,9 @@
    "+test=zero_input",
    "+test=keep_floor",
    "+test=refresh_timing",
-   "+test=core_reset"
+   "+test=core_reset",
+   "+test=reset_frames",
+   "+test=ring_release"
   ]
  },
  "spec": "doc/interface.rst",

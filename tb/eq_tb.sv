@@ -319,6 +319,8 @@ module eq_tb;
   bit           hist_commit [HISTORY];
   logic [7:0]   hist_status [HISTORY];
   logic [7:0]   hist_align  [HISTORY];
+  bit           hist_domain_reset [HISTORY];
+  bit           hist_align_clear  [HISTORY];   // no bin pair accepted since the core domain's reset
 
   int   mirror_bin;              // bin of the last valid input, -1 at a symbol start
   int   mirror_frame_symbol;
@@ -326,6 +328,7 @@ module eq_tb;
   int   mirror_symbol;           // running symbol number
   int   last_sync_cycle;
   logic [7:0] mirror_align;
+  bit   align_clear;
   int   mark_cycle [MAX_MARKS];
   bit   mark_done  [MAX_MARKS];
 
@@ -335,6 +338,7 @@ module eq_tb;
   int   core_fall_cycle;
   int   core_rise_cycle;
   bit   core_recovering;
+  int   core_reset_at_word;      // ring word whose sampling edge the reset pin follows, -1 for none
   int   first_accepted_cycle;
   int   identity_set_after_reset;
 
@@ -459,26 +463,43 @@ module eq_tb;
   endtask
 
   task automatic check_outputs();
-    int quiet_until = core_rise_cycle + RESET_BOUND + LATENCY;
+    bit relay_cleared = 1'b0;
+    bit align_cleared;
+    logic [7:0] relayed;
 
     check_east();
 
-    // East port holds its data between results
-    if (!core_in_reset && cycle > quiet_until && cr_valid_o === 1'b0 && cr_data_o !== last_east) begin
-      fail($sformatf("cr_data_o changed from %h to %h with cr_valid_o low", last_east, cr_data_o));
+    // East port holds its data between results, core reset included
+    if (cycle > POWER_UP_QUIET && cr_valid_o === 1'b0 && cr_data_o !== last_east) begin
+      fail($sformatf("cr_data_o changed from %h to %h with cr_valid_o low (rst_ni fell in %0d, rose in %0d)",
+                     last_east, cr_data_o, core_fall_cycle, core_rise_cycle));
     end
     last_east = cr_data_o;
 
-    // Status relay
-    if (!core_in_reset && cycle >= core_rise_cycle + RESET_BOUND + RELAY_DELAY + 1 && cycle >= RELAY_DELAY) begin
-      if (fft_align_o[7:0] !== hist_status[(cycle - RELAY_DELAY) % HISTORY]) begin
-        fail($sformatf("fft_align_o[7:0] is %h, expected cr_status_i of cycle %0d, %h",
-                       fft_align_o[7:0], cycle - RELAY_DELAY, hist_status[(cycle - RELAY_DELAY) % HISTORY]));
-      end
+    if (cycle < POWER_UP_QUIET) return;
+
+    // Status relay, cleared whenever the core domain was in reset on the way
+    for (int back = 1; back <= RELAY_DELAY; back++) begin
+      if (hist_domain_reset[(cycle - back) % HISTORY]) relay_cleared = 1'b1;
+    end
+    relayed = relay_cleared ? 8'h00 : hist_status[(cycle - RELAY_DELAY) % HISTORY];
+    if (fft_align_o[7:0] !== relayed) begin
+      fail($sformatf("fft_align_o[7:0] is %h, expected %h, %s of cycle %0d (rst_ni fell in %0d, rose in %0d)",
+                     fft_align_o[7:0], relayed, relay_cleared ? "cleared by the core reset instead of cr_status_i" : "cr_status_i",
+                     cycle - RELAY_DELAY, core_fall_cycle, core_rise_cycle));
     end
 
-    // Alignment word
-    if (!core_in_reset && cycle >= core_rise_cycle + RESET_BOUND + ALIGN_DELAY + 1 && cycle >= ALIGN_DELAY) begin
+    // Alignment word, 0 from a core reset until a bin pair accepted after it shows
+    align_cleared = hist_align_clear[(cycle - ALIGN_DELAY) % HISTORY];
+    for (int back = 1; back < ALIGN_DELAY; back++) begin
+      if (hist_domain_reset[(cycle - back) % HISTORY]) align_cleared = 1'b1;
+    end
+    if (align_cleared) begin
+      if (fft_align_o[15:8] !== 8'h00) begin
+        fail($sformatf("fft_align_o[15:8] is %h, expected 0 until a bin pair accepted after the core reset (rst_ni fell in %0d, rose in %0d)",
+                       fft_align_o[15:8], core_fall_cycle, core_rise_cycle));
+      end
+    end else if (!core_in_reset && cycle >= core_rise_cycle + RESET_BOUND + ALIGN_DELAY + 1) begin
       logic [7:0] expected = hist_align[(cycle - ALIGN_DELAY) % HISTORY];
       if (expected[7]) begin
         if (fft_align_o[15:8] !== expected) begin
@@ -511,6 +532,8 @@ module eq_tb;
   task automatic record_input(input entry_t entry);
     int slot = cycle % HISTORY;
     bit new_frame = (cycle == last_sync_cycle + 2);
+    bit domain_reset = (cycle >= core_fall_cycle + CORE_RESET_DELAY) &&
+                       (core_in_reset || cycle < core_rise_cycle + CORE_RESET_DELAY);
 
     if (entry.sync) begin
       if (cycle - last_sync_cycle < 3) fail("bench case breaks the frame sync spacing");
@@ -521,6 +544,13 @@ module eq_tb;
     hist_valid[slot] = entry.valid && !core_in_reset;
     hist_data[slot] = entry.data;
     hist_status[slot] = cr_status_i;
+    hist_domain_reset[slot] = domain_reset;
+    if (domain_reset) begin
+      align_clear = 1'b1;
+    end else if (entry.valid) begin
+      align_clear = 1'b0;
+    end
+    hist_align_clear[slot] = align_clear;
     if (core_in_reset || cycle < core_rise_cycle + CORE_RESET_DELAY) begin
       hist_state[slot] = INPUT_IGNORED;
     end else begin
@@ -577,10 +607,11 @@ module eq_tb;
   endtask
 
   task automatic apply_core_reset();
-    if (core_reset_request && !core_in_reset) begin
+    if (core_reset_request && !core_in_reset && (core_reset_at_word < 0 || ring_taken_word == core_reset_at_word)) begin
       rst_ni = 1'b0;
       core_in_reset = 1'b1;
       core_fall_cycle = cycle;
+      core_reset_at_word = -1;
       // An input whose result would leave after the domain enters reset is dropped
       for (int earlier = cycle + CORE_RESET_DELAY + 1 - LATENCY; earlier < cycle; earlier++) begin
         if (earlier >= 0) hist_state[earlier % HISTORY] = INPUT_IGNORED;
@@ -608,13 +639,18 @@ module eq_tb;
     @(negedge clk_i);
     if (core_running && !finished) begin
       entry_t entry;
+      logic [7:0] status_next;
       check_outputs();
       apply_core_reset();
       while (fifo.size() < 3) generate_entry();
       entry = fifo.pop_front();
       if (status_random) begin
+        // A new value other than 0 in every cycle, so that a stale or cleared relay stage shows
         status_seed = step_random(status_seed);
-        cr_status_i = status_seed[15:8];
+        status_next = status_seed[15:8];
+        if (status_next == cr_status_i || status_next == 8'h00) status_next = cr_status_i + 8'h01;
+        if (status_next == 8'h00) status_next = 8'h01;
+        cr_status_i = status_next;
       end
       fft_valid_i = entry.valid;
       frame_sync_i = entry.sync;
@@ -680,7 +716,10 @@ module eq_tb;
   int     ring_fall;
   int     ring_rise;
   int     ring_reset_at_word;
+  int     ring_reset_pulse;          // ring cycles low before the bench releases the pin, 0 to wait for a command
   bit     ring_blocked;              // after a release with valid high, until an idle input
+  int     ring_bus_word;             // index of the frame word driven in this ring cycle, -1 for none
+  int     ring_taken_word;           // the same for the word taken at the last rising ring edge
 
   // Expectation for the next ring cycle's output
   int          expect_mode;
@@ -742,8 +781,13 @@ module eq_tb;
     logic [15:0] word = '0;
 
     expect_mode = RING_CHECK_ZERO;
+    ring_bus_word = -1;
 
     // Reset pin
+    if (ring_in_reset && ring_reset_pulse > 0 && ring_cycle >= ring_fall + ring_reset_pulse) begin
+      ring_reset_request = 1'b0;
+      ring_reset_pulse = 0;
+    end
     if (ring_reset_request && !ring_in_reset &&
         (!ring_frame_active || ring_reset_at_word < 0 || ring_word >= ring_reset_at_word)) begin
       ring_rst_ni = 1'b0;
@@ -760,7 +804,7 @@ module eq_tb;
 
     // Next frame
     if (!ring_frame_active && ring_idle_cycles >= 1 && ring_queue.size() > 0 &&
-        !(ring_in_reset && ring_queue[0].after_release)) begin
+        !(ring_queue[0].after_release && (ring_in_reset || ring_cycle < ring_rise + ring_queue[0].release_delay))) begin
       ring_frame = ring_queue.pop_front();
       ring_frame_active = 1'b1;
       ring_word = 0;
@@ -777,6 +821,7 @@ module eq_tb;
       expect_index = ring_word;
       expect_word = word;
       expect_target = ring_frame.target;
+      ring_bus_word = ring_word;
       if (ring_frame.close || ring_blocked || ring_frame.hold || ring_frame.early) begin
         expect_mode = RING_CHECK_ZERO;
       end else if (ring_void[id] || ring_frame.length < 8) begin
@@ -811,6 +856,8 @@ module eq_tb;
     end
   end
 
+  always @(posedge ring_clk_i) ring_taken_word = ring_bus_word;
+
   function automatic frame_t make_frame(input int hop, input bit write, input logic [7:0] address, input logic [15:0] data);
     frame_t frame;
     ring_seed = step_random(ring_seed);
@@ -826,6 +873,7 @@ module eq_tb;
     frame.close = 1'b0;
     frame.early = 1'b0;
     frame.after_release = 1'b0;
+    frame.release_delay = 0;
     frame.id = ring_next_id;
     ring_next_id++;
     return frame;
@@ -874,9 +922,10 @@ module eq_tb;
   endtask
 
   task automatic ring_access(input int hop, input bit write, input logic [7:0] address, input logic [15:0] data,
-                             input bit wait_done, input bit after_release, output int id);
+                             input bit wait_done, input bit after_release, output int id, input int release_delay = 0);
     frame_t frame = make_frame(hop, write, address, data);
     frame.after_release = after_release;
+    frame.release_delay = release_delay;
     id = frame.id;
     queue_frame(frame);
     if (wait_done) wait_frame(id);
@@ -956,6 +1005,123 @@ module eq_tb;
                              : string'("after the refresh wrote it"));
     end
   endtask
+
+  // BENCH-BUILT CASES
+  // These runs expect only reset values and the values they write, so they need no reference
+  // model and the bench writes their commands itself.
+  int built_count;
+
+  function automatic void put(input logic [7:0] op, input logic [7:0] a = '0, input logic [15:0] b = '0,
+                              input logic [31:0] c = '0, input logic [191:0] d = '0);
+    command_mem[built_count] = {op, a, b, c, d};
+    built_count++;
+  endfunction
+
+  function automatic void put_note(input string text);
+    logic [191:0] packed_text = '0;
+    for (int index = 0; index < text.len() && index < 24; index++) packed_text = {packed_text[183:0], text[index]};
+    put(OP_NOTE, .d(packed_text));
+  endfunction
+
+  function automatic void put_symbols(input int count);
+    repeat (count) put(OP_SYMBOL, .b(16'd1), .c({8'd0, 8'(BINS), 16'd0}));
+  endfunction
+
+  function automatic logic [15:0] value_after_reset(input logic [7:0] address);
+    case (address)
+      REG_LAMBDA:    return LAMBDA_AFTER_RESET;
+      REG_DET_FLOOR: return DET_FLOOR_AFTER_RESET;
+      default:       return PILOT_SEED_AFTER_RESET;
+    endcase
+  endfunction
+
+  // Target frames that end at words 1 to 5, sent inside a core reset or with rst_ni falling
+  // just after the ring edge that takes word 1, under a valid bin pair in every cycle
+  function automatic void build_reset_frames();
+    logic [7:0]  address;
+    logic [15:0] value;
+
+    put_symbols(4);
+    put(OP_WAIT_CYCLES, .c(32'd100));
+    for (int timed_reset = 0; timed_reset < 2; timed_reset++) begin
+      for (int length = 2; length <= 6; length++) begin
+        address = (timed_reset == 1 && length % 2 == 1) ? REG_LAMBDA : REG_PILOT_SEED;
+        value = 16'h5A00 + 16'(16 * timed_reset + length);
+        put_symbols(6);
+        if (timed_reset == 0) begin
+          put_note($sformatf("%0d-word frame in reset", length));
+          put(OP_CORE_RESET, .a(8'b01));
+          put(OP_WAIT_CYCLES, .c(32'(CORE_RESET_DELAY + 1)));
+          put(OP_RING_SHORT, .a(8'(length)), .b({8'd0, address}), .c({16'd0, value}), .d(192'd1));
+        end else begin
+          put_note($sformatf("reset after word 1 of %0d", length));
+          put(OP_RING_SHORT, .a(8'(length)), .b({8'd0, address}), .c({16'd0, value}), .d(192'd1));
+          put(OP_CORE_RESET, .a(8'b11), .b(16'd1));
+        end
+        put(OP_WAIT_RING, .a(8'(STATUS_EITHER)));
+        put(OP_WAIT_CYCLES, .c(32'd16));
+        put(OP_CORE_RESET, .a(8'b00), .b(16'd0));
+        put(OP_WAIT_CYCLES, .c(32'(RESET_SETTLE + CORE_RESET_DELAY + 1)));
+
+        // Full accesses once the core is out of reset
+        put(OP_RING_READ, .b({8'd0, address}), .c({16'hFFFF, value_after_reset(address)}), .d(192'(STATUS_DONE)));
+        put(OP_RING_WRITE, .b({8'd0, address}), .c({16'd0, ~value}), .d(192'(STATUS_DONE)));
+        put(OP_RING_READ, .b({8'd0, address}), .c({16'hFFFF, ~value}), .d(192'(STATUS_DONE)));
+      end
+    end
+  endfunction
+
+  // A write to DET_FLOOR whose first word comes in the first ring cycle out of a ring reset of
+  // 3 to 6 ring cycles
+  function automatic void build_ring_release();
+    logic [15:0] value;
+
+    for (int pulse = 3; pulse <= 6; pulse++) begin
+      value = 16'h0020 + 16'(pulse);
+      put_note($sformatf("ring reset of %0d cycles", pulse));
+      put(OP_RING_RESET, .a(8'b101), .c(32'(pulse)));
+      put(OP_RING_WRITE, .b({8'd0, REG_DET_FLOOR}), .c({16'd0, value}),
+          .d(192'(STATUS_DONE) | (192'd1 << 2) | (192'd1 << 4) | (192'(RING_RESET_DELAY) << 8)));
+      put(OP_WAIT_RING, .a(8'(STATUS_DONE)));
+      put(OP_RING_READ, .b({8'd0, REG_DET_FLOOR}), .c({16'h003F, value}), .d(192'(STATUS_DONE)));
+    end
+  endfunction
+
+  function automatic bit build_case();
+    logic [31:0] seed;
+    int          limit;
+
+    built_count = 1;
+    case (test_name)
+      "reset_frames": begin
+        build_reset_frames();
+        seed = 32'h005EED09;
+        limit = 20000;
+      end
+      "ring_release": begin
+        build_ring_release();
+        seed = 32'h005EED0A;
+        limit = 10000;
+      end
+      default: return 1'b0;
+    endcase
+    put(OP_WAIT_IDLE);
+    put(OP_END);
+    command_mem[0] = {OP_HEADER, 8'(MULTIPLIERS), 16'(CASE_FORMAT), 32'(limit), 32'd0, seed, 32'd0,
+                      32'(built_count), 32'd0, 32'd1};
+
+    // Identity coefficients only
+    for (int subcarrier = 0; subcarrier < SUBCARRIERS; subcarrier++) begin
+      for (int bin = 0; bin < BINS; bin++) begin
+        logic [159:0] weights = '0;
+        for (int row = 0; row < 4; row++) weights[10*(5*row) +: 10] = 10'(COEF_ONE);
+        coef_mem[subcarrier * BINS + bin] = weights;
+      end
+    end
+    coef_mem[MAX_SETS * SUBCARRIERS * BINS - 1] = {SET_SENTINEL, 96'h0, 32'd1};
+    pilot_mem[MAX_PILOTS * BINS - 1] = {PILOT_SENTINEL, 64'h0, 32'd0};
+    return 1'b1;
+  endfunction
 
   task automatic run_command();
     logic [7:0]   op = command[255:248];
@@ -1079,7 +1245,7 @@ module eq_tb;
       OP_RING_READ, OP_RING_WRITE: begin
         logic write = (op == OP_RING_WRITE);
         ring_access(int'(field_a), write, field_b[7:0], write ? field_c[15:0] : 16'(ring_seed[47:32]),
-                    !field_d[2], field_d[4], id);
+                    !field_d[2], field_d[4], id, int'(field_d[15:8]));
         if (field_d[2]) begin
           pending_async.push_back(id);
         end else if (field_a == 8'd0) begin
@@ -1140,7 +1306,14 @@ module eq_tb;
       // Resets
       OP_CORE_RESET: begin
         if (field_a[0]) begin
+          core_reset_at_word = field_a[1] ? int'(field_b) : -1;
           core_reset_request = 1'b1;
+          start = cycle;
+          while (field_a[1] && !core_in_reset && cycle - start < 2000) @(posedge clk_i);
+          if (!core_in_reset && field_a[1]) begin
+            fail($sformatf("no ring word %0d to time a core reset against", int'(field_b)));
+            core_reset_at_word = -1;
+          end
         end else begin
           identity_set_after_reset = int'(field_b);
           core_reset_request = 1'b0;
@@ -1150,6 +1323,7 @@ module eq_tb;
       OP_RING_RESET: begin
         if (field_a[0]) begin
           ring_reset_at_word = field_a[1] ? int'(field_b) : -1;
+          ring_reset_pulse = field_a[2] ? int'(field_c) : 0;
           ring_reset_request = 1'b1;
           start = cycle;
           while (!ring_in_reset && cycle - start < 4000) @(posedge clk_i);
@@ -1254,6 +1428,7 @@ module eq_tb;
     core_fall_cycle = 0;
     core_rise_cycle = 0;
     core_recovering = 1'b0;
+    core_reset_at_word = -1;
     first_accepted_cycle = -1;
     identity_set_after_reset = 0;
     live_set = 0;
@@ -1271,13 +1446,19 @@ module eq_tb;
     ring_fall = 0;
     ring_rise = -100;
     ring_reset_at_word = -1;
+    ring_reset_pulse = 0;
     ring_blocked = 1'b0;
+    ring_bus_word = -1;
+    ring_taken_word = -1;
+    align_clear = 1'b1;
     expect_mode = RING_CHECK_NONE;
     for (int index = 0; index < HISTORY; index++) begin
       hist_valid[index] = 1'b0;
       hist_state[index] = INPUT_IGNORED;
       hist_status[index] = '0;
       hist_align[index] = '0;
+      hist_domain_reset[index] = 1'b0;
+      hist_align_clear[index] = 1'b1;
       hist_symbol[index] = -1;
       hist_bin[index] = 0;
       hist_commit[index] = 1'b0;
@@ -1299,13 +1480,15 @@ module eq_tb;
     for (int index = 0; index < MAX_SETS * SUBCARRIERS * BINS; index++) coef_mem[index] = '0;
     ring_hold_base = 0;
 
-    // Case files
-    path = $sformatf("%s/%s_commands.hex", case_folder, test_name);
-    $readmemh(path, command_mem);
-    path = $sformatf("%s/%s_pilots.hex", case_folder, test_name);
-    $readmemh(path, pilot_mem);
-    path = $sformatf("%s/%s_coefficients.hex", case_folder, test_name);
-    $readmemh(path, coef_mem);
+    // Case files, or a case that the bench builds
+    if (!build_case()) begin
+      path = $sformatf("%s/%s_commands.hex", case_folder, test_name);
+      $readmemh(path, command_mem);
+      path = $sformatf("%s/%s_pilots.hex", case_folder, test_name);
+      $readmemh(path, pilot_mem);
+      path = $sformatf("%s/%s_coefficients.hex", case_folder, test_name);
+      $readmemh(path, coef_mem);
+    end
     command = command_mem[0];
     if (command[255:248] !== OP_HEADER || command[239:224] !== 16'(CASE_FORMAT)) begin
       $display("BENCH FAIL: no case for test %s (%s missing or of another format)", test_name, path);

@@ -22,6 +22,12 @@ package eq_tb_pkg;
   localparam int CASE_FORMAT      = 1;
   localparam logic [31:0] SET_SENTINEL   = 32'hC0EF5E75;
   localparam logic [31:0] PILOT_SENTINEL = 32'h9170755E;
+  localparam int RESET_SETTLE     = 40;     // core cycles out of reset before a ring access that must be done, well past the 2 allowed
+
+  // REGISTER VALUES AFTER RESET
+  localparam logic [15:0] LAMBDA_AFTER_RESET     = 16'd64;
+  localparam logic [15:0] DET_FLOOR_AFTER_RESET  = 16'd16;
+  localparam logic [15:0] PILOT_SEED_AFTER_RESET = 16'hACE1;
 
   // COMMAND CODES
   localparam logic [7:0] OP_HEADER        = 8'h01;
@@ -118,6 +124,7 @@ package eq_tb_pkg;
     bit           close;           // starts too soon after a short frame
     bit           early;           // starts before the ring domain leaves reset
     bit           after_release;   // held back until the ring reset pin rises
+    int           release_delay;   // ring cycles from that rise to the first word
     int           id;
   } frame_t;
 
