@@ -12,7 +12,10 @@ are committed in ``tests/cases/`` as three hex files per run (commands,
 pilot symbols and coefficient sets), and each file says on its first line
 that it is generated. Regenerate them with ``python3 model/make_cases.py``
 after any change of ``eq_pkg::MULTIPLIERS``, since a run stops when its
-case was made for another multiplier count.
+case was made for another multiplier count. Two runs, ``reset_frames`` and
+``ring_release``, expect only reset values, identity results and the values
+they write, so the bench builds their commands itself and they have no
+case files.
 
 The same bench serves all three levels. The lane and the estimator are
 tested where they stand in the top (``dut.u_lane_0`` and
@@ -51,14 +54,17 @@ Checks made in each cycle
        otherwise; no result for an input dropped by a core reset
    * - ``cr_data_o``
      - y of all four subcarriers equal to the reference under the live or the
-       next coefficient set, and held while ``cr_valid_o`` is 0
+       next coefficient set, and held while ``cr_valid_o`` is 0, in every
+       cycle from cycle 32, core resets included
    * - ``fft_align_o[7:0]``
      - ``cr_status_i`` of 6 cycles earlier, driven with a new random value
-       each cycle
+       each cycle that is never 0 and never repeats the previous one; 0
+       instead where the core domain was in reset in any of those 6 cycles
    * - ``fft_align_o[15:8]``
-     - lock and symbol index of the bin pair accepted 2 cycles earlier (or
-       the last one before it); before lock only bits 15 to 12, which must
-       be 0
+     - 0 from the cycle after the core domain enters reset until the word of
+       a bin pair accepted after the reset shows; otherwise lock and symbol
+       index of the bin pair accepted 2 cycles earlier (or the last one
+       before it), and before lock only bits 15 to 12, which must be 0
    * - ``ring_valid_o``, ``ring_data_o``
      - each input word one ring cycle later, hop count decremented, words 1
        to 5 unchanged; at the target, word 6 is 1 or 2 and word 7 carries
@@ -70,9 +76,13 @@ Reset timing is checked exactly as the interface gives it (section
 Resets). With ``rst_ni`` falling in cycle f, inputs up to cycle f - 7 still
 leave the east port and later ones do not. With ``rst_ni`` rising in
 cycle c, inputs of cycles c to c + 2 are dropped and every valid input from
-cycle c + 3 on must be accepted. A ring frame whose first word comes less
-than 2 ring cycles after ``ring_rst_ni`` rises must be dropped whole, and
-``ring_valid_o`` must be 0 from the third ring cycle after the pin falls.
+cycle c + 3 on must be accepted. Both halves of ``fft_align_o`` read 0
+from cycle f + 4, the relayed status stays 0 through cycle c + 8, and cycle
+c + 9 shows ``cr_status_i`` of cycle c + 3. A ring frame whose first word
+comes less than 2 ring cycles after ``ring_rst_ni`` rises must be dropped
+whole, a frame whose first word comes in the ring cycle after that must be
+done, and ``ring_valid_o`` must be 0 from the third ring cycle after the
+pin falls.
 
 The bench also checks its own case: a pilot table entry must land on the
 frame symbol it was made for, a data symbol must not land on a pilot
@@ -86,7 +96,7 @@ Constraint modes). Once ``clk_i`` has risen, a change of either pin must be
 followed by a rising edge of ``clk_i`` at least 10 ns after the rising edge
 before the change, which means that the change lies in a clock period of at
 least 10 ns. Sign-off never reads implement mode, and this assertion is
-what stands behind its ten-cycle paths. The eight runs hold both pins
+what stands behind its ten-cycle paths. The runs hold both pins
 at 0, so the assertion never fires in them. It guards the bench's own
 stimulus and says nothing about a tester.
 
@@ -132,11 +142,15 @@ Bounds that the interface does not give
    * - quantity
      - value used
      - derivation
-   * - relay and alignment after a core reset
-     - not judged until 9 cycles plus the relay or alignment delay after
-       ``rst_ni`` rises, nor during the reset
-     - the status relay registers have no reset, and the interface does not
-       say when the relay is valid again
+   * - lock and symbol index after a core reset
+     - not judged until 11 cycles after ``rst_ni`` rises, nor during the
+       reset, where only the 0 of the cleared word is checked
+     - the bench's frame mirror counts inputs from the cycle in which
+       ``rst_ni`` rises, while the core takes them from 3 cycles later
+   * - ring access after a core reset
+     - must be done from 40 cycles after the core domain leaves reset
+     - the interface allows not ready for 2 cycles, and 40 is the margin
+       that ``reset_frames`` leaves
    * - averaging round
      - 8,192 cycles
      - four readouts of 256 beats at one beat in four cycles, doubled
@@ -155,7 +169,7 @@ Bounds that the interface does not give
 Runs
 ----
 
-The bench check runs these eight cases, each with ``+period_ns=1`` and a
+The bench check makes these ten runs, each with ``+period_ns=1`` and a
 ring clock of 8 ns. Design review findings are named by their numbers in
 the design review.
 
@@ -242,6 +256,23 @@ the design review.
        reset values, no capture before the first frame sync, and a refresh
        from fresh averages.
      - R6, R2
+   * - ``reset_frames``
+     - Ten core resets under a valid bin pair in every cycle, each with a
+       write to ``PILOT_SEED`` or ``LAMBDA`` of 2 to 6 words, so that the
+       frame ends at each of words 1 to 5. In the first five the frame is
+       sent while the core domain is in reset. In the other five
+       ``rst_ni`` falls 0.63 ns after the ring edge that takes word 1.
+       From 40 cycles after the core domain leaves reset, a read of the
+       register (its reset value), a write and a read of the written value
+       must all be done. Each reset also drives the relay and held-data
+       checks around f + 4 and c + 8.
+     - none
+   * - ``ring_release``
+     - Ring resets of 3, 4, 5 and 6 ring cycles with the core running. A
+       write to ``DET_FLOOR`` starts in the first ring cycle out of reset,
+       2 ring cycles after ``ring_rst_ni`` rises, and must be done, and a
+       read must then return the written value.
+     - none
    * - all runs
      - Latency and relay, held data, alignment, ring framing, exact reset
        timing; each commit is checked from bin 0 in all four subcarriers.
@@ -291,7 +322,12 @@ Verilator 5.046, and equal those of the earlier run ``mut3_top``.
 
 The refresh takes 37,140 multiplier-cycles against the bound of 42,000.
 The eight runs took 6.6 s of simulation together in that run,
-against the limit of 40 s.
+against the limit of 40 s. With ``reset_frames`` and ``ring_release``
+added, the ten runs took 8.2 s in run ``after_mend`` on the RTL of commit
+714a5f9, of which the two new runs took 0.16 s and 0.03 s. The eight runs
+before they were added took 7.4 s in run ``before_pre`` on the RTL of
+commit b1f59a7. Both runs are ``signoff run signoff/eq_top.toml --only
+design,bench`` on a machine busy with layout runs.
 
 Coverage and mutants
 --------------------
@@ -516,6 +552,44 @@ estimator's reset registered inside the estimator. The 3-word and 7-word frames 
 failed on an earlier landing, now pass under the interface's rule that an
 access started by word 1 is still done.
 
+The reset checks of ``cr_data_o`` and ``fft_align_o`` and the runs
+``reset_frames`` and ``ring_release`` were run on the RTL of commit
+b1f59a7 and on that of commit 714a5f9, which changes only the top's east
+and west stations, ring crossing and ring node.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - b1f59a7 (run ``after_pre``)
+     - 714a5f9 (run ``after_mend``)
+   * - ``reset_frames``
+     - fails. With ``rst_ni`` falling in cycle 204, ``cr_data_o`` changes
+       with ``cr_valid_o`` low in cycle 208 and the relay shows
+       ``cr_status_i`` of cycle 202 there. With ``rst_ni`` rising in cycle
+       240, the relay shows ``cr_status_i`` of cycle 242 in cycle 248.
+       The read, write and read of ``PILOT_SEED`` after the release all
+       return not ready (cycles 352 to 496).
+     - passes
+   * - ``ring_release``
+     - fails. The write at each of the four releases returns not ready
+       (cycles 216, 408, 608 and 816), and ``DET_FLOOR`` still reads 0x10.
+     - passes
+   * - the other eight runs
+     - fail in cycle 71, where the relay shows ``cr_status_i`` of cycle 65,
+       8 cycles after the power-up release
+     - pass
+
+A scratch copy of the bench with a ring reset after each ``reset_frames``
+scenario and no error limit (run ``reset_frames_scratch_1``, never
+committed) showed on b1f59a7 that each of the ten scenarios fails on its
+own: all three accesses after every release returned not ready. It also
+printed that ``rst_ni`` fell 0.630 ns after the ring edge that took word 1
+in the five timed scenarios. The same build had the reset of the west
+station's alignment register removed, and ``core_reset`` then failed the
+zero check of the alignment word at f + 4 ("fft_align_o[15:8] is 81,
+expected 0 until a bin pair accepted after the core reset").
+
 The checks added with the previous revision were seen to fail on bad
 input. A copy
 of the RTL whose two reset synchronisers were bypassed outside test mode
@@ -579,8 +653,17 @@ Not checked
 * The accumulation and coefficient buses, back-pressure and the transfers
   in flight at a core reset, which are not visible at the ports. Their
   effect is checked through the coefficients.
-* When a ring access during or right after a core reset is served. Those
-  accesses may read done or not ready.
+* A ring access in flight while a core reset ends (``core_reset``) may
+  read done or not ready, and no run sends one between 2 and 40 cycles
+  after the core domain leaves reset, where the interface asks for done.
+* In ``reset_frames``, ``rst_ni`` falls 0.63 ns after the ring edge that
+  takes word 1 and at no other offset, and the frame is a write. In
+  ``ring_release`` the access at the release is a write, not a read.
+* The first frame after the power-up reset starts no sooner than 6 ring
+  cycles after ``ring_rst_ni`` rises, so only ``ring_release`` checks an
+  access in the first ring cycle out of reset.
+* In ``reset_frames`` no frame sync is sent, so the cleared alignment word
+  is checked with the lock bit set only in ``core_reset``.
 * Scan and test mode, which the bench holds at 0.
 
 Gate-level latency
