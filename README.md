@@ -61,8 +61,8 @@ views (LEF, Liberty at slow, typical and fast, netlist, SPEF), runs
 `signoff run` on each level as soon as it is built (the top's run after
 the partitions' runs, whose drc and lvs it reads), and then the project's
 own checks (targets on the final databases, scan shift
-through every chain, the four-state run, the gate-level latency, flat
-timing). It runs outside
+through every chain, the scan enable's shift-mode timing, the four-state
+run, the gate-level latency, flat timing). It runs outside
 CI; from an empty build folder it took 4 h 30 min on commit 10abee4
 (make_signoff_1), 3 h 0 min on commit 30371b7 (make_signoff_2) and 3 h 44
 min on commit 72edc0e, release 1.0 (make_signoff_4); make_signoff_5 (the
@@ -116,7 +116,14 @@ top_full_6), and the lane's and the top's since commit cf6fbdb (for the
 top's gate-level runs of top_full_8, which stopped on lane 3's stream
 check at random-state seed 2). That change is assertion code only, but
 Yosys gave the lane 88 more cells and the top a different netlist from it,
-so both were built again (make_signoff_6).
+so both were built again (make_signoff_6). Four reset defects at the top's
+ports were mended in commit 714a5f9, each with a testbench check that
+failed on the RTL before it (runs `reset_frames` and `ring_release` and
+the relay and held-data rules of every run): the ring node withdraws an
+access whose frame ends before the status word, the ring crossing's
+acknowledge reads low out of a ring reset, the east and west status
+registers take the core reset, and the east data register loads only with
+a valid taken out of reset.
 
 ## Targets and results
 
