@@ -41,11 +41,13 @@ four-state:
 	  --work $(CHECKS)/four_state --report $(CHECKS)/four_state.txt
 
 # SCAN ENABLE TIMING
-# Shift mode on each final database: every pin that the scan enable's buffer tree reaches is timed from
-# scan_en_i against its own clock, setup at the slow corner and hold at the fast one. It stands in for
+# Shift mode on each final database and sign-off's extraction: every pin that the scan enable's buffer
+# tree reaches is timed from scan_en_i against its own clock, setup at the slow corner and hold at the
+# fast one. It stands in for
 # sign-off's crossing rule at the top, which asks for a bound on the other clock's pairing.
 OPENROAD ?= openroad
 scan_enable = FLOW_DIR=flow LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(2) CHECK_CORNER=$(3) \
+  CHECK_SPEF=$(BUILD)/signoff/eq_$(1)/parasitics/$(if $(filter slow,$(3)),SS,FF).spef \
   $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/scan_enable_timing.tcl
 
 .PHONY: scan-enable-lane scan-enable-estimator scan-enable-top

@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/lib/session.tcl
 
 # SESSION
-# One corner a session: setup at the slow corner, hold at the fast one.
+# One corner a session: setup at the slow corner, hold at the fast one, on sign-off's extraction of
+# that corner.
 set corner $::env(CHECK_CORNER)
 set process [dict get {slow SS fast FF} $corner]
 set delay_type [dict get {slow max fast min} $corner]
@@ -15,10 +16,13 @@ foreach {name lib} [partition_views $corner] {
   read_liberty $lib
 }
 read_db $build_dir/6_final.odb
+
+# The parasitics go in first, so that the port budgets count from the register nearest the mean
+# arrival on the extracted clock tree.
+read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) shift
 read_constraints
-read_spef $build_dir/6_final.spef
 
 # ENDPOINTS OF THE SCAN ENABLE
 # The scan enable's tree is buffers and inverters. Every pin past them must be timed from the scan
