@@ -102,7 +102,7 @@ rows count it. The last table sets each planned figure beside the measured
 one.
 
 The tables of this revision come from the three final databases of
-make_signoff_7 (lane-final-11, estimator-final-8 and top-final-17).
+make_signoff_8 (lane-final-12, estimator-final-9 and top-final-18).
 
 At the top the long hops differ from the plan. The accumulation and
 coefficient hops between lane 3 and the estimator run 19% on M6 and M7
@@ -390,8 +390,10 @@ below is generated from that run (``make flat-table RUN=<run>``). Every
 segment between two lanes, and every segment into or out of the
 estimator, holds positive slack at SS and FF, so the budgets above keep
 margin on those, except where the table marks a miss. The table is from
-own_checks_10 (make_signoff_7), where lane 3's result bus into the east
-station misses hold at FF by 4.9 ps and the west inputs miss setup at SS
+own_checks_11 (make_signoff_8), where the west inputs miss setup at SS by
+62.8 ps and lane 3's accumulation bus into the first top station by
+20.2 ps; in own_checks_10 (make_signoff_7) lane 3's result bus into the
+east station missed hold at FF by 4.9 ps and the west inputs setup at SS
 by 0.2 ps; in own_checks_9 (make_signoff_6) lane 3's accumulation bus into
 the first top station missed hold at FF by 4.3 ps and the estimator's
 coefficient bus into its top station by 0.5 ps. In release 1.0

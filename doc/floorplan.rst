@@ -272,7 +272,10 @@ the port registers, and its enable missed setup by 17.8 ps at SS
 swaps that copy to SLVT, whose enable setup at SS is 34 ps against the
 RVT's 57 ps, and the RVT and LVT cells of the slot counter's failing paths
 one flavour faster; no wire changes. Sign-off's setup at SS went from
--17.8 ps to +3.3 ps, still on that enable (estimator_full_12, make_signoff_7). Hold buffers and a
+-17.8 ps to +3.3 ps, still on that enable (estimator_full_12, make_signoff_7).
+Built again from an empty folder (make_signoff_8), the route differed, the
+ECO swapped 31 cells and left -8.8 ps on that enable in the flow's timing,
+and sign-off read +1.8 ps at SS (estimator_full_13). Hold buffers and a
 wider repair of the router's last violations were tried on the routed
 database and did not converge (``runs/routed-eco-1.rst``).
 

@@ -204,7 +204,8 @@ Gate-level latency
 The gate-level simulation of the top on the final netlists of the release
 build (``make gate-latency`` inside ``make signoff``; own_checks_7 in
 make_signoff_4 on commit 72edc0e, release 1.0, own_checks_9 on
-make_signoff_6's netlists and own_checks_10 on make_signoff_7's) accepted 1,405 bin pairs on each subcarrier and
+make_signoff_6's netlists, own_checks_10 on make_signoff_7's and
+own_checks_11 on make_signoff_8's) accepted 1,405 bin pairs on each subcarrier and
 returned every result exactly 10 cycles later on all four subcarriers.
 The run is zero-delay and keeps the identity matrix, so it shows the
 pipeline's latency, not its timing.

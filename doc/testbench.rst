@@ -171,7 +171,9 @@ Runs
 ----
 
 The bench check makes these ten runs, each with ``+period_ns=1`` and a
-ring clock of 8 ns. Design review findings are named by their numbers in
+ring clock of 8 ns. The lane's and the estimator's configurations make the
+first eight, since ``reset_frames`` and ``ring_release`` exercise only the
+top's ring node, crossing and edge stations. Design review findings are named by their numbers in
 the design review.
 
 .. list-table::

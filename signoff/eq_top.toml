@@ -67,14 +67,18 @@ stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after synthesis, and the RTL ties scan_out_o low"
 
 # CROSSINGS
-# The crossings check searches the func mode only (its note: mode shift only shifts scan chains). The
-# shift mode's entry for the reset bypass matched nothing in the top's first full run, and an entry
-# that matches nothing fails, so it is gone.
 [[crossing]]
 scheme = "reset"
 from = ["rst_ni", "ring_rst_ni"]
 modes = ["func"]
 reason = "outside pins, each taken into its own domain by a two-flop reset synchroniser"
+
+# Shift mode leaves the scan enable free, so the check searches it too, with test mode at 1.
+[[crossing]]
+scheme = "other"
+from = ["rst_ni", "ring_rst_ni"]
+modes = ["shift"]
+reason = "test mode bypasses both reset synchronisers, so each reset pin reaches its domain's reset registers directly; the tester holds both resets still while it shifts"
 
 [[crossing]]
 scheme = "synchroniser"
