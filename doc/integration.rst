@@ -186,13 +186,13 @@ derates.
 
 .. include:: clock_latency.rst
 
-These figures come from the hand-off of make_signoff_7 (its final
-databases; the top placed and routed again on the estimator's new views),
-which is not a release; release 1.0 (make_signoff_4, commit 72edc0e) read
-means about 80 ps (west) and 95 ps (east) longer at SS than top-final-9,
-its pass before, which was not explained. In make_signoff_7 the west and
-east means at SS stand 48.0 ps apart (590.2 and 638.2 ps), against 33.7 ps
-in make_signoff_6. Common-path credit ends at
+These figures come from the hand-off of make_signoff_8 (its final
+databases, every level built from an empty folder), which is not a
+release; release 1.0 (make_signoff_4, commit 72edc0e) read means about
+80 ps (west) and 95 ps (east) longer at SS than top-final-9, its pass
+before, which was not explained. In make_signoff_8 the west and east means
+at SS stand 43.6 ps apart (589.6 and 633.2 ps), against 48.0 ps in
+make_signoff_7 and 33.7 ps in make_signoff_6. Common-path credit ends at
 ``clk_i``: the chip's clock path and the block's are not shared below that
 pin, so the chip's timing of a port path takes no pessimism credit inside
 the block. The chip's clock must arrive at the FFT's and carrier recovery's
