@@ -8,13 +8,13 @@ eq_estimator,core_area_um2,27202.8
 eq_estimator,die_area_um2,27948.8
 eq_estimator,excepted_endpoints,0
 eq_estimator,exceptions,1
-eq_estimator,hold_slack_ns,-0.007876
+eq_estimator,hold_slack_ns,-0.007483
 eq_estimator,period_ns,1
-eq_estimator,power_mw,45.3629
-eq_estimator,setup_slack_ns,0.003297
+eq_estimator,power_mw,45.3645
+eq_estimator,setup_slack_ns,0.001808
 eq_estimator,synth_cells,34956
-eq_estimator,timed_endpoints,31226
-eq_estimator,wire_length_um,379207
+eq_estimator,timed_endpoints,38741
+eq_estimator,wire_length_um,379242
 eq_lane,bench_latency_cycles,10
 eq_lane,bench_latency_spread_cycles,0
 eq_lane,bench_multipliers,2
@@ -29,24 +29,24 @@ eq_lane,period_ns,1
 eq_lane,power_mw,43.8588
 eq_lane,setup_slack_ns,0.003015
 eq_lane,synth_cells,19304
-eq_lane,timed_endpoints,12788
+eq_lane,timed_endpoints,15451
 eq_lane,wire_length_um,187888
 eq_top,bench_latency_cycles,10
 eq_top,bench_latency_spread_cycles,0
 eq_top,bench_multipliers,2
 eq_top,bench_refresh_cycles,18570
-eq_top,cell_area_um2,1145.39
+eq_top,cell_area_um2,1187.63
 eq_top,core_area_um2,139360
 eq_top,die_area_um2,142927
 eq_top,die_aspect,2.40443
-eq_top,excepted_endpoints,226
-eq_top,exceptions,7
-eq_top,hold_slack_ns,0.004892
+eq_top,excepted_endpoints,4633
+eq_top,exceptions,10
+eq_top,hold_slack_ns,0.008243
 eq_top,max_delays_ns,1
 eq_top,period_ns,1
-eq_top,power_mw,224.85
+eq_top,power_mw,225.57
 eq_top,refresh_work,37140
-eq_top,setup_slack_ns,0.011936
-eq_top,synth_cells,3776
-eq_top,timed_endpoints,9780
-eq_top,wire_length_um,143114
+eq_top,setup_slack_ns,-0.058779
+eq_top,synth_cells,3755
+eq_top,timed_endpoints,11249
+eq_top,wire_length_um,150622

@@ -11,7 +11,7 @@ closed form and writes new matrices that all lanes switch to on the same
 symbol. The design is about 118,000 cells and 26 SRAMs, built as a lane
 partition placed four times, an estimator partition and a top.
 
-![Routed top level on its 586.2 x 243.8 um die (make_signoff_7) with the lanes and the estimator drawn from their GDS, which the top's GDS holds: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/top_final.png)
+![Routed top level on its 586.2 x 243.8 um die (make_signoff_8) with the lanes and the estimator drawn from their GDS, which the top's GDS holds: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/top_final.png)
 
 ## Documents
 
@@ -129,51 +129,50 @@ a valid taken out of reset.
 
 Every figure names its run: rows of `runs/runs.csv` with a note in `runs/`,
 or sign-off runs, each with a note in `runs/`. The figures below come from
-make_signoff_7 (`runs/make_signoff_7.rst`): not a build from an empty
-folder but `make` on a copy of make_signoff_6's build folder, where each
-stage ran again only where its inputs' content had changed (the
-estimator's final stage with its new routed ECO, on make_signoff_6's
-route; the top from its global placement on the estimator's new views;
-the lane not at all, so its figures are make_signoff_6's), its sign-off
-runs (lane_full_17, estimator_full_12, top_full_11) and its own checks
-(own_checks_10), on commit 3308f8b. `runs/signoff.csv` holds its recorded
-figures. No `--release` run was made on it; release 1.0 (below) is still
-the release. The memories have only a typical timing view, so every figure
-on a memory pin is an estimate. What is open stands in `signoff/pending`,
-one row each with its figure and run. **The design is not signed off.**
+make_signoff_8 (`runs/make_signoff_8.rst`), a build of every level from an
+empty build folder on a new machine, its sign-off runs (lane_full_18,
+estimator_full_13, top_full_12) and its own checks (own_checks_11). The
+partitions were built on commit b1f59a7, whose partition inputs are those
+of the landing commit, and the top on the landing content.
+`runs/signoff.csv` holds its recorded figures. No `--release` run was made
+on it; release 1.0 (below) is still the release. The memories have only a
+typical timing view, so every figure on a memory pin is an estimate. What
+is open stands in `signoff/pending`, one row each with its figure and run.
+**The design is not signed off.**
 
 | target | specification | result | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | PASS (27 passed) | lane_full_17 |
-| estimator sign-off | SIGNOFF PASS | OPEN: routing and lvs on 6 router violations at one memory corner (two shorts), slack (hold) | estimator_full_12 |
-| top sign-off | SIGNOFF PASS | OPEN on electrical (3 clock tree pins over the slew limit) and levels (the estimator is open); timing passes at every corner | top_full_11 |
-| outline | 2.4 to 2.6:1, at most 145,000 um2 | 586.2 x 243.8 um = 142,927 um2, 2.404:1 (goals check passes) | top_full_11 |
-| main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +3.0 ps | lane_full_17 |
-| hold, lane | FF, 10 ps uncertainty | +9.8 ps | lane_full_17 |
-| main clock, estimator | as above | +3.3 ps at SS (accum_valid_i into the receiver's gate copy, SLVT since the final stage's threshold swaps); +92.9 ps at TT | estimator_full_12 |
-| hold, estimator | as above | -7.9 ps at FF on 8 endpoints, -5.6 ps at SS on one register-bus input | estimator_full_12 |
-| main clock, top | as above | +11.9 ps at SS | top_full_11 |
-| hold, top | as above | +4.9 ps at FF | top_full_11 |
-| slew | 320 ps | lane and estimator no pin over; top 3 clock tree pins over, worst 382.8 ps at SS | lane_full_17, estimator_full_12, top_full_11 |
-| port skew | port registers within 30 ps of the mean (sign-off's bar 50 ps) | lane 21.6 ps; estimator 28.9 ps; top 36.2 ps | lane_full_17, estimator_full_12, top_full_11 |
-| clock slew | 60 ps at TT | lane 58.8 ps, estimator 31.3 ps, top 56.6 ps | lane_full_17, estimator_full_12, top_full_11 |
-| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 (bench); 10 cycles on all four subcarriers on the final netlists (1,405 inputs each) | lane_full_17 bench, own_checks_10 |
-| full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | estimator_full_12 bench |
-| size | about 118,000 cells | after synthesis (sign-off's count) 4 x 19,304 + 34,956 + 3,776 = 115,948; after routing 4 x 27,433 + 42,785 + 7,959 = 160,476 placed cells with buffers, tree and scan | lane_full_17, estimator_full_12, top_full_11 |
-| lane utilisation | 54% | 55.9% after routing (targets check band 52 to 56%, pass) | own_checks_10 |
-| estimator utilisation | 52% | 53.2% (band 50 to 54%, pass) | own_checks_10 |
-| channels between partitions | at most 12 um | pass | own_checks_10 |
-| SLVT share | at most 32% of cells | lane 19.3%, estimator 13.0%, top 4.1% | own_checks_10 |
-| routing layers | partitions M1 to M5, top M1 to M7 | every level on its layers; the lane and the top routed with no violation, the estimator with 6 (sign-off's drc passes at every level) | own_checks_10, lane_full_17, estimator_full_12, top_full_11 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.88%, estimator 0.43%, top 1.93% | lane_full_17, estimator_full_12, top_full_11 |
-| power | none | lane 43.9 mW, estimator 45.4 mW, whole die 224.8 mW (TT, workload run) | lane_full_17, estimator_full_12, top_full_11 |
-| flat timing | every bus segment positive at SS and FF | fails hold at FF on lane 3's result bus into the east station (-4.9 ps), setup at SS on the west inputs (-0.2 ps, with and without credit below `clk_i`), and hold inside the estimator (-7.9 ps); every other segment and port path and the inside of the top pass | own_checks_10 |
-| four-state run | no unknown control output after reset | pass | own_checks_10 |
-| coverage | 90% of lines and branches | pass at every level | lane_full_17, estimator_full_12, top_full_11 |
-| mutants | 85% of all, 70% of control | pass at every level | lane_full_17, estimator_full_12, top_full_11 |
-| scan shift | every chain | pass at every level | own_checks_10 |
-| gate-level runs | every test on the final netlists | 16 of 16 at every level | lane_full_17, estimator_full_12, top_full_11 |
-| CI | green within about 20 minutes | 32 passed, 0 failed, 11.6 minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of d44a7b8 (the later commit changes only the README) |
+| lane sign-off | SIGNOFF PASS | PASS (27 passed) | lane_full_18 |
+| estimator sign-off | SIGNOFF PASS | OPEN: routing and lvs on 2 router violations at one memory corner (one short), slack (hold) | estimator_full_13 |
+| top sign-off | SIGNOFF PASS | OPEN on slack (setup at SS on the west inputs), electrical (14 clock tree pins over the slew limit), constrained (the crossing rule on the scan enable, a `tool:` row) and levels (the estimator is open) | top_full_12 |
+| outline | 2.4 to 2.6:1, at most 145,000 um2 | 586.2 x 243.8 um = 142,927 um2, 2.404:1 (goals check passes) | top_full_12 |
+| main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +3.0 ps | lane_full_18 |
+| hold, lane | FF, 10 ps uncertainty | +9.8 ps | lane_full_18 |
+| main clock, estimator | as above | +1.8 ps at SS (accum_valid_i into the receiver's gate copy); +90.9 ps at TT | estimator_full_13 |
+| hold, estimator | as above | -7.5 ps at FF on 8 endpoints, -6.1 ps at SS on one register-bus input | estimator_full_13 |
+| main clock, top | as above | -58.8 ps at SS on 133 endpoints (the west inputs behind hold buffers, lane 3's accumulation valid); +63.4 ps at TT, +125.5 ps at FF | top_full_12 |
+| hold, top | as above | +8.2 ps at FF | top_full_12 |
+| scan enable in shift mode | half the 10 ns period, met at SS and FF | lane setup +4,115.9 ps, hold +29.2 ps; estimator setup +4,002.7 ps, hold -1.1 ps on one pin; top setup +3,365.2 ps, hold +28.9 ps, every pin timed against its own clock (sign-off's crossing rule fails on the other pairing, a `tool:` row in `signoff/pending`) | lane_full_18, estimator_full_13, top_full_12, own_checks_11 |
+| slew | 320 ps | lane and estimator no pin over; top 14 clock tree pins over at SS, worst 716.6 ps | lane_full_18, estimator_full_13, top_full_12 |
+| port skew | port registers within 30 ps of the mean (sign-off's bar 50 ps) | lane 21.6 ps; estimator 29.5 ps; top 29.0 ps (functional mode) | lane_full_18, estimator_full_13, top_full_12 |
+| clock slew | 60 ps at TT | lane 58.8 ps, estimator 35.1 ps, top 46.5 ps | lane_full_18, estimator_full_13, top_full_12 |
+| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 (bench); 10 cycles on all four subcarriers on the final netlists (1,405 inputs each) | lane_full_18 bench, own_checks_11 |
+| full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | estimator_full_13 bench |
+| size | about 118,000 cells | after synthesis (sign-off's count) 4 x 19,304 + 34,956 + 3,755 = 115,927; after routing 4 x 27,433 + 42,785 + 8,239 = 160,756 placed cells with buffers, tree and scan | lane_full_18, estimator_full_13, top_full_12 |
+| lane utilisation | 54% | 55.9% after routing (targets check band 52 to 56%, pass) | own_checks_11 |
+| estimator utilisation | 52% | 53.2% (band 50 to 54%, pass) | own_checks_11 |
+| channels between partitions | at most 12 um | pass | own_checks_11 |
+| SLVT share | at most 32% of cells | lane 19.3%, estimator 13.0%, top 3.4% | own_checks_11 |
+| routing layers | partitions M1 to M5, top M1 to M7 | every level on its layers; the lane and the top routed with no violation, the estimator with 2 (sign-off's drc passes at every level) | own_checks_11, lane_full_18, estimator_full_13, top_full_12 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.88%, estimator 0.43%, top 1.79% | lane_full_18, estimator_full_13, top_full_12 |
+| power | none | lane 43.9 mW, estimator 45.4 mW, whole die 225.6 mW (TT, workload run) | lane_full_18, estimator_full_13, top_full_12 |
+| flat timing | every bus segment positive at SS and FF | fails setup at SS on the west inputs (-62.8 ps, with and without credit below `clk_i`) and on lane 3's accumulation bus into the top's station (-20.2 ps), and hold inside the estimator (-7.5 ps); every other segment and port path passes | own_checks_11 |
+| four-state run | no unknown control output after reset | pass | own_checks_11 |
+| coverage | 90% of lines and branches | pass at every level | lane_full_18, estimator_full_13, top_full_12 |
+| mutants | 85% of all, 70% of control | pass at every level | lane_full_18, estimator_full_13, top_full_12 |
+| scan shift | every chain | pass at every level | own_checks_11 |
+| gate-level runs | every test on the final netlists | lane and estimator 16 of 16, top 20 of 20 (ten runs on two netlists) | lane_full_18, estimator_full_13, top_full_12 |
+| CI | green within about 20 minutes | 32 passed, 0 failed, 23 minutes (beside the top's sign-off run) | `bash .ci/run checks` with an empty HOME on a clean worktree of d6f9e11 (the later commits change only documents, run records and pending reasons) |
 
 ## Release 1.0
 
@@ -192,44 +191,54 @@ design is not signed off.** Its figures are in `runs/make_signoff_4.rst`:
 the lane passed (lane_full_15, lane_release_3), the estimator missed setup
 by 254.7 ps (estimator_full_8) and the top missed hold by 8.1 ps with 53.8
 ps of port skew (top_full_7). The commits after 72edc0e were built by
-make_signoff_5 to make_signoff_7; the table above gives make_signoff_7's
+make_signoff_5 to make_signoff_8; the table above gives make_signoff_8's
 figures.
 
 ## Status
 
-The design is not signed off. Release 1.0 is made and not signed off;
-make_signoff_7, a later build that is not a release, comes closer.
+The design is not signed off. Release 1.0 is made and not signed off.
+make_signoff_8 is a build of every level from an empty folder with the
+top's reset mends and the timed scan enable; it is not a release.
 
-* Lane. Signs off (lane_full_17) on the netlist of the changed checks,
-  with setup +3.0 ps at SS and clock pin slew 58.8 ps, both close to
+* Lane. Signs off (lane_full_18) with the figures of make_signoff_6's
+  lane, setup +3.0 ps at SS and clock pin slew 58.8 ps, both close to
   their limits.
-* Estimator. Setup passes at every corner since the final stage's routed
-  ECO swaps the failing paths' cells to faster thresholds (+3.3 ps at SS,
-  from -17.8 ps; the worst path, accum_valid_i into a receiver gate copy,
-  keeps little margin). Hold misses by 7.9 ps at FF on 8 endpoints and by
-  5.6 ps at SS on a register-bus input; port skew is 28.9 ps. The
-  detailed route ended with 6 violations at the corner where one memory
-  channel opens into the band, on make_signoff_5's placement, so routing
-  and lvs stay open (estimator_full_12). Routed hold buffers and wider
-  repairs at that corner were tried on the routed database and did not
-  converge (`runs/routed-eco-1.rst`).
-* Top. Placed again on the estimator's new views, its timing passes at
-  every corner (setup +11.9 ps at SS, hold +4.9 ps at FF) and the
-  gate-level runs pass 16 of 16; 3 clock tree pins still exceed the slew
-  limit, and port skew is 36.2 ps, over the project's 30 ps target
-  (top_full_11). The levels check stays open while the estimator is open.
-* Flat timing. Lane 3's result bus into the east station misses hold at
-  FF by 4.9 ps and the west inputs miss setup at SS by 0.2 ps, with and
-  without credit below `clk_i` (own_checks_10).
-* Hand-off. The bus plan's layer and pin tables, its flat timing table and
-  the integration notes' clock latency table are generated from
-  make_signoff_7's databases and runs.
+* Estimator. Setup passes at every corner after the final stage's routed
+  threshold swaps (+1.8 ps at SS, on accum_valid_i into a receiver gate
+  copy). Hold misses by 7.5 ps at FF on 8 endpoints and by 6.1 ps at SS
+  on a register-bus input, and in shift mode by 1.1 ps on one scan enable
+  pin. The detailed route ended with 2 violations, one a short, at the
+  corner where one memory channel opens into the band, so routing and lvs
+  stay open (estimator_full_13). Routed hold buffers and wider repairs at
+  that corner were tried on make_signoff_7's database and did not converge
+  (`runs/routed-eco-1.rst`).
+* Top. Built on the mended RTL from an empty folder, its hold passes (+8.2 ps
+  at FF) and drc, lvs, clocks, crossings, IR and the gate-level runs pass,
+  with functional port skew 29.0 ps. Setup misses at SS by 58.8 ps on the
+  west inputs, whose paths carry up to eight hold buffers, and by 35.3 ps
+  on lane 3's accumulation valid, and 14 clock tree pins exceed the slew
+  limit (worst 716.6 ps at SS), on copies that the clock stage's long-leaf
+  split made of the tree builder's wire repeaters (top_full_12;
+  make_signoff_7's top met timing at +11.9 ps with 3 pins over). The
+  levels check stays open while the estimator is open.
+* Scan enable. Shift mode times `scan_en_i` at every level with half the
+  10 ns period. Sign-off's crossing rule cannot bound the scan enable's
+  pairing with the other clock at the top, so that item is a `tool:` row
+  in `signoff/pending`, and the project's scan enable check stands in for
+  it (`make scan-enable-top`, Castlegate-EQ checks beyond sign-off).
+* Flat timing. The west inputs miss setup at SS by 62.8 ps and lane 3's
+  accumulation bus into the top's first station by 20.2 ps, and the
+  estimator's inside misses hold at FF by 7.5 ps (own_checks_11).
+* Hand-off. The bus plan's layer and pin tables and its flat timing table
+  are generated from make_signoff_8's databases and own_checks_11, and
+  the integration notes' clock latency table from its hand-off.
 * Runs are not repeatable across machines, or fully on one: the
-  estimator's global route in make_signoff_4 had one cell more than in
-  make_signoff_3 on the same machine and commit content, and a change of
-  assertion code alone changed the lane's and the top's netlists.
+  estimator's detailed route on this build ended at 2 violations where
+  make_signoff_5's, on the same placement, ended at 6, and a change of
+  assertion code alone changed the lane's and the top's netlists
+  (make_signoff_6).
 
 Open, with what limits each, in `signoff/pending`: the estimator's slack,
-routing and lvs, the top's slew and levels, flat timing, and the
-seven surviving mutants, whose
-reasons are in the test plan.
+routing and lvs, the top's slack, slew, crossing rule (`tool:`) and
+levels, flat timing, and the seven surviving mutants, whose reasons are in
+the test plan.
