@@ -234,7 +234,7 @@ top's reset mends and the timed scan enable; it is not a release.
   the integration notes' clock latency table from its hand-off.
 * Runs are not repeatable across machines, or fully on one: the
   estimator's detailed route on this build ended at 2 violations where
-  make_signoff_5's, on the same placement, ended at 6, and a change of
+  make_signoff_5's, with the same placement figures, ended at 6, and a change of
   assertion code alone changed the lane's and the top's netlists
   (make_signoff_6).
 
