@@ -398,7 +398,9 @@ read data can ride in words 6 and 7 of the same frame. A frame that ends
 early is not forwarded from the cycle where it ends, and gets no status;
 an access that its word 1 had started is still done. A frame whose first
 word arrives less than 8 cycles after the previous frame's first word is
-dropped whole: nothing of it is forwarded or done.
+dropped whole: nothing of it is forwarded or done. The count starts again
+when the ring domain leaves reset: a frame that began before then does not
+count.
 
 While the core domain is in reset, or when the access cannot complete
 before word 6, the target returns not ready and the access is not done.

@@ -69,8 +69,9 @@ Checks made in each cycle
      - each input word one ring cycle later, hop count decremented, words 1
        to 5 unchanged; at the target, word 6 is 1 or 2 and word 7 carries
        the read data of a done read or is unchanged; nothing during a ring
-       reset, nothing of a frame that starts less than 8 cycles after a
-       short one or before the ring domain has left reset
+       reset, nothing of a frame that starts before the ring domain has
+       left reset or that the interface's frame spacing rule drops
+       (Register ring)
 
 Reset timing is checked exactly as the interface gives it (section
 Resets). With ``rst_ni`` falling in cycle f, inputs up to cycle f - 7 still

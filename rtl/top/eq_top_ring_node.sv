@@ -29,8 +29,8 @@ module eq_top_ring_node import eq_pkg::*; (
   // FRAME START
   // The previous valid follows the ring through a ring reset, so a frame
   // still in progress when the reset ends is not taken up, while one that
-  // starts in the first cycle after it is. A frame that starts within 8
-  // cycles of the previous first word is dropped whole.
+  // starts in the first cycle after it is. A frame within 8 cycles of the
+  // previous first word is dropped whole; reset restarts the count.
   logic       previous_valid_q;
   logic [3:0] spacing_q;        // cycles since the last first word, up to 8
   logic       first;
