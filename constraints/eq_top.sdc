@@ -104,12 +104,18 @@ lassign {0.0 0.0} setup_shift hold_shift
 if {$mode eq "implement"} {
   lassign [reference_shifts $core] setup_shift hold_shift
 }
+# Hold repair takes a port path's setup slack down to 0 in the flow's own timing. Between global route
+# and extraction the west registers' clock moved 31 ps earlier against the reference register, so
+# fft_bins_i[15] went from setup -18.5 and hold +25.3 ps to -62.1 and +55.3 ps (make_signoff_8's top),
+# behind eight hold buffers that the extracted hold no longer needed. Implement mode keeps 45 ps of
+# setup on every core-clock port path in reserve, so that hold repair leaves it unspent.
+set setup_reserve [expr {$mode eq "implement" ? 45.0 : 0.0}]
 proc core_input {side budget ports} {
-  set shift [expr {$side eq "max" ? $::setup_shift : $::hold_shift}]
+  set shift [expr {$side eq "max" ? $::setup_shift - $::setup_reserve : $::hold_shift}]
   set_input_delay {*}$::core -$side [expr {$budget - $shift}] $ports
 }
 proc core_output {side budget ports} {
-  set shift [expr {$side eq "max" ? $::setup_shift : $::hold_shift}]
+  set shift [expr {$side eq "max" ? $::setup_shift + $::setup_reserve : $::hold_shift}]
   set_output_delay {*}$::core -$side [expr {$budget + $shift}] $ports
 }
 
