@@ -25,6 +25,7 @@ HOLD_MARGIN_PS_top ?= 20
 # them, and the pending list names them.
 # The routed ECO procedures that a level's own eco.tcl sources (flow/LEVEL/eco.tcl).
 ECO_LIB_estimator := flow/lib/eco_round.tcl
+ECO_LIB_top := flow/lib/eco_round.tcl flow/top/eco_corner.tcl
 ROUTE_VIOLATIONS_ALLOWED_lane ?= 0
 ROUTE_VIOLATIONS_ALLOWED_estimator ?= 6
 ROUTE_VIOLATIONS_ALLOWED_top ?= 0
