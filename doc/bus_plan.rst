@@ -102,7 +102,8 @@ rows count it. The last table sets each planned figure beside the measured
 one.
 
 The tables of this revision come from the three final databases of
-make_signoff_8 (lane-final-12, estimator-final-9 and top-final-18).
+make_signoff_9 (lane-final-12 and estimator-final-9 of make_signoff_8,
+and top-final-20).
 
 At the top the long hops differ from the plan. The accumulation and
 coefficient hops between lane 3 and the estimator run 19% on M6 and M7
@@ -390,9 +391,12 @@ below is generated from that run (``make flat-table RUN=<run>``). Every
 segment between two lanes, and every segment into or out of the
 estimator, holds positive slack at SS and FF, so the budgets above keep
 margin on those, except where the table marks a miss. The table is from
-own_checks_11 (make_signoff_8), where the west inputs miss setup at SS by
-62.8 ps and lane 3's accumulation bus into the first top station by
-20.2 ps; in own_checks_10 (make_signoff_7) lane 3's result bus into the
+own_checks_12 (make_signoff_9), where lane 3's accumulation bus into the
+first top station misses hold at FF by 5.9 ps and the configuration bus
+into the estimator by 3.9 ps, and a scan input into lane 3 misses setup
+at SS by 10.8 ps; in own_checks_11 (make_signoff_8) the west inputs missed
+setup at SS by 62.8 ps and lane 3's accumulation bus into the first top
+station by 20.2 ps; in own_checks_10 (make_signoff_7) lane 3's result bus into the
 east station missed hold at FF by 4.9 ps and the west inputs setup at SS
 by 0.2 ps; in own_checks_9 (make_signoff_6) lane 3's accumulation bus into
 the first top station missed hold at FF by 4.3 ps and the estimator's
@@ -442,6 +446,16 @@ budget by the register's distance from the mean at SS for setup and at FF
 for hold, and the flow's port paths match sign-off's at the corner that
 decides each check. A blanket 20 ps of early input hold did this job
 before and put hold buffers on inputs with no setup room (top_full_5).
+Hold repair still takes a port path's setup slack down to 0 in the flow's
+own timing, and between global route and extraction the west registers'
+clock moved about 30 ps earlier against the reference register, so the
+west inputs kept eight hold buffers that the extracted hold did not need
+and missed setup by 58.8 ps (top_full_12). Implement mode therefore adds
+45 ps to the setup budget of every core-clock port path at the top, which
+hold repair leaves unspent; the modes that sign-off reads are unchanged.
+On make_signoff_9's top the west inputs then ended at +9.0 ps of setup and
++18.2 ps of hold (a one-corner session, ``runs/make_signoff_9.rst``), and
+the top's setup at +6.2 ps (top_full_14).
 ``SDC_TIMING_VIEW`` set to 1 leaves the driving cell off ``clk_i`` for
 writing a partition's timing views, because the model would otherwise
 count that cell into every arc.

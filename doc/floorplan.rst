@@ -477,7 +477,13 @@ on a macro tree of their own.
   split by location like the register leaves when it is wider than 40 um:
   one such leaf drove four gates from x = 393 to 581 um, and its wire to
   the accumulation station's gate cost 72 ps at FF (top-final-12,
-  top-grt-13).
+  top-grt-13). Both splits leave each copy on its buffer's input net, so
+  every clock net is repeated again at most 100 um apart after them. The
+  builder's repair had hung registers along chains of wire repeaters on
+  two long nets of its tree, and the split moved the chains' copies to
+  their registers, up to x = 521 um, on input nets up to 420 um long: 7
+  clock pins over the slew limit, worst 716.6 ps at SS (top_full_12).
+  After the repeat no clock tree pin is over it (top_full_14).
 * Top latency. Every port budget counts from the mean arrival at the
   port registers, and the chip shares no clock path with the block below
   ``clk_i``, so the latency L from ``clk_i`` to those registers costs every

@@ -186,13 +186,14 @@ derates.
 
 .. include:: clock_latency.rst
 
-These figures come from the hand-off of make_signoff_8 (its final
-databases, every level built from an empty folder), which is not a
-release; release 1.0 (make_signoff_4, commit 72edc0e) read means about
+These figures come from the hand-off of make_signoff_9 (the top laid out
+again on make_signoff_8's partitions), which is not a release; release 1.0 (make_signoff_4, commit 72edc0e) read means about
 80 ps (west) and 95 ps (east) longer at SS than top-final-9, its pass
-before, which was not explained. In make_signoff_8 the west and east means
-at SS stand 43.6 ps apart (589.6 and 633.2 ps), against 48.0 ps in
-make_signoff_7 and 33.7 ps in make_signoff_6. Common-path credit ends at
+before, which was not explained. In make_signoff_9 the west and east means
+at SS stand 73.3 ps apart (565.8 and 639.1 ps), against 43.6 ps in
+make_signoff_8, 48.0 ps in make_signoff_7 and 33.7 ps in make_signoff_6:
+the branch to the east registers came out slower than the clock stage's
+estimate in each of these builds (``runs/make_signoff_9.rst``). Common-path credit ends at
 ``clk_i``: the chip's clock path and the block's are not shared below that
 pin, so the chip's timing of a port path takes no pessimism credit inside
 the block. The chip's clock must arrive at the FFT's and carrier recovery's
@@ -205,7 +206,7 @@ The gate-level simulation of the top on the final netlists of the release
 build (``make gate-latency`` inside ``make signoff``; own_checks_7 in
 make_signoff_4 on commit 72edc0e, release 1.0, own_checks_9 on
 make_signoff_6's netlists, own_checks_10 on make_signoff_7's and
-own_checks_11 on make_signoff_8's) accepted 1,405 bin pairs on each subcarrier and
+own_checks_11 on make_signoff_8's and own_checks_12 on make_signoff_9's) accepted 1,405 bin pairs on each subcarrier and
 returned every result exactly 10 cycles later on all four subcarriers.
 The run is zero-delay and keeps the identity matrix, so it shows the
 pipeline's latency, not its timing.

@@ -149,11 +149,11 @@ split_gate_leaves 40.0
 # Both splits place each copy at its sinks' centre but leave it on its buffer's input net. Where the
 # tree builder had repeated a long net of the register tree (wire and max_length buffers) and hung
 # registers along the chain, the chain's buffers and their copies moved east to their registers, and
-# their input nets then ran from x = 251 to 521 um and from x = 81 to 500 um: 14 clock pins over
+# their input nets then ran from x = 251 to 521 um and from x = 81 to 500 um: 7 clock pins over
 # sign-off's 320 ps slew limit, worst 716.6 ps at SS (top_full_12), and a 204.6 ps stage ahead of the
 # first accumulation station. Every clock net is repeated again at most 100 um apart, the builder's
-# buffer distance. On make_signoff_8's placement this put 23 buffers into 11 nets, and the four worst
-# copies' input slew at SS fell from 634 to 715 ps to 29 to 45 ps in the stage's own estimate.
+# buffer distance. On make_signoff_9's placement this put 21 buffers into 9 nets, and sign-off found no
+# clock tree pin over the slew limit (top_full_13).
 repair_clock_nets -max_wire_length 100
 
 # A view's insertion delay is the midpoint of its shortest and longest clock tree path at the rising edge.
