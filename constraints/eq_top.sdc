@@ -74,14 +74,11 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
-# The flow holds both corners in one session, so at_mean_arrival names the register nearest the mean
-# at both, and at FF it stood 19.3 ps after the mean that sign-off's one-corner run counts from
-# (cr_status_i[7]: hold +5.5 ps in the flow, -13.8 ps in top_full_4). Implement mode moves every
-# core-clock budget by that register's distance from the mean at the corner that decides the check,
-# SS for setup and FF for hold, so the flow times each port as sign-off does.
-# The shifts are found inside a proc, since the SDC is read at global scope and the flow's own
-# scripts keep variables there (a loop variable named corner once ended the top's clock balancing
-# on the fast corner).
+# Implement mode moves every core-clock budget by the reference register's distance from the mean, at
+# SS for setup and at FF for hold, since with both corners in one session at_mean_arrival names the
+# register nearest the mean at both, and sign-off counts from the mean of one corner at a time.
+# The shifts are found inside a proc, since the SDC is read at global scope and the flow's own scripts
+# keep variables there.
 proc reference_shifts {core} {
   if {[llength $core] <= 2} {
     return {0.0 0.0}
@@ -104,11 +101,9 @@ lassign {0.0 0.0} setup_shift hold_shift
 if {$mode eq "implement"} {
   lassign [reference_shifts $core] setup_shift hold_shift
 }
-# Hold repair takes a port path's setup slack down to 0 in the flow's own timing. Between global route
-# and extraction the west registers' clock moved 31 ps earlier against the reference register, so
-# fft_bins_i[15] went from setup -18.5 and hold +25.3 ps to -62.1 and +55.3 ps (make_signoff_8's top),
-# behind eight hold buffers that the extracted hold no longer needed. Implement mode keeps 45 ps of
-# setup on every core-clock port path in reserve, so that hold repair leaves it unspent.
+# Implement mode keeps 45 ps of setup on every core-clock port path in reserve, so that hold repair
+# does not spend it: between global route and extraction the port registers' clock moves against the
+# reference register by up to 31 ps.
 set setup_reserve [expr {$mode eq "implement" ? 45.0 : 0.0}]
 proc core_input {side budget ports} {
   set shift [expr {$side eq "max" ? $::setup_shift - $::setup_reserve : $::hold_shift}]
@@ -203,3 +198,20 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Likewise from the core clock to the ring clock.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# PARTITION BOUNDARIES
+# A partition's timing view gives each output one clock-to-output table, and each input one setup and
+# one hold value, all from its slowest internal path. A session with the views therefore reads every
+# path out of or into a partition with more slack than flat timing does: 14 to 17 ps of hold on the
+# accumulation bus from lane 3 and on the configuration bus into the estimator, and 22 ps of setup from
+# scan_in_i[10] into lane 3 (top_full_14 against own_checks_12). The flow repairs those paths against
+# what flat timing reads: a partition's clock-to-output arcs take an early derate of 0.86 in place of
+# 0.95, about 20 ps off the lanes' 220 ps arcs, and the paths that a partition captures take 20 ps more
+# hold and 25 ps more setup uncertainty at its clock pin. Implement mode has these margins, and so do
+# the routed ECO's functional sessions (SDC_BOUNDARY_MARGINS); sign-off's modes do not.
+if {$mode eq "implement" || ([info exists ::env(SDC_BOUNDARY_MARGINS)] && $::env(SDC_BOUNDARY_MARGINS))} {
+  set_timing_derate -early -cell_delay 0.86 [get_cells {u_lane_* u_estimator}]
+  set partition_clocks [get_pins {u_lane_*/clk_i u_estimator/clk_i}]
+  set_clock_uncertainty -setup 55 $partition_clocks
+  set_clock_uncertainty -hold 30 $partition_clocks
+}

@@ -6,9 +6,8 @@
 # port, and the builder's tree gets a chain at its root, all sized so that the registers of every
 # level meet at the same mean arrival at the slow corner. ring_clk_i gets its own small tree.
 # CLOCK WIRE ESTIMATE
-# Extraction gave the top's routed clock wires 20 ohm and 0.09 fF a micron (top-final-1), where the M5
-# estimate has 0.17 fF. Branches sized on that estimate reached lane 0 96 ps before the stations and
-# the west registers 34 ps before, so the tree is built and balanced on the extracted figures.
+# The tree is built and balanced on the figures that extraction gives the top's routed clock wires,
+# 20 ohm and 0.09 fF a micron (top-final-1), not on the M5 estimate's 0.17 fF.
 set_wire_rc -clock -resistance 0.0193 -capacitance 0.09
 estimate_parasitics -placement
 
@@ -23,10 +22,9 @@ foreach iterm [$port_net getITerms] {
 puts "clock: [llength $partition_clocks] partition clock pins detached"
 
 # PORT REGISTERS
-# The stations at the west and east die edges are the sinks farthest from the port, and the builder
-# clocked them 42 to 61 ps after the stations' mean (top-cts-1), where sign-off allows 30 ps on port
-# paths. Their clock sinks leave the builder's tree like the partitions' pins and get a local tree and
-# a branch of their own. A sink is a register's clock pin, or the clock gate in front of it.
+# The registers at the west and east ports are the sinks farthest from the clock port, and the builder
+# would clock them last. Their clock sinks leave the builder's tree like the partitions' pins and get a
+# local tree and a branch of their own. A sink is a register's clock pin, or the clock gate in front of it.
 proc port_registers {} {
   set cells {}
   set inputs [get_ports {fft_bins_i* fft_valid_i cr_status_i*}]
@@ -73,9 +71,8 @@ proc port_register_sinks {port_net side_width} {
 source $::env(FLOW_DIR)/lib/clock_gates.tcl
 split_clock_gates 20
 set port_groups {}
-# A port gate drives its registers without a tree of its own, since the builder never sees it. An
-# ICGx1 on 20 registers gave their clock pins 87 to 91 ps of slew at TT, against sign-off's 60 ps
-# (top-final-2), so these gates are ICGx4.
+# A port gate drives its registers without a tree of its own, since the builder never sees it, and an
+# ICGx1 on 20 registers is over sign-off's 60 ps of clock pin slew at TT, so these gates are ICGx4.
 # They are swapped once their clusters are built (below).
 dict for {side members} [port_register_sinks $port_net 80.0] {
   set iterms [dict values $members]
@@ -89,29 +86,21 @@ dict for {side members} [port_register_sinks $port_net 80.0] {
 # STATION TREE
 # The stations lie along the whole row, up to 320 um from the port. Clock gates with more than 20
 # registers are split by location as in the estimator, and the root buffer is a BUFx24 with repeaters
-# every 100 um. Registers then spread over 76 ps (p5 to p95) at the slow corner instead of 79 ps, and
-# the earliest sat 83 ps nearer the mean (top-cts-1). With the builder's own clusters, one leaf net
-# ran 228 um, from the reset registers at x = 287 um to the east stations, and repair later put a
-# buffer into it; its clock pins had 120 ps of slew at TT and 213 pins of the tree were over 60 ps
-# (top_full_1). Sink clusters of at most 30 um and 12 sinks keep each leaf local.
+# every 100 um. Sink clusters of at most 30 um and 12 sinks keep each leaf local, since a leaf across
+# the row is over sign-off's clock pin slew. The slew repair ahead of the tree buffers every signal
+# wire over the top's longest (flow/top/route.tcl).
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $top_max_wire_length
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
   -distance_between_buffers 100 -sink_clustering_enable -sink_clustering_max_diameter 30 \
   -sink_clustering_size 12 -repair_clock_nets
-# The builder still left one leaf 110 um long in the channel under the estimator: the tree's repair
-# put a BUFx12f at its west end for eight east-station registers up to x = 516 um, whose clock pins
-# then had 126 ps of slew at TT against sign-off's 60 ps (top_full_3). Leaves wider than 40 um are
-# split by location.
+# The builder can still leave a leaf of 100 um and more, whose far clock pins are then over sign-off's
+# 60 ps of slew at TT. Leaves wider than 40 um are split by location.
 split_long_leaves 40.0
 
-# split_long_leaves takes only nets with register clock pins. The builder's leaf clkbuf_leaf_12 drove
-# four clock gates and one of its own dummy loads from x = 393 to 581 um, and the wire to the
-# accumulation station's gate 141 um west of it cost 52 ps at FF (make_signoff_4's top) and 72 ps in a
-# trial of the channel branches below (top-final-12), where that station's capture from the accumulation
-# registers missed hold by 12.8 ps. A leaf of the builder's whose net drives only clock gates and dummy
-# loads and is wider than 40 um is split by location the same way. On the same placement, global route
-# then read hold +5.0 ps against +2.6 ps and setup TNS -807 ps against -1,501 ps (top-grt-13).
+# split_long_leaves takes only nets with register clock pins. A leaf of the builder's whose net drives
+# only clock gates and dummy loads, and is wider than 40 um, is split by location the same way, since a
+# long wire ahead of a station's gate delays that station against the registers that feed it.
 proc split_gate_leaves {max_span_um} {
   set block [ord::get_db_block]
   set limit [expr {round($max_span_um * [$block getDbUnitsPerMicron])}]
@@ -146,14 +135,9 @@ proc split_gate_leaves {max_span_um} {
 split_gate_leaves 40.0
 
 # LONG WIRES AFTER THE SPLITS
-# Both splits place each copy at its sinks' centre but leave it on its buffer's input net. Where the
-# tree builder had repeated a long net of the register tree (wire and max_length buffers) and hung
-# registers along the chain, the chain's buffers and their copies moved east to their registers, and
-# their input nets then ran from x = 251 to 521 um and from x = 81 to 500 um: 7 clock pins over
-# sign-off's 320 ps slew limit, worst 716.6 ps at SS (top_full_12), and a 204.6 ps stage ahead of the
-# first accumulation station. Every clock net is repeated again at most 100 um apart, the builder's
-# buffer distance. On make_signoff_9's placement this put 21 buffers into 9 nets, and sign-off found no
-# clock tree pin over the slew limit (top_full_13).
+# Both splits place each copy at its sinks' centre but leave it on its buffer's input net, so where the
+# builder had hung registers along a repeated net, a copy's input net can run across the row. Every
+# clock net is repeated again at most 100 um apart, the builder's buffer distance.
 repair_clock_nets -max_wire_length 100
 
 # A view's insertion delay is the midpoint of its shortest and longest clock tree path at the rising edge.
@@ -182,8 +166,8 @@ proc pin_arrival {pin corner} {
   return [sta::time_sta_ui [dict get $arrival core_clk $corner]]
 }
 
-# The branches are balanced on legal locations: the chains' buffers are placed where they are planned,
-# often on other cells, and make_signoff_4's tree balanced them there, before legalisation moved them.
+# The branches are balanced on legal locations, since the chains' buffers are placed where they are
+# planned, often on other cells.
 proc refresh_timing {} {
   detailed_placement
   estimate_parasitics -placement
@@ -208,12 +192,9 @@ proc pin_driver {pin} {
 }
 
 # A branch runs in the channels: from the port straight down to the channel between the lanes and
-# the estimator, along it, and then to its loads. Placed on the straight line from the port, the east
-# branch's repeaters fell inside the estimator and lane 3, and legalisation moved four of its six, so
-# that one of its nets ran 181 um and another 119 um, partly on M2 (top-final of make_signoff_4). The
-# east registers were then clocked 74 ps after the west ones at SS in sign-off (731.5 against 657.8
-# ps, top_full_7), where the tree stage had them 3 ps apart. A buffer that lies more than 2 um inside a
-# partition stops the flow (the one nearest the loads stands at the partition's pin).
+# the estimator, along it, and then to its loads, so that no repeater lands inside a partition for
+# legalisation to move away. A buffer that lies more than 2 um inside a partition stops the flow (the
+# one nearest the loads stands at the partition's pin).
 proc branch_path {from to} {
   lassign $from x0 y0
   lassign $to x1 y1
@@ -454,20 +435,63 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # BRANCH CHAINS
-# Each branch gets the buffers that its remaining difference calls for, in three rounds. The port
-# registers count into the stations' mean, so their branches move it: the mean is taken again each
-# round. Taken once, it left lane 0 32.2 ps and the estimator 22.1 ps short of the final mean at SS.
+# Each branch gets the buffers that its remaining difference calls for, in three rounds, and gives back
+# balance buffers where it came out late. The port registers count into the stations' mean, so their
+# branches move it: the mean is taken again each round. A balance buffer's delay is measured on each
+# branch after the round that added it, since the root chain's step is its effect on the mean, which
+# the port registers dilute. The routed ECO centres the port registers on their extracted mean
+# (flow/top/eco.tcl).
+# The balance buffer next to the port leaves its chain: the next buffer takes the port net again.
+proc remove_chain_head {prefix port_net} {
+  set head [[ord::get_db_block] findInst [lindex $::chains($prefix) end]]
+  set net [[$head findITerm Y] getNet]
+  set next [[ord::get_db_block] findInst [lindex $::chains($prefix) end-1]]
+  [$next findITerm A] connect $port_net
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $net
+  set ::chains($prefix) [lrange $::chains($prefix) 0 end-1]
+}
+
+set chain_floor {}
+set branch_step {}
+dict for {pin branch} $branches {
+  set prefix [dict get $branch prefix]
+  dict set chain_floor $prefix [llength $::chains($prefix)]
+  dict set branch_step $prefix $step
+}
 for {set round 0} {$round < 3} {incr round} {
   set stations [mean_clock_arrival core_clk $corner]
+  set changed {}
   dict for {pin branch} $branches {
-    set short [expr {$stations - [dict get $branch insertion] - [branch_arrival $branch $corner]}]
-    set count [expr {int(round($short / $step))}]
+    set prefix [dict get $branch prefix]
+    set before [branch_arrival $branch $corner]
+    set short [expr {$stations - [dict get $branch insertion] - $before}]
+    set count [expr {int(round($short / [dict get $branch_step $prefix]))}]
     if {$count > 0} {
-      set head [lindex $::chains([dict get $branch prefix]) end]/A
-      insert_chain $port_net_name [list $head] $count $port_location $port_location [dict get $branch prefix]
+      set head [lindex $::chains($prefix) end]/A
+      insert_chain $port_net_name [list $head] $count $port_location $port_location $prefix
+      dict set changed $pin [list $before $count]
+    } elseif {$count < 0} {
+      set removed 0
+      while {$removed < -$count && [llength $::chains($prefix)] > [dict get $chain_floor $prefix]} {
+        remove_chain_head $prefix $port_net
+        incr removed
+      }
+      if {$removed} {
+        dict set changed $pin [list $before -$removed]
+      }
     }
   }
   refresh_timing
+  dict for {pin change} $changed {
+    lassign $change before count
+    set branch [dict get $branches $pin]
+    set measured [expr {([branch_arrival $branch $corner] - $before) / $count}]
+    if {$measured > 5.0} {
+      dict set branch_step [dict get $branch prefix] $measured
+    }
+    puts [format "clock: round %d, %s %+d balance buffers, %.1f ps each" $round $pin $count $measured]
+  }
 }
 
 # BALANCE

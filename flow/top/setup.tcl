@@ -31,4 +31,6 @@ set scan_chain_last_avoid {first_q}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set setup_margin 0
+# Longest signal wire without a buffer (flow/top/route.tcl, and the slew repair ahead of the tree).
+set top_max_wire_length 100
 
