@@ -102,18 +102,16 @@ rows count it. The last table sets each planned figure beside the measured
 one.
 
 The tables of this revision come from the three final databases of
-make_signoff_9 (lane-final-12 and estimator-final-9 of make_signoff_8,
-and top-final-20).
+make_signoff_10 (lane-final-12 and estimator-final-9 of make_signoff_8,
+and top-final-23).
 
 At the top the long hops differ from the plan. The accumulation and
-coefficient hops between lane 3 and the estimator run 19% on M6 and M7
+coefficient hops between lane 3 and the estimator run 12% on M6 and M7
 and the rest on M2 to M5, the register bus all on M2 to M4 and the core
-reset distribution 95% on M2 to M5 (release 1.0 had 16% of the hops on M6
-and M7, make_signoff_6 21%). The flow gives these nets no layer
+reset distribution 93% on M2 to M5. The flow gives these nets no layer
 range of their own, and above the top's own region the lower layers are
 free, so the router kept them low. Their segments meet timing in the flat
-run (Flat timing by segment), except lane 3's result bus into the east
-station, which misses hold rather than setup.
+run (Flat timing by segment).
 
 .. include:: bus_layout.rst
 
@@ -387,37 +385,17 @@ Flat timing by segment
 The flat timing run links the three final netlists at the top with each
 level's extracted parasitics and times every segment from its launching
 register in one level to its capturing register in the next. The table
-below is generated from that run (``make flat-table RUN=<run>``). Every
-segment between two lanes, and every segment into or out of the
-estimator, holds positive slack at SS and FF, so the budgets above keep
-margin on those, except where the table marks a miss. The table is from
-own_checks_12 (make_signoff_9), where lane 3's accumulation bus into the
-first top station misses hold at FF by 5.9 ps and the configuration bus
-into the estimator by 3.9 ps, and a scan input into lane 3 misses setup
-at SS by 10.8 ps; in own_checks_11 (make_signoff_8) the west inputs missed
-setup at SS by 62.8 ps and lane 3's accumulation bus into the first top
-station by 20.2 ps; in own_checks_10 (make_signoff_7) lane 3's result bus into the
-east station missed hold at FF by 4.9 ps and the west inputs setup at SS
-by 0.2 ps; in own_checks_9 (make_signoff_6) lane 3's accumulation bus into
-the first top station missed hold at FF by 4.3 ps and the estimator's
-coefficient bus into its top station by 0.5 ps. In release 1.0
-(own_checks_7, inside make_signoff_4) every bus segment passes at SS and
-FF; the closest are lane 3's result bus into the east station (+4.7 ps
-hold at FF) and lane 3's accumulation bus into the first top station
-(+26.9 ps setup at SS, +5.4 ps hold at FF; it missed by 23.9 ps on
-top-final-9). Four kinds of rows miss. The whole design and the inside
-of the estimator miss setup at SS by the estimator's own paths (-243.8
-ps, a memory's read data through the smoother into the store entries).
-The inside of the top misses hold at FF by 0.9 ps. The west and east
-input ports miss hold at FF (-10.5 ps on 129 paths and -22.6 ps on 8),
-with and without common-path credit below ``clk_i``, so the credit is not
-the cause; the east misses are the status inputs that the top's own
-sign-off run also reports (top_full_7). On make_signoff_2 the worst west
-path, ``fft_valid_i`` into the west station, counted its input delay from
-the clock at ``u_lane_0/c_word[20]`` (378.0 ps at FF), the run's
-reference register, and reached the station's register through four hold
-buffers 445.9 ps after the edge. The cause was not analysed further; the
-row stands in the pending list.
+below is generated from that run (``make flat-table RUN=<run>``). The
+table is from own_checks_13 (make_signoff_10). Every bus segment between
+two lanes, into or out of the estimator and at the top's stations holds
+positive slack at SS and FF, and so does every port path; the whole
+design's worst setup at SS is +1.5 ps (``scan_in_i[9]`` into lane 3), the
+west inputs' +5.0 ps. The
+closest bus segments are lane 3's accumulation bus into the first top
+station (+41.7 ps setup at SS) and the configuration bus into the
+estimator (+16.7 ps hold at FF). The one miss is hold at FF inside the
+estimator (-7.5 ps), the estimator's own paths, which its sign-off run
+reports too; it stands in the pending list.
 
 .. include:: flat_timing.rst
 
@@ -440,22 +418,26 @@ the flow sets ``clock_tree_built`` to 1 and reads the file again, and the
 budgets then count from the register nearest the mean clock arrival.
 The flow holds the slow and fast corners in one session, so that register
 is the one nearest the mean at both, while sign-off reads one corner at a
-time. At the top it stood 19.3 ps after the fast corner's mean
-(top_full_4). In implement mode the top therefore moves each core-clock
-budget by the register's distance from the mean at SS for setup and at FF
-for hold, and the flow's port paths match sign-off's at the corner that
-decides each check. A blanket 20 ps of early input hold did this job
-before and put hold buffers on inputs with no setup room (top_full_5).
-Hold repair still takes a port path's setup slack down to 0 in the flow's
-own timing, and between global route and extraction the west registers'
-clock moved about 30 ps earlier against the reference register, so the
-west inputs kept eight hold buffers that the extracted hold did not need
-and missed setup by 58.8 ps (top_full_12). Implement mode therefore adds
-45 ps to the setup budget of every core-clock port path at the top, which
-hold repair leaves unspent; the modes that sign-off reads are unchanged.
-On make_signoff_9's top the west inputs then ended at +9.0 ps of setup and
-+18.2 ps of hold (a one-corner session, ``runs/make_signoff_9.rst``), and
-the top's setup at +6.2 ps (top_full_14).
+time. In implement mode the top therefore moves each core-clock budget by
+the register's distance from the mean at SS for setup and at FF for hold,
+so that the flow's port paths match sign-off's at the corner that decides
+each check. Implement mode also keeps 45 ps of setup on every core-clock
+port path at the top in reserve, which hold repair leaves unspent, since
+the port registers' clock moves against the reference register between
+global route and extraction.
+
+A partition's timing view gives each output one clock-to-output table and
+each input one setup and one hold value, all from the slowest path inside
+the partition, so a session on the views reads every path out of or into
+a partition with more slack than flat timing does: 14 to 17 ps of hold on
+lane 3's accumulation bus and on the configuration bus into the estimator,
+and 22 ps of setup from ``scan_in_i[10]`` into lane 3 (top_full_14 against
+own_checks_12). In implement mode, and in the functional sessions of the
+top's routed ECO, a partition's clock-to-output arcs therefore take an
+early derate of 0.86 in place of 0.95, about 20 ps off a lane's 220 ps,
+and the paths that a partition captures take 20 ps more hold and 25 ps
+more setup uncertainty at its clock pin. The modes that sign-off reads
+have none of these margins.
 ``SDC_TIMING_VIEW`` set to 1 leaves the driving cell off ``clk_i`` for
 writing a partition's timing views, because the model would otherwise
 count that cell into every arc.

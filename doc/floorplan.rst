@@ -446,17 +446,13 @@ on a macro tree of their own.
   carrier-recovery ports stay off the builder's tree. Each partition pin
   and each port side gets a branch of BUFx12 repeaters from ``clk_i``, the
   builder's tree gets a chain of BUFx4 at its root, and each branch gets
-  BUFx4 stages next to the port, sized so that every level's registers
-  meet the stations' mean arrival at the slow corner. A partition's
-  registers count as the arrival at its pin plus the insertion delay of its
-  timing view. The port registers sit on local trees of at most 16 sinks a
-  buffer (top-cts-1, top-cts-3). Their clock gates, which drive up to 20
-  registers with no tree behind them, are ICGx4: as ICGx1 they gave those
-  clock pins 87 to 91 ps of slew at TT against 60 ps. The builder's sink
-  clusters are held to 30 um and 12 sinks, since one leaf of its own
-  clusters ran 228 um and reached 120 ps (top_full_1). The stations' mean
-  is taken again in each of three balancing rounds, since the port
-  registers' branches move it (top-final-3).
+  BUFx4 balance stages next to the port. A partition's registers count as
+  the arrival at its pin plus the insertion delay of its timing view. The
+  port registers sit on local trees of at most 16 sinks a buffer, and their
+  clock gates, which drive up to 20 registers with no tree behind them, are
+  ICGx4, since an ICGx1 on 20 registers is over the 60 ps clock pin slew at
+  TT. The builder's sink clusters are held to 30 um and 12 sinks, so that
+  no leaf crosses the row.
 
   The branches reach the west and east columns through the channels.
   From ``clk_i`` each branch runs straight down to the channel between
@@ -464,26 +460,31 @@ on a macro tree of their own.
   loads: to a lane's clock pin on the lane's north edge, and down the west
   or east column to the centre of that side's port registers. Its BUFx12
   repeaters stand at equal distances along that path, at most 80 um
-  apart. Placed on the straight line from the port, as up to release 1.0,
-  the east branch's repeaters fell inside the estimator and lane 3;
-  legalisation moved four of the six, one net ran 181 um, and the east
-  port registers were clocked 74 ps after the west ones at SS in
-  sign-off (top_full_7), where the tree stage, which balanced the
-  unlegalised buffers, had them 3 ps apart. The tree stage now legalises
-  before every timing update of its balancing rounds. Routed on release
-  1.0's placement, the east group then stood 32.7 ps and the west group
-  8.5 ps from the port registers' mean at SS (top-final-12, the flow's own
-  extraction). A leaf of the builder's that drives only clock gates is
-  split by location like the register leaves when it is wider than 40 um:
-  one such leaf drove four gates from x = 393 to 581 um, and its wire to
-  the accumulation station's gate cost 72 ps at FF (top-final-12,
-  top-grt-13). Both splits leave each copy on its buffer's input net, so
-  every clock net is repeated again at most 100 um apart after them. The
-  builder's repair had hung registers along chains of wire repeaters on
-  two long nets of its tree, and the split moved the chains' copies to
-  their registers, up to x = 521 um, on input nets up to 420 um long: 7
-  clock pins over the slew limit, worst 716.6 ps at SS (top_full_12).
-  After the repeat no clock tree pin is over it (top_full_14).
+  apart, so none lands inside a partition, and the tree stage legalises
+  before every timing update of its balancing rounds. The balance takes
+  three rounds at the slow corner, the stations' mean anew in each, since
+  the port registers' branches move it; a branch gets the balance stages
+  that its remaining difference calls for, at the delay that a stage was
+  measured to add on that branch, and gives stages back where it came out
+  late. Register leaves, and leaves of the builder's that drive only clock
+  gates, are split by location when wider than 40 um, and every clock net
+  is then repeated again at most 100 um apart, since a split leaves each
+  copy on its buffer's input net.
+
+  The tree stage estimates clock wires at the extracted 0.09 fF a micron,
+  and the registers' arrivals do not grow evenly from that estimate to
+  extraction: on make_signoff_9's top at SS the stations' registers grew
+  46 ps, the west port registers 12 ps and the east ones 53 ps (one corner
+  loaded, ``runs/make_signoff_10.rst``). After routing, the top's ECO stage
+  therefore measures the port registers on the extracted parasitics, one
+  corner a session as sign-off does, and centres each side on the
+  registers' mean by the threshold flavour of its balance stages, as far
+  as the setup and hold of the paths into and out of that side allow
+  (``flow/top/eco.tcl``).
+
+  Signal wires at the top get a buffer every 100 um in each slew repair
+  (``flow/top/route.tcl``), so that no partition output and no branch of
+  the scan enable's buffer tree drives a long net alone.
 * Top latency. Every port budget counts from the mean arrival at the
   port registers, and the chip shares no clock path with the block below
   ``clk_i``, so the latency L from ``clk_i`` to those registers costs every

@@ -186,14 +186,12 @@ derates.
 
 .. include:: clock_latency.rst
 
-These figures come from the hand-off of make_signoff_9 (the top laid out
-again on make_signoff_8's partitions), which is not a release; release 1.0 (make_signoff_4, commit 72edc0e) read means about
-80 ps (west) and 95 ps (east) longer at SS than top-final-9, its pass
-before, which was not explained. In make_signoff_9 the west and east means
-at SS stand 73.3 ps apart (565.8 and 639.1 ps), against 43.6 ps in
-make_signoff_8, 48.0 ps in make_signoff_7 and 33.7 ps in make_signoff_6:
-the branch to the east registers came out slower than the clock stage's
-estimate in each of these builds (``runs/make_signoff_9.rst``). Common-path credit ends at
+These figures come from the hand-off of make_signoff_10 (the top laid out
+again on make_signoff_8's partitions), which is not a release. The west and
+east means at SS stand 25.3 ps apart (590.5 and 615.8 ps): the top's
+routed ECO centres each side's port registers on the mean clock arrival
+of the top's registers, measured on the extracted parasitics one corner at
+a time (the floorplan, Clock). Common-path credit ends at
 ``clk_i``: the chip's clock path and the block's are not shared below that
 pin, so the chip's timing of a port path takes no pessimism credit inside
 the block. The chip's clock must arrive at the FFT's and carrier recovery's
@@ -205,8 +203,9 @@ Gate-level latency
 The gate-level simulation of the top on the final netlists of the release
 build (``make gate-latency`` inside ``make signoff``; own_checks_7 in
 make_signoff_4 on commit 72edc0e, release 1.0, own_checks_9 on
-make_signoff_6's netlists, own_checks_10 on make_signoff_7's and
-own_checks_11 on make_signoff_8's and own_checks_12 on make_signoff_9's) accepted 1,405 bin pairs on each subcarrier and
+make_signoff_6's netlists, own_checks_10 on make_signoff_7's,
+own_checks_11 on make_signoff_8's, own_checks_12 on make_signoff_9's and
+own_checks_13 on make_signoff_10's) accepted 1,405 bin pairs on each subcarrier and
 returned every result exactly 10 cycles later on all four subcarriers.
 The run is zero-delay and keeps the identity matrix, so it shows the
 pipeline's latency, not its timing.

@@ -35,18 +35,18 @@ eq_top,bench_latency_cycles,10
 eq_top,bench_latency_spread_cycles,0
 eq_top,bench_multipliers,2
 eq_top,bench_refresh_cycles,18570
-eq_top,cell_area_um2,1162.08
+eq_top,cell_area_um2,1275.04
 eq_top,core_area_um2,139360
 eq_top,die_area_um2,142927
 eq_top,die_aspect,2.40443
 eq_top,excepted_endpoints,4633
 eq_top,exceptions,10
-eq_top,hold_slack_ns,0.001386
+eq_top,hold_slack_ns,0.010654
 eq_top,max_delays_ns,1
 eq_top,period_ns,1
-eq_top,power_mw,225.169
+eq_top,power_mw,225.421
 eq_top,refresh_work,37140
-eq_top,setup_slack_ns,0.006238
+eq_top,setup_slack_ns,0.006957
 eq_top,synth_cells,3755
 eq_top,timed_endpoints,11249
-eq_top,wire_length_um,150052
+eq_top,wire_length_um,153343

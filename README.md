@@ -11,7 +11,7 @@ closed form and writes new matrices that all lanes switch to on the same
 symbol. The design is about 118,000 cells and 26 SRAMs, built as a lane
 partition placed four times, an estimator partition and a top.
 
-![Routed top level on its 586.2 x 243.8 um die (make_signoff_9) with the lanes and the estimator drawn from their GDS, which the top's GDS holds: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/top_final.png)
+![Routed top level on its 586.2 x 243.8 um die (make_signoff_10) with the lanes and the estimator drawn from their GDS, which the top's GDS holds: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/top_final.png)
 
 ## Documents
 
@@ -132,11 +132,11 @@ a valid taken out of reset.
 
 Every figure names its run: rows of `runs/runs.csv` with a note in `runs/`,
 or sign-off runs, each with a note in `runs/`. The figures below come from
-make_signoff_9 (`runs/make_signoff_9.rst`): the top laid out again on
+make_signoff_10 (`runs/make_signoff_10.rst`): the top laid out again on
 make_signoff_8's partitions (`runs/make_signoff_8.rst`, a build of every
 level from an empty build folder), the sign-off runs of every level
-(lane_full_19, estimator_full_14, top_full_14) and the own checks
-(own_checks_12). The partitions' databases and views are make_signoff_8's,
+(lane_full_20, estimator_full_15, top_full_15) and the own checks
+(own_checks_13). The partitions' databases and views are make_signoff_8's,
 since none of their inputs changed. `runs/signoff.csv` holds the recorded
 figures. No `--release` run was made on it; release 1.0 (below) is still
 the release. The memories have only a typical timing view, so every figure
@@ -145,36 +145,36 @@ one row each with its figure and run. **The design is not signed off.**
 
 | target | specification | result | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | PASS (27 passed) | lane_full_19 |
-| estimator sign-off | SIGNOFF PASS | OPEN: routing and lvs on 2 router violations at one memory corner (one short), slack (hold) | estimator_full_14 |
-| top sign-off | SIGNOFF PASS | OPEN on electrical (10 pins over the slew limit, none on the clock tree), constrained (the crossing rule on the scan enable, a `tool:` row) and levels (the estimator is open) | top_full_14 |
-| outline | 2.4 to 2.6:1, at most 145,000 um2 | 586.2 x 243.8 um = 142,927 um2, 2.404:1 (goals check passes) | top_full_14 |
-| main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +3.0 ps | lane_full_19 |
-| hold, lane | FF, 10 ps uncertainty | +9.8 ps | lane_full_19 |
-| main clock, estimator | as above | +1.8 ps at SS (accum_valid_i into the receiver's gate copy); +90.9 ps at TT | estimator_full_14 |
-| hold, estimator | as above | -7.5 ps at FF on 8 endpoints, -6.1 ps at SS on one register-bus input | estimator_full_14 |
-| main clock, top | as above | +6.2 ps at SS, +104.7 ps at TT, +154.1 ps at FF | top_full_14 |
-| hold, top | as above | +1.4 ps at FF, +14.9 ps at SS | top_full_14 |
-| scan enable in shift mode | half the 10 ns period, met at SS and FF | lane setup +4,115.9 ps, hold +29.2 ps; estimator setup +4,002.7 ps, hold -1.1 ps on one pin; top setup +3,516.3 ps, hold +22.4 ps, every pin timed against its own clock (sign-off's crossing rule fails on the other pairing, a `tool:` row in `signoff/pending`) | lane_full_19, estimator_full_14, top_full_14, own_checks_12 |
-| slew | 320 ps | lane and estimator no pin over; top 10 pins over at SS (lane 3's accumulation outputs into the top's first station, worst 384.1 ps, and the scan enable into three clock gate copies), none on the clock tree | lane_full_19, estimator_full_14, top_full_14 |
-| port skew | port registers within 50 ps of the mean (sign-off's bar; the project aimed at 30 ps) | lane 21.6 ps; estimator 29.5 ps; top 44.7 ps (functional mode) | lane_full_19, estimator_full_14, top_full_14 |
-| clock slew | 60 ps at TT | lane 58.8 ps, estimator 35.1 ps, top 31.6 ps | lane_full_19, estimator_full_14, top_full_14 |
-| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 (bench); 10 cycles on all four subcarriers on the final netlists (1,405 inputs each) | lane_full_19 bench, own_checks_12 |
-| full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | estimator_full_14 bench |
-| size | about 118,000 cells | after synthesis (sign-off's count) 4 x 19,304 + 34,956 + 3,755 = 115,927; after routing 4 x 27,433 + 42,785 + 7,882 = 160,399 placed cells with buffers, tree and scan | lane_full_19, estimator_full_14, top_full_14 |
-| lane utilisation | 54% | 55.9% after routing (targets check band 52 to 56%, pass) | own_checks_12 |
-| estimator utilisation | 52% | 53.2% (band 50 to 54%, pass) | own_checks_12 |
-| channels between partitions | at most 12 um | pass | own_checks_12 |
-| SLVT share | at most 32% of cells | lane 19.3%, estimator 13.0%, top 3.8% | own_checks_12 |
-| routing layers | partitions M1 to M5, top M1 to M7 | every level on its layers; the lane and the top routed with no violation, the estimator with 2 (sign-off's drc passes at every level) | own_checks_12, lane_full_19, estimator_full_14, top_full_14 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.88%, estimator 0.43%, top 1.87% | lane_full_19, estimator_full_14, top_full_14 |
-| power | none | lane 43.9 mW, estimator 45.4 mW, whole die 225.2 mW (TT, workload run) | lane_full_19, estimator_full_14, top_full_14 |
-| flat timing | every bus segment positive at SS and FF | fails setup at SS from `scan_in_i[10]` into lane 3's scan input (-10.8 ps), and hold at FF on lane 3's accumulation bus into the top's first station (-5.9 ps), on the configuration bus into the estimator (-3.9 ps) and inside the estimator (-7.5 ps); the west inputs pass (+5.8 ps), and so does every other segment and port path | own_checks_12 |
-| four-state run | no unknown control output after reset | pass | own_checks_12 |
-| coverage | 90% of lines and branches | pass at every level | lane_full_19, estimator_full_14, top_full_14 |
-| mutants | 85% of all, 70% of control | pass at every level | lane_full_19, estimator_full_14, top_full_14 |
-| scan shift | every chain | pass at every level | own_checks_12 |
-| gate-level runs | every test on the final netlists | lane and estimator 16 of 16, top 20 of 20 (ten runs on two netlists) | lane_full_19, estimator_full_14, top_full_14 |
+| lane sign-off | SIGNOFF PASS | PASS (27 passed) | lane_full_20 |
+| estimator sign-off | SIGNOFF PASS | OPEN: routing and lvs on 2 router violations at one memory corner (one short), slack (hold) | estimator_full_15 |
+| top sign-off | SIGNOFF PASS | OPEN on constrained (the crossing rule on the scan enable, a `tool:` row) and levels (the estimator is open) | top_full_15 |
+| outline | 2.4 to 2.6:1, at most 145,000 um2 | 586.2 x 243.8 um = 142,927 um2, 2.404:1 (goals check passes) | top_full_15 |
+| main clock, lane | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +3.0 ps | lane_full_20 |
+| hold, lane | FF, 10 ps uncertainty | +9.8 ps | lane_full_20 |
+| main clock, estimator | as above | +1.8 ps at SS (accum_valid_i into the receiver's gate copy); +90.9 ps at TT | estimator_full_15 |
+| hold, estimator | as above | -7.5 ps at FF on 8 endpoints, -6.1 ps at SS on one register-bus input | estimator_full_15 |
+| main clock, top | as above | +7.0 ps at SS, +104.4 ps at TT, +154.0 ps at FF | top_full_15 |
+| hold, top | as above | +10.7 ps at FF, +20.9 ps at TT, +28.5 ps at SS | top_full_15 |
+| scan enable in shift mode | half the 10 ns period, met at SS and FF | lane setup +4,115.9 ps, hold +29.2 ps; estimator setup +3,993.4 ps, hold -1.1 ps on one pin; top setup +3,549.1 ps, hold +41.6 ps, every pin timed against its own clock (sign-off's crossing rule fails on the other pairing, a `tool:` row in `signoff/pending`) | lane_full_20, estimator_full_15, top_full_15, own_checks_13 |
+| slew | 320 ps | no pin over at any level; the top's worst 256.8 ps at SS | lane_full_20, estimator_full_15, top_full_15 |
+| port skew | port registers within 30 ps of the mean (the project's target; sign-off's bar is 50 ps) | lane 21.6 ps; estimator 29.5 ps; top 25.2 ps (functional mode; 87.7 ps in shift mode, whose bar is 500 ps) | lane_full_20, estimator_full_15, top_full_15 |
+| clock slew | 60 ps at TT | lane 58.8 ps, estimator 35.1 ps, top 31.7 ps | lane_full_20, estimator_full_15, top_full_15 |
+| latency, west to east | at most 11 cycles, equal on all subcarriers | 10 cycles, spread 0 (bench); 10 cycles on all four subcarriers on the final netlists (1,405 inputs each) | lane_full_20 bench, own_checks_13 |
+| full refresh | at most 42,000 / `MULTIPLIERS` cycles | 18,570 cycles at 2 multipliers | estimator_full_15 bench |
+| size | about 118,000 cells | after synthesis (sign-off's count) 4 x 19,304 + 34,956 + 3,755 = 115,927; after routing 4 x 27,433 + 42,785 + 8,847 = 161,364 placed cells with buffers, tree and scan | lane_full_20, estimator_full_15, top_full_15 |
+| lane utilisation | 54% | 55.9% after routing (targets check band 52 to 56%, pass) | own_checks_13 |
+| estimator utilisation | 52% | 53.2% (band 50 to 54%, pass) | own_checks_13 |
+| channels between partitions | at most 12 um | pass | own_checks_13 |
+| SLVT share | at most 32% of cells | lane 19.3%, estimator 13.0%, top 3.7% | own_checks_13 |
+| routing layers | partitions M1 to M5, top M1 to M7 | every level on its layers; the lane and the top routed with no violation, the estimator with 2 (sign-off's drc passes at every level) | own_checks_13, lane_full_20, estimator_full_15, top_full_15 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0%) | lane 0.88%, estimator 0.43%, top 1.88% | lane_full_20, estimator_full_15, top_full_15 |
+| power | none | lane 43.9 mW, estimator 45.4 mW, whole die 225.4 mW (TT, workload run) | lane_full_20, estimator_full_15, top_full_15 |
+| flat timing | every bus segment positive at SS and FF | every bus segment and port path passes at SS and FF (closest: the configuration bus into the estimator, hold +16.7 ps at FF; the west inputs, setup +5.0 ps at SS), and the whole design's setup at SS (+1.5 ps, `scan_in_i[9]` into lane 3); hold at FF misses inside the estimator only (-7.5 ps, the paths of its own sign-off run) | own_checks_13 |
+| four-state run | no unknown control output after reset | pass | own_checks_13 |
+| coverage | 90% of lines and branches | pass at every level | lane_full_20, estimator_full_15, top_full_15 |
+| mutants | 85% of all, 70% of control | pass at every level | lane_full_20, estimator_full_15, top_full_15 |
+| scan shift | every chain | pass at every level | own_checks_13 |
+| gate-level runs | every test on the final netlists | lane and estimator 16 of 16, top 20 of 20 (ten runs on two netlists) | lane_full_20, estimator_full_15, top_full_15 |
 | CI | green within about 20 minutes | 32 passed, 0 failed, 17 minutes (beside the top's sign-off run) | `bash .ci/run checks` with an empty HOME on a clean worktree of c7adb5a (the later commits change only documents, run records and pending reasons) |
 
 ## Release 1.0
@@ -194,16 +194,16 @@ design is not signed off.** Its figures are in `runs/make_signoff_4.rst`:
 the lane passed (lane_full_15, lane_release_3), the estimator missed setup
 by 254.7 ps (estimator_full_8) and the top missed hold by 8.1 ps with 53.8
 ps of port skew (top_full_7). The commits after 72edc0e were built by
-make_signoff_5 to make_signoff_9; the table above gives make_signoff_9's
+make_signoff_5 to make_signoff_10; the table above gives make_signoff_10's
 figures.
 
 ## Status
 
 The design is not signed off. Release 1.0 is made and not signed off.
-make_signoff_9 is the top laid out again on make_signoff_8's partitions,
+make_signoff_10 is the top laid out again on make_signoff_8's partitions,
 with every level signed off again; it is not a release.
 
-* Lane. Signs off (lane_full_19) with the figures of make_signoff_6's
+* Lane. Signs off (lane_full_20) with the figures of make_signoff_6's
   lane, setup +3.0 ps at SS and clock pin slew 58.8 ps, both close to
   their limits.
 * Estimator. Setup passes at every corner after the final stage's routed
@@ -212,38 +212,32 @@ with every level signed off again; it is not a release.
   on a register-bus input, and in shift mode by 1.1 ps on one scan enable
   pin. The detailed route ended with 2 violations, one a short, at the
   corner where one memory channel opens into the band, so routing and lvs
-  stay open (estimator_full_14). Routed hold buffers and wider repairs at
+  stay open (estimator_full_15). Routed hold buffers and wider repairs at
   that corner were tried on make_signoff_7's database and did not converge
   (`runs/routed-eco-1.rst`).
-* Top. Setup and hold pass in both modes at every corner (+6.2 ps at SS,
-  +1.4 ps at FF), and drc, lvs, clocks (port skew 44.7 ps, against 29.0 ps
-  in make_signoff_8 and sign-off's bar of 50 ps), crossings, IR and the
-  gate-level runs pass (top_full_14). No clock tree pin exceeds the slew
-  limit since the clock stage repeats the nets that its splits lengthen;
-  10 signal pins do at SS, on lane 3's accumulation outputs into the top's
-  first station (worst 384.1 ps), which the lane's pins drive with no
-  buffer at the top, and on the scan enable's net into three clock gate
-  copies. Implement mode keeps 45 ps of port setup in reserve from hold
-  repair, and a routed ECO stage, timed as sign-off times the top, swapped
-  one cell. A layout balanced on calibrated clock wire estimates passed
-  slew but missed port skew (65.0 ps, one-corner, not signed off;
-  `runs/make_signoff_9.rst`). The levels check stays open while the
-  estimator is open.
+* Top. Setup and hold pass in both modes at every corner (+7.0 ps at SS,
+  +10.7 ps at FF), no pin is over the slew limit, and drc, lvs, clocks
+  (port skew 25.2 ps, within the project's 30 ps), crossings, IR and the
+  gate-level runs pass (top_full_15). The top's flow repairs every path
+  into or out of a partition with margins that cover what the partitions'
+  timing views leave out against flat timing, buffers every signal wire
+  over 100 um, balances the clock branches at the delay that a balance
+  stage adds on each, and its routed ECO centres the port registers on the
+  registers' mean as sign-off measures it (the bus plan, Constraint modes;
+  the floorplan, Clock; `runs/make_signoff_10.rst`). The levels check
+  stays open while the estimator is open.
 * Scan enable. Shift mode times `scan_en_i` at every level with half the
   10 ns period. Sign-off's crossing rule cannot bound the scan enable's
   pairing with the other clock at the top, so that item is a `tool:` row
   in `signoff/pending`, tried again on signoff 1.6d with the same result
-  (top_full_14), and the project's scan enable check stands in for it
+  (top_full_15), and the project's scan enable check stands in for it
   (`make scan-enable-top`, Castlegate-EQ checks beyond sign-off).
-* Flat timing. The west inputs pass (+5.8 ps). Setup at SS misses by 10.8
-  ps from `scan_in_i[10]` into lane 3's scan input, and hold at FF by 5.9
-  ps on lane 3's accumulation bus into the top's first station, by 3.9 ps
-  on the configuration bus into the estimator and by 7.5 ps inside the
-  estimator (own_checks_12). On the partitions' views, a one-corner session
-  on the same extraction reads 14 to 17 ps more hold on those two buses
-  (+11.5 and +10.2 ps, `runs/make_signoff_9.rst`).
+* Flat timing. Every bus segment and port path passes at SS and FF, and
+  so does the whole design's setup at SS (+1.5 ps); hold at FF misses
+  only inside the estimator (-7.5 ps, the paths of the estimator's own
+  slack row) (own_checks_13).
 * Hand-off. The bus plan's layer and pin tables and its flat timing table
-  are generated from make_signoff_9's databases and own_checks_12, and
+  are generated from make_signoff_10's databases and own_checks_13, and
   the integration notes' clock latency table from its hand-off.
 * Runs are not repeatable across machines, or fully on one: the
   estimator's detailed route on make_signoff_8 ended at 2 violations where
@@ -252,6 +246,6 @@ with every level signed off again; it is not a release.
   (make_signoff_6).
 
 Open, with what limits each, in `signoff/pending`: the estimator's slack,
-routing and lvs, the top's slew, crossing rule (`tool:`) and levels, flat
-timing, and the seven surviving mutants, whose reasons are in
+routing and lvs, the top's crossing rule (`tool:`) and levels, flat
+timing (inside the estimator), and the seven surviving mutants, whose reasons are in
 the test plan.
