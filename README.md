@@ -175,7 +175,7 @@ one row each with its figure and run. **The design is not signed off.**
 | mutants | 85% of all, 70% of control | pass at every level | lane_full_20, estimator_full_15, top_full_15 |
 | scan shift | every chain | pass at every level | own_checks_13 |
 | gate-level runs | every test on the final netlists | lane and estimator 16 of 16, top 20 of 20 (ten runs on two netlists) | lane_full_20, estimator_full_15, top_full_15 |
-| CI | green within about 20 minutes | 32 passed, 0 failed, 17 minutes (beside the top's sign-off run) | `bash .ci/run checks` with an empty HOME on a clean worktree of c7adb5a (the later commits change only documents, run records and pending reasons) |
+| CI | green within about 20 minutes | 32 passed, 0 failed, 18 minutes | `bash .ci/run checks` with an empty HOME on a clean worktree of fea79e5 (the later commit changes only this row) |
 
 ## Release 1.0
 
